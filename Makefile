@@ -1,0 +1,70 @@
+# Cowes-SER build
+
+DESIGN := cowes_ser
+BUILD := build/$(DESIGN)
+NUM_CORES ?= 8
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+FUNC_SDC ?= constraints/cowes_ser_func.sdc
+SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN).v
+
+include tools/flow.mk
+
+# Layout in the stock flow, with this project's settings and hooks
+RESULTS := $(abspath $(BUILD))/results/asap7/$(DESIGN)/base
+REPORTS := $(abspath $(BUILD))/reports/asap7/$(DESIGN)/base
+FLOW_FILES := flow/config.mk $(filter-out flow/global_route.tcl flow/picture.tcl,$(wildcard flow/*.tcl)) \
+  $(wildcard constraints/*.sdc)
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(BUILD)) \
+  NUM_CORES=$(NUM_CORES) SDC_FILE=$(abspath $(FUNC_SDC)) $(ORFS_TOOLS)
+
+.PHONY: synth floorplan place groute picture check-floorplan clean
+
+synth: $(SYNTH_NETLIST)
+
+floorplan: $(RESULTS)/2_floorplan.def
+
+place: $(RESULTS)/3_place.def
+
+groute: $(RESULTS)/5_1_groute.def
+
+$(RESULTS)/2_floorplan.def: $(SYNTH_NETLIST) $(FUNC_SDC) $(FLOW_FILES)
+	@mkdir -p $(RESULTS)
+	rm -f $(RESULTS)/1_* $(RESULTS)/2_* $(RESULTS)/3_* $(RESULTS)/5_*
+	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+
+$(RESULTS)/3_place.def: $(RESULTS)/2_floorplan.def
+	rm -f $(RESULTS)/3_* $(RESULTS)/5_*
+	$(ORFS) do-place
+
+# The stock flow's run target hides the tool's exit status, so each step
+# removes its result first and checks that it was written.
+$(RESULTS)/5_1_groute.def: $(RESULTS)/3_place.def flow/global_route.tcl
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/global_route.tcl) RUN_LOG_NAME_STEM=5_1_groute
+	test -s $@
+
+# Pictures of the placed design and of its congestion
+PICTURES := $(REPORTS)/cowes_ser_placement.png $(REPORTS)/cowes_ser_congestion.png
+
+picture: $(RESULTS)/5_1_groute.def
+	rm -f $(PICTURES)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/picture.tcl) RUN_LOG_NAME_STEM=picture \
+	  OPENROAD_EXE=$(shell command -v openroad) QT_QPA_PLATFORM=offscreen
+	test -s $(word 1,$(PICTURES)) && test -s $(word 2,$(PICTURES))
+
+# The placed design must pass, and the bad case must be rejected
+LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+BAD_CASE := tests/cases/check_floorplan/bad_floorplan.def
+
+check-floorplan: $(RESULTS)/3_place.def
+	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --lef-dir $(LEF_DIR) --config flow/config.mk
+	@echo "check-floorplan: the bad case must fail"
+	@python3 scripts/check_floorplan.py --def $(BAD_CASE) --lef-dir $(LEF_DIR) --config flow/config.mk; \
+	  status=$$?; if [ $$status -ne 1 ]; then echo "check-floorplan: the bad case gave $$status, not 1"; exit 1; fi
+	@echo "check-floorplan: the bad case was rejected"
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,27 @@
+# Power grid
+
+# Supply nets
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid: cell rails on M1 and M2, M5 straps over the rows and the macros,
+# and a mesh on M8 and M9 that only power uses. The M9 straps are the pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 20.0 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+# Space the cuts of the stacks through M6 and M7, whose default arrays are
+# too dense for the V6 spacing rule.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# Space the M8 to M9 cuts likewise, for the GDS wire check.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Macros: their M4 supply pins meet the M5 straps that cross them
+define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid macros -layers {M4 M5}
