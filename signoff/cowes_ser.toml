@@ -1,0 +1,42 @@
+# Cowes-SER sign-off configuration
+
+include = "signoff/cowes_ser.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/cowes_ser/synth/cowes_ser.v"
+def = "build/cowes_ser/final/cowes_ser.def"
+gds = "build/cowes_ser/final/cowes_ser.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/cowes_ser_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cowes_ser_shift.sdc"]
+
+# Macros and their simulation models
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+# Scan added after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
