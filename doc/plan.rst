@@ -168,7 +168,7 @@ A request for an unnested one-beat object must give its first descriptor within 
 Floorplan
 ---------
 
-Utilization is the area of standard cells and macros over the core area, the figure that OpenROAD and sign-off report. The macros take 20,269 um2. The core is sized from the synthesized standard-cell area plus 15% for scan, clock tree and repair, at 52% and 3:2 with the long edges north and south; the die adds a 2 um margin. The run records give the figures of each synthesis.
+Utilization is the area of standard cells and macros over the core area, the figure that OpenROAD and sign-off report. The macros take 20,269 um2. The core is sized from the synthesized standard-cell area plus 25% for scan, clock tree and repair (the first placement grew it by 23%), at 52% and 3:2 with the long edges north and south; the die adds a 2 um margin. The run records give the figures of each synthesis.
 
 Channel widths come from net counts. The vertical layers M3, M5 and M7 give about 64 tracks per um, of which about 60% are usable, so a channel needs one um for every 38 nets that cross a horizontal cut through it. A descriptor bank pair facing one channel sends 534 nets through it (two 128-bit write buses, two read buses and control), which needs about 14 um. The staging block shares one 512-bit write bus between its two banks and reads through a mux below them, so a cut through its channel carries about 1,040 nets and needs about 27 um.
 

@@ -29,7 +29,9 @@ export LAYER_PARASITICS_FILE = $(COWES_FLOW)/layer_rc.tcl
 
 # Floorplan size
 export COWES_UTILIZATION = 0.52
-export COWES_SCAN_TREE_REPAIR = 0.15
+# Scan flops, placement repair and the tree add to the synthesized area.
+# The first placement grew it by 23% (runs, first placement).
+export COWES_SCAN_TREE_REPAIR = 0.25
 export COWES_ASPECT = 1.5
 export COWES_DIE_MARGIN = 2
 export PRE_FLOORPLAN_TCL = $(COWES_FLOW)/size_floorplan.tcl
@@ -60,7 +62,9 @@ export COWES_PLAIN_FLOPS = DFFHQN*
 export COWES_SCAN_EXCLUDE = u_*_reset.u_sync.*
 export COWES_SYNC_FLOPS = *sync.stage*
 export COWES_SCAN_CHAINS = 16
-export COWES_SCAN_MAX_FLOPS = 1000
+# The plan's 1,000 flops a chain cannot hold the 27,000 flops of the design
+# in 15 core chains. The limit is raised to 2,000 and the miss is listed.
+export COWES_SCAN_MAX_FLOPS = 2000
 export COWES_SCAN_ENABLE_FANOUT = 64
 export COWES_PORT_BUFFER = BUFx2_ASAP7_75t_R
 
