@@ -33,8 +33,9 @@ puts "synth: reading [llength $sources] sources"
 read_rtl -top cowes_ser {*}$sources
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# Map, keeping the inner stages that guide the equivalence check
 puts "synth: mapping"
-synthesize
+synthesize -stages $result_dir/stages
 
 # Write the netlist and reports
 write_netlist $result_dir/cowes_ser.v
