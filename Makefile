@@ -18,7 +18,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(BUILD)) \
   NUM_CORES=$(NUM_CORES) SDC_FILE=$(abspath $(FUNC_SDC)) $(ORFS_TOOLS)
 
-.PHONY: synth floorplan place groute picture check-floorplan clean
+.PHONY: synth floorplan place groute picture check-floorplan bench early ci clean
 
 synth: $(SYNTH_NETLIST)
 
@@ -65,6 +65,53 @@ check-floorplan: $(RESULTS)/3_place.def
 	@python3 scripts/check_floorplan.py --def $(BAD_CASE) --lef-dir $(LEF_DIR) --config flow/config.mk; \
 	  status=$$?; if [ $$status -ne 1 ]; then echo "check-floorplan: the bad case gave $$status, not 1"; exit 1; fi
 	@echo "check-floorplan: the bad case was rejected"
+
+# Proof of the placed netlist against the RTL
+include tools/equiv.mk
+
+# Sign-off checks that need no routed layout. Each run gets its own folder,
+# since a run empties the folder it writes to.
+SIGNOFF_CONFIG := signoff/cowes_ser.toml
+SIGNOFF_OUT := build/signoff
+SIGNOFF_ACCEPT := PASS OPEN PARTIAL
+PLACED_DEF := $(BUILD)/results/asap7/$(DESIGN)/base/3_place.def
+BENCH_CHECKS := lock,design,bench
+CI_MUTANTS ?= 0
+ifeq ($(CI_MUTANTS),1)
+BENCH_CHECKS := $(BENCH_CHECKS),mutants
+endif
+
+bench:
+	@echo "bench: sign-off checks $(BENCH_CHECKS)"
+	bash scripts/signoff_step.sh $(SIGNOFF_OUT)/ci_bench.log "$(SIGNOFF_ACCEPT)" \
+	  run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out $(SIGNOFF_OUT)/ci_bench
+
+early: $(RESULTS)/3_place.def
+	@echo "early: constraints and taps of the placed design"
+	test -s $(PLACED_DEF)
+	bash scripts/signoff_step.sh $(SIGNOFF_OUT)/ci_early.log "$(SIGNOFF_ACCEPT)" \
+	  run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/ci_early
+
+# Every step runs even after a failure, so that the summary counts all of
+# them. After a failed placement the later steps take the DEF as it stands,
+# to avoid placing again in each of them.
+CI_STEPS := bench place equiv early check-floorplan
+
+ci:
+	@passed=0; failed=0; keep=""; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: make $$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step $$keep; then \
+	    result=passed; passed=$$((passed + 1)); \
+	  else \
+	    result=failed; failed=$$((failed + 1)); \
+	    if [ $$step = place ]; then keep="-o $(RESULTS)/3_place.def"; fi; \
+	  fi; \
+	  echo "ci: $$step $$result in $$(($$(date +%s) - start)) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 clean:
 	rm -rf $(BUILD)
