@@ -1,0 +1,144 @@
+Cowes-SER verification
+======================
+
+The testbench ``cowes_ser_tb`` drives one ``cowes_ser`` block through models of its four peers and checks every output against a reference model. Sections named below are those of *Cowes-SER interface*, which is the authority for every check.
+
+Bench
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``model/cowes_model_pkg.sv``
+     - Reference model: host memory image, encoder with the size and encode walks, error bounds, span cutting and wire bytes.
+   * - ``tb/cowes_ser_tb.sv``
+     - Top level: clocks, resets, request intake, reset and port checks, and the twelve runs.
+   * - ``tb/cowes_tb_fabric.sv``
+     - Fabric memory model on ``m_axi_*``.
+   * - ``tb/cowes_tb_dma.sv``
+     - DMA model: descriptor intake and staging reads on ``s_axi_*``.
+   * - ``tb/cowes_tb_ring.sv``
+     - Ring master and ring monitor.
+   * - ``tb/cowes_tb_scoreboard.sv``
+     - Request monitor, register versions and the comparison with the model.
+   * - ``tb/cowes_tb_workloads.sv``
+     - Schema rows, structs and byte fields for each workload.
+
+The model takes the schema table, the threshold, the memory image and a request, and gives the object's wire bytes and its descriptors. It cuts spans with the staging beats that the block chose, because the beat-127 closing point depends on them. For an object that ends in error, the model gives the furthest point that the block can have written before it saw the error. The block may stop anywhere before that point, so its descriptors before the error descriptor must match the model's, and the error descriptor may hold fewer bytes.
+
+Every register write that the ring takes starts a new version of the threshold and schema table. Writes between ``SCHEMA_BEGIN`` and ``SCHEMA_END`` make one version. An object may match any version from the last one known to be applied up to the newest one taken before its request was accepted. Objects must match versions in the order in which they were accepted.
+
+Running
+-------
+
+Build the bench with the design and the macro models, in this order, with Verilator 5 or a simulator that takes the same sources::
+
+   verilator --binary --timing --top-module cowes_ser_tb \
+     rtl/*.sv tb/models/*.v model/cowes_model_pkg.sv tb/*.sv
+
+Run it from the project root with one run's plusargs::
+
+   obj_dir/Vcowes_ser_tb +test=errors +seed=3 +period_ns=1
+
+``+seed`` (default 1) seeds ``$urandom``, so a run repeats exactly. ``+period_ns`` sets the ``core_clk`` period (default 1 ns). The bench gives every delay as a time literal and needs a time precision of 1 ps, so give a simulator without such a default the timescale ``1ns/1ps``. Each run prints a line per phase and ends with ``BENCH PASS``. A failed check prints ``BENCH FAIL``, the phase, the reason and the cycle, and raises ``$error``.
+
+Models of the peers
+-------------------
+
+The fabric answers each read after a set latency from the AR transfer (8 cycles unless the run changes it), in order and one beat a cycle, and can stall R at random. It returns the response held for each beat of the memory image, so SLVERR, DECERR and EXOKAY can be placed on any beat. It holds a chosen burst back on request, which the ring run uses to keep an object in flight.
+
+The DMA takes descriptors with ``desc_ready`` high or stalled at random. It reads the beats of each span once, in bursts of at most 16 beats, and rebuilds each object's wire bytes from its spans and, for references, from the memory image. References longer than 1 MB are compared by address and length alone. The DMA can also issue reads that break the slave's rules.
+
+The ring master sends one flit at a time and sends a refused write again. A row is written low half first, and the low half is sent again when a reset has dropped it.
+
+Bench outputs change 100 ps after the clock edge, so that flops behind the block's clock gates never take a new value early.
+
+Checks in every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Section
+   * - Wire bytes, span lengths, references, ``queue``, ``last`` and ``status`` of every descriptor equal the model's, per queue and in request order
+     - Encoding, Spans and descriptors
+   * - Descriptor bits 127:120 are zero, status is set only on the last descriptor
+     - Spans and descriptors
+   * - A span holds at most 1,024 bytes and does not run past beat 127
+     - Spans and descriptors, Staging buffer and AXI4 read slave
+   * - Every span beat is returned once with OKAY, with the burst's ID and ``s_axi_rlast`` on its last beat
+     - Staging buffer and AXI4 read slave
+   * - ``desc_valid``, ``desc_data`` and the R channel hold until their transfer
+     - Descriptor stream, Staging buffer and AXI4 read slave
+   * - Fabric reads are 64-byte aligned, of at most 16 beats, inside one 4 KB page, and only of struct or inline field beats
+     - AXI4 read master
+   * - Every flit leaves one ring cycle after it arrives. It is passed unchanged when its state is not 0, passed with ``hops`` less one when ``hops`` is not 0, and answered when it is for this node. Reads of unused addresses return zero, and STATUS uses bits 2:0 only
+     - Register ring
+   * - From the third edge after a reset falls, the domain's handshake outputs are low
+     - Clocks and resets
+   * - The valid, ready and ``scan_out`` outputs are known once reset has acted
+     - Clocks and resets
+   * - Every accepted request finishes, and objects see register versions in the order accepted
+     - Work requests, Register ring
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Drives
+     - Checks beyond every run's
+   * - ``+test=workload``
+     - 1,300 four-beat objects of 32 fixed64 fields in four rows, all queues, fabric latency 8, no stalls
+     - Prints ``inline_beats_per_kcycle`` over 4,000 cycles once 500 beats have been read, and fails below 1,000. The run's activity is used for power.
+   * - ``+test=references``
+     - 1,100 one-beat objects of five byte fields above the threshold
+     - Prints ``references_per_kcycle`` over 4,000 cycles, and fails below 1,000
+   * - ``+test=scalars``
+     - 800 one-beat objects of 64 bool fields in eight rows
+     - Prints ``scalar_fields_per_kcycle`` over 4,000 cycles, and fails below 8,000
+   * - ``+test=latency``
+     - Two objects each of 22 unnested one-beat types of 1 to 64 mixed fields, with a short inline byte field in the first row from four fields on, each sent to an idle block
+     - Prints ``first_descriptor_cycles``, the worst time from request to first descriptor less the root struct's AR-to-R latency, and fails above 13
+   * - ``+test=nested``
+     - Random trees up to 16 levels deep, 40 message fields in some objects, two chains of 16 levels, fabric latency 60 with 20% R stalls, 20% ``desc_ready``, ``s_axi_rready`` and AR stalls
+     - Runs to completion under the watchdog
+   * - ``+test=strings``
+     - Short, empty and referenced byte fields at latency 40 with stalls, then 20 objects of three byte fields, most of 1,500 to 5,000 bytes, inline at a threshold of 8,192
+     - Spans cut at 1,024 bytes and at beat 127, and the staging ring wraps
+   * - ``+test=errors``
+     - SLVERR and DECERR on root, child and grandchild structs and on strings, and SLVERR in beat 30 of a 4,000-byte inline field followed by 192 beats of objects. Limits at 16 and 17 levels, 256 and 272 message fields, 255 and 256 entries across row 255, and children of 2^32 - 1 and 2^32 bytes. A 48 MB reference in a child and a 3 GB one in the root. Reserved types 9 and 15, misaligned, beat-crossing and out-of-struct fields, and EXOKAY. Then 80 objects back to back, a third of them ending in random errors.
+     - The status and error descriptor of each object (Encoding). A second read of a beat, and reads with ``arlen`` 16, ``arsize`` 5, FIXED or WRAP bursts or an unaligned address, return SLVERR with zero data and leave the held beats readable (Staging buffer and AXI4 read slave).
+   * - ``+test=ring``
+     - Passing and answered flits, threshold and row writes at random times against traffic, a row write held behind an object in flight until the crossing FIFO is full, ``SCHEMA_BEGIN`` and ``SCHEMA_END`` around a message in two rows, threshold 0
+     - STATUS bits, and refusal of a low half into a full FIFO, of a high half with no low half and of other writes while a low half waits. No request is accepted inside an update, and a stray ``SCHEMA_END`` or a second ``SCHEMA_BEGIN`` does nothing (Register ring, Schema table).
+   * - ``+test=reset_core``
+     - A core reset in mid-traffic while the ring reads STATUS and writes the threshold
+     - Writes are refused during the reset, STATUS shows it, a new request is taken within 7 edges of the release, the threshold is 64 again (Clocks and resets)
+   * - ``+test=reset_ring``
+     - A ring reset in mid-traffic with a low half waiting and flits arriving during the reset, then ring writes from the first ring cycle after it
+     - Core traffic completes untouched, the low half and the flits sent during the reset have no effect, and the first write is taken within 80 ns (Clocks and resets)
+   * - ``+test=reset_both``
+     - Core, ring and both resets of 100 ns at each of six ring cycles of a row write crossing into the core, then traffic
+     - Each row ends either old or new, never mixed, and STATUS is clear after the reset (Clocks and resets, Register ring)
+   * - ``+test=stalls``
+     - One queue with 25% ``desc_ready`` stalls, then all banks filled while ``desc_ready`` is low, then stalls on every port
+     - Descriptors leave in every cycle that ``desc_ready`` is high, and banks leave in turn once all hold descriptors (Descriptor stream)
+
+Readings of the specification
+-----------------------------
+
+Where the specification leaves a choice, the model takes the reading below. Each is kept in one place at the top of the model package.
+
+* A zero-length byte field is an inline byte field, so it closes the first span after its tag and length.
+* A message field with a zero address has no tag, so it does not close the first span. Its whole 64-bit address must be zero.
+* Only child messages are held to 2^32 - 1 bytes, because the root's length is never encoded.
+* The object end shares the descriptor of a closing point at the same place only when the root's last field with bytes is not a message field and sits in the row of the root's last entry.
+* An error in a root-level message field's size walk may leave that field's tag in the staging buffer.
+* Fields in the beats of a struct before a beat that fails may be written before the error.
+* The first span's closing point at the end of the root's first row exists only when that row wrote bytes.
