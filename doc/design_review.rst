@@ -154,3 +154,26 @@ Second review
      - serious
      - The first span also closes just after the tag and length of the first inline byte field or message field, so the first descriptor needs no dependent read.
      - ``latency``
+
+Found in implementation
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 14
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - The first synthesis has 27,135 flops. Fifteen core chains of 1,000 flops hold 15,000, and the struct pool alone needs 16 beats (8,300 flops) for the four-beat workload to keep one beat a cycle at a fabric latency of 8 cycles.
+     - serious
+     - None within the plan. Chains hold up to 2,000 flops, which doubles the shift time, and the figure stands as missed.
+     - floorplan check, run 02
+   * - I2
+     - The synthesized count is 88,281 cells against about 50,000. Four lanes save only 11,000 cells and lose the inline beat rate.
+     - minor
+     - ``NUM_LANES`` stays at 8, and the count stands as missed. It is within the sign-off size limit.
+     - run 01
