@@ -429,11 +429,13 @@ module cowes_aligner #(
     span_event    = wait0_event_q;
 
     if (pending_q != 2'd0) begin
-      // Send the oldest complete beat
+      // Send the oldest complete beat. The window's data is the tail whether
+      // or not the beat can go, since the window loads only when it does.
+      // The late emit check then reaches only the window's clock gate.
+      window_d = {{(512 - TAIL_BITS){1'b0}}, tail_q};
       if (emit_ok_now) begin
         beat_valid    = 1'b1;
         span_valid    = wait0_valid_q;
-        window_d      = {{(512 - TAIL_BITS){1'b0}}, tail_q};
         window_load   = 1'b1;
         wait0_valid_d = wait1_valid_q;
         wait0_event_d = wait1_event_q;
@@ -600,11 +602,14 @@ module cowes_aligner #(
   logic       expect_data;
 
   assign chunk_next  = advance ? intake_valid_q : chunk_valid_q;
-  assign slots_ok    = ({1'b0, slots_after} + {2'd0, beat_valid}) <= 3'd2;
-  assign queue_ok    = ({1'b0, queue_after} + {2'd0, span_valid}) <= 3'd2;
+  assign slots_ok    = beat_valid ? !slots_after[1] : !(&slots_after);
+  assign queue_ok    = span_valid ? !queue_after[1] : !(&queue_after);
   assign held_ok     = beat_valid ? !held[write_beat_q + 7'd1] : !held[write_beat_q];
   assign hold_d      = chunk_next && !(pending_d == 2'd0 && slots_ok && queue_ok && held_ok);
-  assign expect_data = remain_d != 32'd0;
+  // Whether inline bytes are still due after this cycle, with each case
+  // tested for zero before the late fire picks one
+  assign expect_data = grp_fire ? grp_data_bytes != 32'd0 :
+                       dat_fire ? !dat_error && !data_final : remain_q != 32'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin

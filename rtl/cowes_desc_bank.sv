@@ -19,7 +19,8 @@ module cowes_desc_bank (
 
   logic [127:0] entry_q [2];
   logic         buffer_write_q;
-  logic         buffer_read_q;
+  logic [15:0]  head_read_q;
+  logic         avail_q;
   logic [1:0]   buffer_count_q;
   logic [8:0]   ram_count_q;
   logic [8:0]   total_q;
@@ -31,9 +32,14 @@ module cowes_desc_bank (
   logic         buffer_pop;
 
   assign room      = buffer_count_q != 2'd2 && total_q != 9'd256;
-  assign avail     = total_q != 9'd0;
+  assign avail     = avail_q;
   assign from_ram  = ram_count_q != 9'd0;
-  assign head_data = entry_q[buffer_read_q];
+
+  // Each byte of the head has its own copy of the read pointer, so the
+  // output's bypass register sees the head early.
+  for (genvar p = 0; p < 16; p++) begin : g_head
+    assign head_data[8*p +: 8] = head_read_q[p] ? entry_q[1][8*p +: 8] : entry_q[0][8*p +: 8];
+  end
 
   // Read first, and bypass the macro from the buffer head when it is empty
   assign ram_read   = take && from_ram;
@@ -46,14 +52,31 @@ module cowes_desc_bank (
       buffer_count_q <= 2'd0;
       ram_count_q    <= 9'd0;
       total_q        <= 9'd0;
+      avail_q        <= 1'b0;
       write_ptr_q    <= 8'd0;
       read_ptr_q     <= 8'd0;
     end else begin
-      buffer_count_q <= buffer_count_q + {1'b0, push} - {1'b0, buffer_pop};
-      ram_count_q    <= ram_count_q + {8'd0, ram_write} - {8'd0, ram_read};
-      total_q        <= total_q + {8'd0, push} - {8'd0, take};
-      write_ptr_q    <= write_ptr_q + {7'd0, ram_write};
-      read_ptr_q     <= read_ptr_q + {7'd0, ram_read};
+      // Step each count by one either way, chosen late by the push and take
+      if (push && !buffer_pop) begin
+        buffer_count_q <= buffer_count_q + 2'd1;
+      end else if (!push && buffer_pop) begin
+        buffer_count_q <= buffer_count_q - 2'd1;
+      end
+      if (push && !take) begin
+        total_q <= total_q + 9'd1;
+      end else if (!push && take) begin
+        total_q <= total_q - 9'd1;
+      end
+      if (ram_write) begin
+        ram_count_q <= ram_count_q + 9'd1;
+      end else if (ram_read) begin
+        ram_count_q <= ram_count_q - 9'd1;
+      end
+      write_ptr_q <= write_ptr_q + {7'd0, ram_write};
+      read_ptr_q  <= read_ptr_q + {7'd0, ram_read};
+
+      // Available next cycle unless the bank stays empty or its last entry is taken
+      avail_q <= !((push == take && total_q == 9'd0) || (!push && take && total_q == 9'd1));
     end
   end
 
@@ -62,10 +85,10 @@ module cowes_desc_bank (
   always_ff @(posedge clk) begin
     if (rst) begin
       buffer_write_q <= 1'b0;
-      buffer_read_q  <= 1'b0;
+      head_read_q    <= 16'd0;
     end else begin
       buffer_write_q <= buffer_write_q ^ push;
-      buffer_read_q  <= buffer_read_q ^ buffer_pop;
+      head_read_q    <= head_read_q ^ {16{buffer_pop}};
     end
   end
 

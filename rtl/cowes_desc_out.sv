@@ -26,29 +26,41 @@ module cowes_desc_out (
   logic [2:0]   queue_valid_q;
   logic [127:0] queue_data_q [3];
 
-  // Pick the next bank after the last one served
+  // Pick the next bank after the last one served. The grant is the first
+  // available bank above it, or else the first available bank from 0.
   logic         can_pick;
   logic         picked;
   logic [2:0]   pick;
   logic [1:0]   queue_count;
+  logic [7:0]   upper;
+  logic [7:0]   upper_first;
+  logic [7:0]   avail_first;
+  logic [7:0]   grant;
 
   assign queue_count = {1'b0, queue_valid_q[0]} + {1'b0, queue_valid_q[1]} + {1'b0, queue_valid_q[2]};
   assign can_pick    = ({1'b0, queue_count} + {2'd0, sent_valid_q}) <= 3'd2;
+  assign upper       = avail & ~((8'd2 << last_q) - 8'd1);
 
   always_comb begin
-    pick   = last_q;
-    picked = 1'b0;
-    for (int step = 1; step <= 8; step++) begin
-      logic [2:0] bank;
-      bank = last_q + 3'(step);
-      if (!picked && avail[bank]) begin
-        pick   = bank;
-        picked = 1'b1;
+    for (int bank = 0; bank < 8; bank++) begin
+      upper_first[bank] = upper[bank] && (upper & ((8'd1 << bank) - 8'd1)) == 8'd0;
+      avail_first[bank] = avail[bank] && (avail & ((8'd1 << bank) - 8'd1)) == 8'd0;
+    end
+  end
+
+  assign grant  = (upper != 8'd0) ? upper_first : avail_first;
+  assign picked = avail != 8'd0;
+
+  always_comb begin
+    pick = last_q;
+    for (int bank = 0; bank < 8; bank++) begin
+      if (grant[bank]) begin
+        pick = 3'(bank);
       end
     end
   end
 
-  assign take = (can_pick && picked) ? (8'd1 << pick) : 8'd0;
+  assign take = can_pick ? grant : 8'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -135,6 +135,7 @@ module cowes_fetch (
   logic [31:0]  object_threshold_q [OBJECTS];
   logic [3:0]   object_seq_q [OBJECTS];
   logic [127:0] object_first_q [OBJECTS];
+  logic [10:0]  object_first_decoded_q [OBJECTS];
   logic         object_first_ok_q [OBJECTS];
   logic [2:0]   object_issued_q [OBJECTS];
   logic [15:0]  object_map_q [OBJECTS];
@@ -214,6 +215,28 @@ module cowes_fetch (
 
   assign walk_idle = walk_idle_q;
 
+  // First row of a visit, decoded for the row reader: the row's last flag,
+  // the beat of its first field and its active entries
+  function automatic logic [10:0] first_decode(input logic [127:0] row, input logic [2:0] start,
+                                               input logic [4:0] index);
+    logic       ended;
+    logic       found;
+    logic [1:0] beat;
+    logic [7:0] active;
+    ended = 1'b0;
+    found = 1'b0;
+    beat = '0;
+    for (int i = 0; i < 8; i++) begin
+      active[i] = (3'(i) >= start) & ~ended;
+      ended = ended | row[16*i+3];
+      if (active[i] && row[16*i+12 +: 4] != '0 && !found) begin
+        beat = row[16*i+10 +: 2];
+        found = 1'b1;
+      end
+    end
+    first_decode = {ended | (index == 5'd31), beat, active};
+  endfunction
+
   // Object entries
   for (genvar q = 0; q < OBJECTS; q++) begin : g_object
     logic take;
@@ -263,9 +286,14 @@ module cowes_fetch (
       .gated_clk   (first_clk)
     );
 
+    logic [10:0] first_decoded_q;
+
     always_ff @(posedge first_clk) begin
       first_q <= sch_rd_data;
+      first_decoded_q <= first_decode(sch_rd_data, 3'd0, 5'd0);
     end
+
+    assign object_first_decoded_q[q] = first_decoded_q;
 
     always_ff @(posedge clk) begin
       if (rst | take) begin
@@ -410,6 +438,7 @@ module cowes_fetch (
   logic         nested_size_q;
   logic [4:0]   nested_depth_q;
   logic [127:0] nested_first_q;
+  logic [10:0]  nested_first_decoded_q;
   logic         nested_first_ok_q;
   logic [2:0]   nested_issued_q;
   logic [15:0]  nested_map_q;
@@ -430,18 +459,27 @@ module cowes_fetch (
   logic        root_exists;
   logic        root_first_ok;
   logic [1:0]  root_beats_field;
-  logic [2:0]  root_beats;
   logic        root_is_head;
   logic        root_room;
   logic        root_want;
   logic [2:0]  issued;
   logic [2:0]  beats;
-  logic [57:0] base;
+  logic [57:0] object_beat [OBJECTS];
+  logic [57:0] nested_beat;
   logic [15:0] map;
   logic [57:0] burst_beat;
-  logic [2:0]  remaining;
   logic [6:0]  to_boundary;
   logic [2:0]  burst_len;
+  logic        burst_last;
+
+  // The root's beat count can come straight from the schema macro, late in
+  // the cycle. Everything it decides is worked out for each of its four
+  // values, and the count itself only picks one at the end.
+  logic [2:0]       case_beats [4];
+  logic             case_room [4];
+  logic [2:0]       case_len [4];
+  logic             case_last [4];
+  logic [SLOTS-1:0] case_mask [4];
 
   assign nested_beats = {1'b0, nested_beats_q} + 3'd1;
   assign nested_want = nested_valid_q & nested_beats_ok_q & (nested_issued_q < nested_beats) &
@@ -451,41 +489,65 @@ module cowes_fetch (
   assign root_exists = obj_arp_q != obj_tail_q;
   assign root_first_ok = object_first_ok_q[ar_entry] | (first_back_q & (first_back_entry_q == ar_entry));
   assign root_beats_field = object_first_ok_q[ar_entry] ? object_first_q[ar_entry][1:0] : sch_rd_data[1:0];
-  assign root_beats = {1'b0, root_beats_field} + 3'd1;
   assign root_is_head = obj_arp_q == obj_head_q;
 
-  // Later objects leave four slots free, so the head object can always read a
-  // child or its parent again; its reads would otherwise queue behind theirs.
-  assign root_room = (object_issued_q[ar_entry] != '0) |
-                     (({2'd0, root_beats} <= free_count_q) &
-                      (root_is_head | (({2'd0, root_beats} + nonhead_q) <= 5'(SLOTS - HEAD_RESERVE))));
+  assign issued = nested_want ? nested_issued_q : object_issued_q[ar_entry];
+  assign map = (issued != '0) ? (nested_want ? nested_map_q : object_map_q[ar_entry]) : first_free_q;
+
+  // Next beat of every visit, added before the choice so the carry does not
+  // wait on the object select
+  for (genvar q = 0; q < OBJECTS; q++) begin : g_object_beat
+    assign object_beat[q] = object_root_q[q] + {55'd0, object_issued_q[q]};
+  end
+
+  assign nested_beat = nested_addr_q + {55'd0, nested_issued_q};
+  assign burst_beat = nested_want ? nested_beat : object_beat[ar_entry];
+  assign to_boundary = 7'd64 - {1'b0, burst_beat[5:0]};
+
+  for (genvar v = 0; v < 4; v++) begin : g_beats_case
+    logic [2:0] root_beats;
+    logic [2:0] remaining;
+
+    assign root_beats = 3'(v + 1);
+
+    // Later objects leave four slots free, so the head object can always read a
+    // child or its parent again; its reads would otherwise queue behind theirs.
+    assign case_room[v] = (object_issued_q[ar_entry] != '0) |
+                          (({2'd0, root_beats} <= free_count_q) &
+                           (root_is_head | (({2'd0, root_beats} + nonhead_q) <= 5'(SLOTS - HEAD_RESERVE))));
+
+    assign case_beats[v] = nested_want ? nested_beats : root_beats;
+    assign remaining = case_beats[v] - issued;
+    assign case_len[v] = ({4'd0, remaining} > to_boundary) ? to_boundary[2:0] : remaining;
+    assign case_last[v] = issued + case_len[v] == case_beats[v];
+    assign case_mask[v] = slot_mask(first_free_q, case_beats[v]);
+  end
+
+  assign root_room = case_room[root_beats_field];
   assign root_want = ~nested_want & root_exists & root_first_ok & root_room;
 
-  assign issued = nested_want ? nested_issued_q : object_issued_q[ar_entry];
-  assign beats = nested_want ? nested_beats : root_beats;
-  assign base = nested_want ? nested_addr_q : object_root_q[ar_entry];
-  assign map = (issued != '0) ? (nested_want ? nested_map_q : object_map_q[ar_entry]) : first_free_q;
-  assign burst_beat = base + {55'd0, issued};
-  assign remaining = beats - issued;
-  assign to_boundary = 7'd64 - {1'b0, burst_beat[5:0]};
-  assign burst_len = ({4'd0, remaining} > to_boundary) ? to_boundary[2:0] : remaining;
+  assign beats = case_beats[root_beats_field];
+  assign burst_len = case_len[root_beats_field];
+  assign burst_last = case_last[root_beats_field];
 
   assign struct_valid = nested_want | root_want;
   assign struct_beat = burst_beat;
   assign struct_len = 2'(burst_len - 3'd1);
   assign struct_slots = map >> (4 * issued);
 
-  assign alloc_mask = (struct_ready && issued == '0) ? slot_mask(first_free_q, beats) : '0;
+  assign alloc_mask = (struct_ready && issued == '0) ? case_mask[root_beats_field] : '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       obj_arp_q <= '0;
-    end else if (struct_ready & ~nested_want & (issued + burst_len == beats)) begin
+    end else if (struct_ready & ~nested_want & burst_last) begin
       obj_arp_q <= obj_arp_q + 4'd1;
     end
   end
 
   // Read master
+  logic [1:0][3:0] watch_slot;
+  logic [1:0]      watch_hit;
 
   cowes_fetch_read u_read (
     .clk            (clk),
@@ -510,6 +572,8 @@ module cowes_fetch (
     .slot_data      (slot_data),
     .slot_bad       (slot_bad),
     .slot_threshold (slot_threshold),
+    .watch_slot     (watch_slot),
+    .watch_hit      (watch_hit),
     .m_axi_arvalid  (m_axi_arvalid),
     .m_axi_arready  (m_axi_arready),
     .m_axi_araddr   (m_axi_araddr),
@@ -537,9 +601,9 @@ module cowes_fetch (
   logic         reader_exists;
   logic         reader_first_ok;
   logic [127:0] reader_first;
+  logic [10:0]  reader_first_decoded;
   logic [7:0]   reader_second;
   logic [4:0]   reader_row_index;
-  logic [2:0]   reader_entry;
   logic         head_pop;
   logic         head_valid;
   logic [127:0] head_row;
@@ -555,47 +619,49 @@ module cowes_fetch (
       reader_exists = nested_valid_q;
       reader_first_ok = nested_first_ok_q;
       reader_first = nested_first_q;
+      reader_first_decoded = nested_first_decoded_q;
       reader_second = nested_second_q;
       reader_row_index = nested_row_index_q;
-      reader_entry = nested_entry_q;
     end else begin
       reader_exists = reader_object != obj_tail_q;
       reader_first_ok = object_first_ok_q[reader_object[2:0]];
       reader_first = object_first_q[reader_object[2:0]];
+      reader_first_decoded = object_first_decoded_q[reader_object[2:0]];
       reader_second = object_second_q[reader_object[2:0]];
       reader_row_index = '0;
-      reader_entry = '0;
     end
   end
 
   cowes_fetch_rows u_rows (
-    .clk               (clk),
-    .rst               (rst),
-    .scan_en           (scan_en),
-    .restart           (reader_restart),
-    .restart_nested    (reader_restart_nested),
-    .restart_stop      (reader_restart_stop),
-    .restart_object    (obj_head_q + 4'(object_pop)),
-    .visit_nested      (reader_nested),
-    .visit_object      (reader_object),
-    .visit_exists      (reader_exists),
-    .visit_first_ok    (reader_first_ok),
-    .visit_first       (reader_first),
-    .visit_second_row  (reader_second),
-    .visit_row_index   (reader_row_index),
-    .visit_entry       (reader_entry),
-    .read_en           (reader_read),
-    .read_row          (reader_row),
-    .read_data         (sch_rd_data),
-    .pop               (head_pop),
-    .head_valid        (head_valid),
-    .head_row          (head_row),
-    .head_nested       (head_nested),
-    .head_object       (head_object),
-    .head_row_index    (head_row_index),
-    .head_active       (head_active),
-    .head_beat         (head_beat),
-    .head_row_last     (head_row_last)
+    .clk                (clk),
+    .rst                (rst),
+    .scan_en            (scan_en),
+    .restart            (reader_restart),
+    .restart_nested     (reader_restart_nested),
+    .restart_stop       (reader_restart_stop),
+    .restart_object     (obj_head_q + 4'(object_pop)),
+    .visit_nested       (reader_nested),
+    .visit_object       (reader_object),
+    .visit_exists       (reader_exists),
+    .visit_first_ok     (reader_first_ok),
+    .visit_first        (reader_first),
+    .visit_first_active (reader_first_decoded[7:0]),
+    .visit_first_beat   (reader_first_decoded[9:8]),
+    .visit_first_last   (reader_first_decoded[10]),
+    .visit_second_row   (reader_second),
+    .visit_row_index    (reader_row_index),
+    .read_en            (reader_read),
+    .read_row           (reader_row),
+    .read_data          (sch_rd_data),
+    .pop                (head_pop),
+    .head_valid         (head_valid),
+    .head_row           (head_row),
+    .head_nested        (head_nested),
+    .head_object        (head_object),
+    .head_row_index     (head_row_index),
+    .head_active        (head_active),
+    .head_beat          (head_beat),
+    .head_row_last      (head_row_last)
   );
 
   // Row stage; the visit's slots are looked up again every cycle, since its read may issue after the row arrives
@@ -610,6 +676,9 @@ module cowes_fetch (
   logic [7:0]   stage_active_q;
   logic [1:0]   stage_beat_q;
   logic         stage_last_q;
+  logic         stage_format_error_q;
+  logic         stage_typed_q;
+  logic         stage_limit_q;
 
   assign stage_load = head_valid & (~stage_valid_q | stage_pop);
   assign head_pop = stage_load;
@@ -621,7 +690,52 @@ module cowes_fetch (
     .gated_clk   (stage_clk)
   );
 
+  // Schema checks that need only the row, made as it enters the stage. Every
+  // entry in play must also name this beat, so a row past the struct is
+  // caught later by comparing the stage's beat alone.
+  logic head_format_error;
+  logic head_typed;
+  logic head_limit;
+
+  always_comb begin
+    head_format_error = 1'b0;
+    head_typed = 1'b0;
+    head_limit = head_row_index == 5'd31;
+    for (int j = 0; j < 8; j++) begin
+      logic [3:0] field_type;
+      logic [7:0] offset;
+      logic       aligned;
+
+      field_type = head_row[16*j+12 +: 4];
+      offset = head_row[16*j+4 +: 8];
+      if (j < 7 && head_row[16*j+3]) begin
+        head_limit = 1'b0;
+      end
+
+      case (field_type)
+        4'd2, 4'd6: aligned = offset[1:0] == '0;
+        4'd4: aligned = 1'b1;
+        default: aligned = offset[2:0] == '0;
+      endcase
+      if (head_active[j] && field_type != '0) begin
+        head_typed = 1'b1;
+        if (field_type >= 4'd9 || !aligned) begin
+          head_format_error = 1'b1;
+        end
+        if ((field_type == 4'd7 || field_type == 4'd8) && offset[5:3] == 3'd7) begin
+          head_format_error = 1'b1;
+        end
+        if (offset[7:6] != head_beat) begin
+          head_format_error = 1'b1;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge stage_clk) begin
+    stage_format_error_q <= head_format_error;
+    stage_typed_q <= head_typed;
+    stage_limit_q <= head_limit;
     stage_row_q <= head_row;
     stage_nested_q <= head_nested;
     stage_object_q <= head_object;
@@ -641,12 +755,15 @@ module cowes_fetch (
     end
   end
 
-  // Visit of the row in the stage next cycle
-  logic         next_nested;
-  logic [2:0]   next_object;
-  logic [1:0]   next_beat;
-  logic [2:0]   next_entry;
-  logic [15:0]  next_map;
+  // Visit of the row in the stage next cycle. It is looked up for the kept
+  // row (0) and for a newly loaded one (1), and the late stage load picks one.
+  logic         option_nested [2];
+  logic [2:0]   option_object [2];
+  logic [1:0]   option_beat [2];
+  logic [15:0]  option_map [2];
+  logic [1:0]   option_beats [2];
+  logic [2:0]   option_issued [2];
+  logic [3:0]   option_slot [2];
   logic [15:0]  visit_map;
   logic [1:0]   visit_beats;
   logic [2:0]   visit_issued;
@@ -654,21 +771,56 @@ module cowes_fetch (
   logic [4:0]   visit_depth;
   logic [2:0]   visit_entry;
   logic [3:0]   row_slot;
+  logic         row_bypass_q;
+  logic [16:0]  word_select_q [8];
 
-  assign next_nested = stage_load ? head_nested : stage_nested_q;
-  assign next_object = stage_load ? head_object : stage_object_q;
-  assign next_beat = stage_load ? head_beat : stage_beat_q;
-  assign next_entry = next_nested ? head : next_object;
-  assign next_map = next_nested ? nested_map_q : object_map_q[next_object];
+  assign option_nested[0] = stage_nested_q;
+  assign option_object[0] = stage_object_q;
+  assign option_beat[0] = stage_beat_q;
+  assign option_nested[1] = head_nested;
+  assign option_object[1] = head_object;
+  assign option_beat[1] = head_beat;
+
+  for (genvar o = 0; o < 2; o++) begin : g_option
+    assign option_map[o] = option_nested[o] ? nested_map_q : object_map_q[option_object[o]];
+    assign option_beats[o] = option_nested[o] ? nested_beats_q : object_first_q[option_object[o]][1:0];
+    assign option_issued[o] = option_nested[o] ? nested_issued_q : object_issued_q[option_object[o]];
+    assign option_slot[o] = option_map[o][4*option_beat[o] +: 4];
+  end
 
   always_ff @(posedge clk) begin
-    visit_map <= next_map;
-    visit_beats <= next_nested ? nested_beats_q : object_first_q[next_object][1:0];
-    visit_issued <= next_nested ? nested_issued_q : object_issued_q[next_object];
-    visit_size <= next_nested & nested_size_q;
-    visit_depth <= next_nested ? nested_depth_q : 5'd0;
-    visit_entry <= next_entry;
-    row_slot <= next_map[4*next_beat +: 4];
+    visit_map <= option_map[stage_load];
+    visit_beats <= option_beats[stage_load];
+    visit_issued <= option_issued[stage_load];
+    visit_size <= option_nested[stage_load] & nested_size_q;
+    visit_depth <= option_nested[stage_load] ? nested_depth_q : 5'd0;
+    visit_entry <= option_nested[stage_load] ? head : option_object[stage_load];
+    row_slot <= option_slot[stage_load];
+  end
+
+  // The R buffer's head writes the row's slot next cycle, registered with the
+  // same late choice as the slot itself
+  assign watch_slot = {option_slot[1], option_slot[0]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row_bypass_q <= 1'b0;
+    end else begin
+      row_bypass_q <= watch_hit[stage_load];
+    end
+  end
+
+  // One-hot select of the beat's source (a slot, or bit 16 for the R buffer
+  // head), decoded a cycle early. Each word of the beat has its own copy.
+  logic [15:0] option_decoded [2];
+
+  assign option_decoded[0] = 16'd1 << option_slot[0];
+  assign option_decoded[1] = 16'd1 << option_slot[1];
+
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < 8; w++) begin
+      word_select_q[w] <= watch_hit[stage_load] ? 17'h10000 : {1'b0, option_decoded[stage_load]};
+    end
   end
 
   // Beat of the row, straight from the R buffer when it lands this cycle
@@ -679,11 +831,19 @@ module cowes_fetch (
   logic         visit_bad;
   logic [511:0] beat;
 
-  assign row_bypass = slot_write & (slot_index == row_slot);
+  assign row_bypass = row_bypass_q;
   // A row beyond the struct fails its schema check and waits for no beat
   assign beat_ok = (stage_beat_q > visit_beats) | ((visit_issued > {1'b0, stage_beat_q}) & (filled_q[row_slot] | row_bypass));
   assign row_bad = row_bypass ? slot_bad : bad_q[row_slot];
-  assign beat = row_bypass ? slot_data : slot_q[row_slot];
+
+  always_comb begin
+    for (int w = 0; w < 8; w++) begin
+      beat[64*w +: 64] = slot_data[64*w +: 64] & {64{word_select_q[w][16]}};
+      for (int s = 0; s < SLOTS; s++) begin
+        beat[64*w +: 64] = beat[64*w +: 64] | (slot_q[s][64*w +: 64] & {64{word_select_q[w][s]}});
+      end
+    end
+  end
 
   always_comb begin
     all_ok = 1'b1;
@@ -700,11 +860,20 @@ module cowes_fetch (
     end
   end
 
-  // Words of the beat, with a zero word past the end for a length at offset 56
+  // Words of the beat, with a zero word past the end for a length at offset 56.
+  // Message and bool entries test their word or byte for zero through flags
+  // shared by all entries, made before the entry's own select.
   logic [63:0] beat_words [9];
+  logic [7:0]  word_set;
+  logic [63:0] byte_set;
 
   for (genvar w = 0; w < 8; w++) begin : g_words
     assign beat_words[w] = beat[64*w +: 64];
+    assign word_set[w] = beat[64*w +: 64] != '0;
+  end
+
+  for (genvar b = 0; b < 64; b++) begin : g_bytes
+    assign byte_set[b] = beat[8*b +: 8] != '0;
   end
 
   assign beat_words[8] = '0;
@@ -723,29 +892,24 @@ module cowes_fetch (
   logic         schema_error;
   logic         limit_error;
 
+  assign schema_error = stage_format_error_q | (stage_typed_q & (stage_beat_q > visit_beats));
+  assign limit_error = stage_limit_q;
+
   always_comb begin
-    schema_error = 1'b0;
-    limit_error = (stage_row_index_q == 5'd31);
     for (int j = 0; j < 8; j++) begin
       logic [3:0]  field_type;
-      logic [7:0]  offset;
+      logic [5:0]  offset;
       logic [63:0] word0;
       logic [31:0] word1;
       logic [31:0] half;
-      logic [7:0]  byte_value;
-      logic        aligned;
 
       field_type = stage_row_q[16*j+12 +: 4];
-      offset = stage_row_q[16*j+4 +: 8];
+      offset = stage_row_q[16*j+4 +: 6];
       entry_last_bits[j] = stage_row_q[16*j+3];
-      if (j < 7 && stage_row_q[16*j+3]) begin
-        limit_error = 1'b0;
-      end
 
       word0 = beat_words[{1'b0, offset[5:3]}];
       word1 = beat_words[4'(offset[5:3]) + 4'd1][31:0];
       half = offset[2] ? word0[63:32] : word0[31:0];
-      byte_value = word0[8*offset[2:0] +: 8];
 
       entry_kind[3*j +: 3] = KIND_NONE;
       entry_value[64*j +: 64] = word0;
@@ -766,7 +930,7 @@ module cowes_fetch (
         end
         4'd4: begin
           entry_kind[3*j +: 3] = KIND_VARINT;
-          entry_value[64*j +: 64] = {63'd0, byte_value != '0};
+          entry_value[64*j +: 64] = {63'd0, byte_set[offset]};
         end
         4'd5: begin
           entry_kind[3*j +: 3] = KIND_FIXED64;
@@ -779,7 +943,7 @@ module cowes_fetch (
           entry_kind[3*j +: 3] = KIND_BYTES;
         end
         4'd8: begin
-          entry_kind[3*j +: 3] = (word0 != '0) ? KIND_MESSAGE : KIND_NONE;
+          entry_kind[3*j +: 3] = word_set[offset[5:3]] ? KIND_MESSAGE : KIND_NONE;
         end
         default: begin
           entry_kind[3*j +: 3] = KIND_NONE;
@@ -787,24 +951,6 @@ module cowes_fetch (
       endcase
       if (!stage_active_q[j]) begin
         entry_kind[3*j +: 3] = KIND_NONE;
-      end
-
-      // Schema checks on the entries in play
-      case (field_type)
-        4'd2, 4'd6: aligned = offset[1:0] == '0;
-        4'd4: aligned = 1'b1;
-        default: aligned = offset[2:0] == '0;
-      endcase
-      if (stage_active_q[j] && field_type != '0) begin
-        if (field_type >= 4'd9 || !aligned) begin
-          schema_error = 1'b1;
-        end
-        if ((field_type == 4'd7 || field_type == 4'd8) && offset[5:3] == 3'd7) begin
-          schema_error = 1'b1;
-        end
-        if (offset[7:6] != stage_beat_q || offset[7:6] > visit_beats) begin
-          schema_error = 1'b1;
-        end
       end
     end
   end
@@ -1318,6 +1464,7 @@ module cowes_fetch (
 
   always_ff @(posedge nested_first_clk) begin
     nested_first_q <= sch_rd_data;
+    nested_first_decoded_q <= first_decode(sch_rd_data, nested_entry_q, nested_row_index_q);
   end
 
   // Root visit read state

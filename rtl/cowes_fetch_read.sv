@@ -27,6 +27,8 @@ module cowes_fetch_read #(
   output logic [511:0] slot_data,
   output logic         slot_bad,
   output logic [31:0]  slot_threshold,
+  input  logic [1:0][3:0] watch_slot,
+  output logic [1:0]   watch_hit,
 
   output logic         m_axi_arvalid,
   input  logic         m_axi_arready,
@@ -255,21 +257,79 @@ module cowes_fetch_read #(
 
   assign buffer_count_next = buffer_count_q + 2'(buffer_push) - 2'(buffer_pop);
 
+  // Each 64-bit lane of the head data has its own copy of the read pointer
+  logic [7:0] data_read_q;
+  logic       read_next;
+
+  assign read_next = buffer_read_q ^ buffer_pop;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       buffer_write_q <= 1'b0;
       buffer_read_q <= 1'b0;
+      data_read_q <= '0;
       buffer_count_q <= '0;
       rready_q <= 1'b0;
     end else begin
       buffer_write_q <= buffer_write_q ^ buffer_push;
-      buffer_read_q <= buffer_read_q ^ buffer_pop;
+      buffer_read_q <= read_next;
+      data_read_q <= data_read_q ^ {8{buffer_pop}};
       buffer_count_q <= buffer_count_next;
       rready_q <= buffer_count_next < 2'd2;
     end
   end
 
   assign m_axi_rready = rready_q & port_open;
+
+  // Head fields in their own registers, loaded as the head entry will be
+  // after this cycle, so the struct slot compare starts from flops.
+  logic        head_valid_q;
+  logic        head_is_data_q;
+  logic        head_write_q;
+  logic [3:0]  head_slot_q;
+  logic [1:0]  head_resp_q;
+  logic [31:0] head_threshold_q;
+  logic        head_refill;
+  logic        head_write_next;
+
+  assign head_refill = rready_q & (buffer_write_q == read_next);
+  assign head_write_next = (buffer_count_next != '0) & ~(head_refill ? arrive_is_data : buffer_is_data_q[read_next]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid_q <= 1'b0;
+      head_write_q <= 1'b0;
+    end else begin
+      head_valid_q <= buffer_count_next != '0;
+      head_write_q <= head_write_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_refill) begin
+      head_is_data_q <= arrive_is_data;
+      head_slot_q <= arrive_slot;
+      head_resp_q <= m_axi_rresp;
+      head_threshold_q <= arrive_threshold;
+    end else begin
+      head_is_data_q <= buffer_is_data_q[read_next];
+      head_slot_q <= buffer_slot_q[read_next];
+      head_resp_q <= buffer_resp_q[read_next];
+      head_threshold_q <= buffer_threshold_q[read_next];
+    end
+  end
+
+  // Whether the next head writes either watched slot, with each slot compared
+  // against all three heads it can be before the late pop picks one
+  for (genvar x = 0; x < 2; x++) begin : g_watch
+    logic hit_arrive;
+    logic hit_entry [2];
+
+    assign hit_arrive = arrive_slot == watch_slot[x];
+    assign hit_entry[0] = buffer_slot_q[0] == watch_slot[x];
+    assign hit_entry[1] = buffer_slot_q[1] == watch_slot[x];
+    assign watch_hit[x] = head_write_next & (head_refill ? hit_arrive : hit_entry[read_next]);
+  end
 
   // Route the buffer head
   logic         head_valid;
@@ -278,15 +338,18 @@ module cowes_fetch_read #(
   logic         unused_exokay;
   logic         head_is_data;
 
-  assign head_valid = buffer_count_q != '0;
-  assign head_data = buffer_data_q[buffer_read_q];
-  assign head_resp = buffer_resp_q[buffer_read_q];
-  assign unused_exokay = head_resp[0];
-  assign head_is_data = buffer_is_data_q[buffer_read_q];
+  for (genvar w = 0; w < 8; w++) begin : g_head_data
+    assign head_data[64*w +: 64] = data_read_q[w] ? buffer_data_q[1][64*w +: 64] : buffer_data_q[0][64*w +: 64];
+  end
 
-  assign slot_write = head_valid & ~head_is_data;
-  assign slot_index = buffer_slot_q[buffer_read_q];
-  assign slot_threshold = buffer_threshold_q[buffer_read_q];
+  assign head_valid = head_valid_q;
+  assign head_resp = head_resp_q;
+  assign unused_exokay = head_resp[0];
+  assign head_is_data = head_is_data_q;
+
+  assign slot_write = head_write_q;
+  assign slot_index = head_slot_q;
+  assign slot_threshold = head_threshold_q;
   assign slot_data = head_data;
   assign slot_bad = head_resp[1];
 

@@ -16,9 +16,11 @@ module cowes_fetch_rows #(
   input  logic         visit_exists,
   input  logic         visit_first_ok,
   input  logic [127:0] visit_first,
+  input  logic [7:0]   visit_first_active,
+  input  logic [1:0]   visit_first_beat,
+  input  logic         visit_first_last,
   input  logic [7:0]   visit_second_row,
   input  logic [4:0]   visit_row_index,
-  input  logic [2:0]   visit_entry,
 
   output logic         read_en,
   output logic [7:0]   read_row,
@@ -65,12 +67,13 @@ module cowes_fetch_rows #(
 
   always_comb begin
     returned_last = inflight_index_q == 5'd31;
-    first_last = visit_row_index == 5'd31;
     for (int i = 0; i < 8; i++) begin
       returned_last = returned_last | read_data[16*i+3];
-      first_last = first_last | visit_first[16*i+3];
     end
   end
+
+  // The visit's first row was decoded as it was read
+  assign first_last = visit_first_last;
 
   assign first_push = (state_q == STATE_WAIT) & visit_exists & visit_first_ok & (count < (PTR_BITS + 1)'(DEPTH));
   assign push = inflight_q | first_push;
@@ -126,34 +129,36 @@ module cowes_fetch_rows #(
   assign visit_nested = nested_q;
   assign visit_object = object_q;
 
-  // Decode the pushed row
+  // Decode the returned row; the visit's first row comes decoded
   logic [127:0] push_row;
   logic [4:0]   push_index;
-  logic [2:0]   push_start;
+  logic [7:0]   read_active;
+  logic [1:0]   read_beat;
   logic [7:0]   push_active;
   logic [1:0]   push_beat;
   logic         push_last;
-
-  assign push_row = inflight_q ? read_data : visit_first;
-  assign push_index = inflight_q ? inflight_index_q : visit_row_index;
-  assign push_start = inflight_q ? 3'd0 : visit_entry;
-  assign push_last = inflight_q ? returned_last : first_last;
 
   always_comb begin
     logic ended;
     logic found;
     ended = 1'b0;
     found = 1'b0;
-    push_beat = '0;
+    read_beat = '0;
     for (int i = 0; i < 8; i++) begin
-      push_active[i] = (3'(i) >= push_start) & ~ended;
-      ended = ended | push_row[16*i+3];
-      if (push_active[i] && push_row[16*i+12 +: 4] != '0 && !found) begin
-        push_beat = push_row[16*i+10 +: 2];
+      read_active[i] = ~ended;
+      ended = ended | read_data[16*i+3];
+      if (read_active[i] && read_data[16*i+12 +: 4] != '0 && !found) begin
+        read_beat = read_data[16*i+10 +: 2];
         found = 1'b1;
       end
     end
   end
+
+  assign push_row = inflight_q ? read_data : visit_first;
+  assign push_index = inflight_q ? inflight_index_q : visit_row_index;
+  assign push_active = inflight_q ? read_active : visit_first_active;
+  assign push_beat = inflight_q ? read_beat : visit_first_beat;
+  assign push_last = inflight_q ? returned_last : first_last;
 
   // Row FIFO
   logic [127:0] fifo_row_q [DEPTH];

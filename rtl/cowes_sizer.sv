@@ -87,6 +87,10 @@ module cowes_sizer #(
   logic [511:0] in_value_q;
   logic [255:0] in_aux_q;
   logic [7:0]   in_ref_q;
+  logic [7:0]   in_producing_q;
+  logic [7:0]   in_descent_q;
+  logic [7:0]   in_bytes_q;
+  logic [7:0]   in_aux_set_q;
   logic [7:0]   remaining_q;
   logic         in_load;
   logic         in_clk;
@@ -100,7 +104,28 @@ module cowes_sizer #(
     .gated_clk   (in_clk)
   );
 
+  // Entry classes, decoded on the way in because the group logic starts from them
+  logic [7:0] row_producing;
+  logic [7:0] row_descent;
+  logic [7:0] row_bytes;
+  logic [7:0] row_aux_set;
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      logic [2:0] kind;
+      kind = row_kind[3*j +: 3];
+      row_producing[j] = (kind == KIND_VARINT) | (kind == KIND_FIXED64) | (kind == KIND_FIXED32) | (kind == KIND_BYTES);
+      row_descent[j] = kind == KIND_MESSAGE;
+      row_bytes[j] = kind == KIND_BYTES;
+      row_aux_set[j] = row_aux[32*j +: 32] != '0;
+    end
+  end
+
   always_ff @(posedge in_clk) begin
+    in_producing_q <= row_producing;
+    in_descent_q <= row_descent;
+    in_bytes_q <= row_bytes;
+    in_aux_set_q <= row_aux_set;
     in_synthetic_q <= row_synthetic;
     in_status_q <= row_status;
     in_index_q <= row_index;
@@ -130,15 +155,9 @@ module cowes_sizer #(
   logic [7:0] act;
   logic       first_span_q;
 
-  always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      logic [2:0] kind;
-      kind = in_kind_q[3*j +: 3];
-      producing[j] = (kind == KIND_VARINT) | (kind == KIND_FIXED64) | (kind == KIND_FIXED32) | (kind == KIND_BYTES);
-      descent[j] = kind == KIND_MESSAGE;
-      breaker[j] = (kind == KIND_BYTES) & (in_ref_q[j] | (in_aux_q[32*j +: 32] != '0) | first_span_q);
-    end
-  end
+  assign producing = in_producing_q;
+  assign descent = in_descent_q;
+  assign breaker = in_bytes_q & (in_ref_q | in_aux_set_q | {8{first_span_q}});
 
   assign act = remaining_q & (producing | descent);
 
@@ -258,8 +277,11 @@ module cowes_sizer #(
     end
   endfunction
 
+  // Each entry's size is masked before one sum over all eight, which keeps
+  // the adder a single tree rather than a chain of conditional adds.
+  logic [6:0] entry_small [8];
+
   always_comb begin
-    size_small = '0;
     size_lengths = '0;
     for (int j = 0; j < 8; j++) begin
       logic [2:0] kind;
@@ -278,9 +300,11 @@ module cowes_sizer #(
         payload = varint_bytes({32'd0, in_aux_q[32*j +: 32]});
         size_lengths[32*j +: 32] = candidates[j] ? in_aux_q[32*j +: 32] : 32'd0;
       end
-      if (candidates[j]) begin
-        size_small = size_small + {3'd0, payload} + (short_tag ? 7'd1 : 7'd2);
-      end
+      entry_small[j] = candidates[j] ? {3'd0, payload} + (short_tag ? 7'd1 : 7'd2) : 7'd0;
+    end
+    size_small = '0;
+    for (int j = 0; j < 8; j++) begin
+      size_small = size_small + entry_small[j];
     end
   end
 
@@ -399,17 +423,22 @@ module cowes_sizer #(
     end
   end
 
-  // First span of the object still open
+  // First span of the object still open. An open span ends with a group that
+  // has a breaker, with the group that ends the root's first row, or with a
+  // prefix. This matches group_close or group_ref while the span is open,
+  // without waiting for the late reference lookup.
+  logic span_end;
+
+  assign span_end = out_free & ((encode & (has_breaker | ((take != '0) & root_row & (in_index_q == '0) & (act_after == '0)))) |
+                                (in_valid_q & live & (in_synthetic_q == GROUP_PREFIX)));
+
   always_ff @(posedge clk) begin
     if (rst) begin
       first_span_q <= 1'b0;
-    end else begin
-      if (emit && advance && (group_close || group_ref)) begin
-        first_span_q <= 1'b0;
-      end
-      if (in_load && row_object_first) begin
-        first_span_q <= 1'b1;
-      end
+    end else if (in_load && row_object_first) begin
+      first_span_q <= 1'b1;
+    end else if (span_end) begin
+      first_span_q <= 1'b0;
     end
   end
 
