@@ -1,0 +1,35 @@
+Runs
+====
+
+Each row is one run of the flow. Slacks are at the slow corner with 5% OCV and 30 ps of setup uncertainty; before the clock tree they use ideal clocks and placement parasitics. The records beside this table give the cause and the fix of each run that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow (tracks)
+     - DRC
+     - Cell area (um2)
+   * - 01
+     - ``d14b0c2``
+     - synthesis
+     - -372 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 14,230
+   * - 02
+     - ``d14b0c2``
+     - global route
+     - -68.7
+     - -1,924
+     - not run
+     - 186
+     - not run
+     - 18,056
