@@ -76,7 +76,8 @@ SIGNOFF_OUT := build/signoff
 SIGNOFF_ACCEPT := PASS OPEN PARTIAL
 PLACED_DEF := $(BUILD)/results/asap7/$(DESIGN)/base/3_place.def
 BENCH_CHECKS := lock,design,bench
-CI_MUTANTS ?= 0
+# Mutants join the bench checks once the bench passes.
+CI_MUTANTS ?= 1
 ifeq ($(CI_MUTANTS),1)
 BENCH_CHECKS := $(BENCH_CHECKS),mutants
 endif
