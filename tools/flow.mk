@@ -21,3 +21,11 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/flow.mk
 	  $(GATESYN) tools/synth.tcl $(dir $@) $(FUNC_SDC) $(NUM_CORES) $(RTL_FILES) \
 	  > $(dir $@)synth.log 2>&1 || { tail -20 $(dir $@)synth.log; exit 1; }
 	@grep -E "FLOW-04[0-6]|PROOF-001" $(dir $@)synth.log || true
+
+# Check that every tool of the flow is installed
+tools-present:
+	@for command in signoff $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK) python3 verilator; do \
+	  command -v $$command > /dev/null || { echo "tools: $$command is not installed"; exit 1; }; \
+	done
+	@test -f "$(FLOW_HOME)/Makefile" || { echo "tools: no flow scripts in $(FLOW_HOME)"; exit 1; }
+	@echo "tools: all present"
