@@ -18,7 +18,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(BUILD)) \
   NUM_CORES=$(NUM_CORES) SDC_FILE=$(abspath $(FUNC_SDC)) $(ORFS_TOOLS)
 
-.PHONY: synth floorplan place groute picture check-floorplan bench early ci clean
+.PHONY: synth floorplan place groute picture check-floorplan bench early ci clean xcheck tools-present
 
 synth: $(SYNTH_NETLIST)
 
@@ -68,6 +68,7 @@ check-floorplan: $(RESULTS)/3_place.def
 
 # Proof of the placed netlist against the RTL
 include tools/equiv.mk
+include tools/sim.mk
 
 # Sign-off checks that need no routed layout. Each run gets its own folder,
 # since a run empties the folder it writes to.
@@ -96,7 +97,7 @@ early: $(RESULTS)/3_place.def
 # Every step runs even after a failure, so that the summary counts all of
 # them. After a failed placement the later steps take the DEF as it stands,
 # to avoid placing again in each of them.
-CI_STEPS := bench place equiv early check-floorplan
+CI_STEPS := bench xcheck place equiv early check-floorplan
 
 ci:
 	@passed=0; failed=0; keep=""; \

@@ -79,3 +79,10 @@ name = ["ring_in_*", "ring_out_*"]
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+# Faults special to this design
+[[fault]]
+name = "desc_valid_without_reset"
+patch = "tests/faults/desc_valid_without_reset.patch"
+command = "make xcheck"
+says = "a valid or ready output is unknown"
