@@ -106,7 +106,7 @@ Runs
      - Two objects each of 22 unnested one-beat types of 1 to 64 mixed fields, with a short inline byte field in the first row from four fields on, each sent to an idle block
      - Prints ``first_descriptor_cycles``, the worst time from request to first descriptor less the root struct's AR-to-R latency, and fails above 13
    * - ``+test=nested``
-     - Random trees up to 16 levels deep, 40 message fields in some objects, two chains of 16 levels, fabric latency 60 with 20% R stalls, 20% ``desc_ready``, ``s_axi_rready`` and AR stalls
+     - Random trees up to 16 levels deep, 40 message fields in some objects, two chains of 16 levels, fabric latency 60 with 20% R stalls, 20% ``desc_ready``, ``s_axi_rready`` and AR stalls. Then eight parents and children in which the only field left in a row lies past beat 0, at each entry from 0 to 7, both at the start of the child and where the parent resumes after it.
      - Runs to completion under the watchdog
    * - ``+test=strings``
      - Short, empty and referenced byte fields at latency 40 with stalls, then 20 objects of three byte fields, most of 1,500 to 5,000 bytes, inline at a threshold of 8,192
@@ -127,8 +127,8 @@ Runs
      - Core, ring and both resets of 100 ns at each of six ring cycles of a row write crossing into the core, then traffic
      - Each row ends either old or new, never mixed, and STATUS is clear after the reset (Clocks and resets, Register ring)
    * - ``+test=stalls``
-     - One queue with 25% ``desc_ready`` stalls, then all banks filled while ``desc_ready`` is low, then stalls on every port
-     - Descriptors leave in every cycle that ``desc_ready`` is high, and banks leave in turn once all hold descriptors (Descriptor stream)
+     - One queue with 25% ``desc_ready`` stalls, then all banks filled while ``desc_ready`` is low, then 72 one-row objects sent 10 to 30 cycles apart while the DMA holds its reads, then stalls on every port
+     - Descriptors leave in every cycle that ``desc_ready`` is high, and banks leave in turn once all hold descriptors (Descriptor stream). While reads are held, the descriptors describe at most 128 span beats, because the aligner must wait on a held beat (Staging buffer and AXI4 read slave).
 
 Readings of the specification
 -----------------------------

@@ -576,10 +576,12 @@ module cowes_ser_tb;
 
   // Run 5: nested messages at long fabric latency with stalls on every port
   task automatic test_nested();
+    int unsigned lone_row;
     start_watchdog(150000);
     phase("load schema");
-    void'(u_work.b.define_types(32, 10, 20, 4, 15, 25));
+    lone_row = u_work.b.define_types(32, 10, 20, 4, 15, 25);
     u_work.b.define_link(30);
+    u_work.b.define_lone_fields(lone_row);
     load_rows();
     settle();
     phase("nested objects");
@@ -594,6 +596,10 @@ module cowes_ser_tb;
     enqueue(u_work.b.chain(30, 16), 30, $urandom_range(7));
     random_traffic(4, 40);
     enqueue(u_work.b.chain(30, 16), 30, $urandom_range(7));
+    phase("lone fields past beat 0 at the start of a child and after it");
+    for (int unsigned k = 0; k < 8; k++)
+      expect_status(u_work.b.lone_field_object(lone_row, k), u_work.b.lone_parent_row(lone_row, k), STATUS_OK,
+                    $sformatf("lone field at entry %0d", k), 0);
     phase("drain");
     drain();
   endtask
@@ -1197,10 +1203,12 @@ module cowes_ser_tb;
     longint first_count;
     longint transfers;
     longint ready;
+    int unsigned held_beats;
     start_watchdog(80000);
     phase("load schema");
     u_work.b.define_references(8);
     u_work.b.define_fixed64(0);
+    u_work.b.define_fixed64_row(16);
     load_rows();
     settle();
     for (int i = 0; i < 64; i++) pool.push_back(u_work.b.reference_object(8));
@@ -1246,6 +1254,25 @@ module cowes_ser_tb;
       if (u_dma.queue_log[i + 8] != u_dma.queue_log[i])
         fail($sformatf("descriptor %0d came from queue %0d, not queue %0d in turn", i + 8, u_dma.queue_log[i + 8],
                        u_dma.queue_log[i]));
+    drain();
+
+    // Send one-row objects apart, so that the aligner reaches the first held
+    // beat with nothing queued behind its chunk
+    phase("staging buffer filled behind held reads");
+    u_dma.hold_reads = 1;
+    for (int i = 0; i < 72; i++) begin
+      enqueue(u_work.b.new_struct(16), 16, $urandom_range(7));
+      wait_cycles($urandom_range(10, 30));
+    end
+    wait_cycles(200);
+
+    // Count the span beats described so far
+    held_beats = 0;
+    foreach (u_dma.queued_reads[i]) held_beats += u_dma.queued_reads[i].length + 1;
+    $display("[%0d] %s: %0d span beats described while the DMA holds its reads", cycle, test_name, held_beats);
+    if (held_beats > STAGING_BEATS) fail($sformatf("%0d span beats described, more than the staging buffer holds",
+                                                   held_beats));
+    u_dma.hold_reads = 0;
     drain();
 
     phase("stalls on every port");

@@ -183,10 +183,56 @@ module cowes_tb_workloads
       return below;
     endfunction
 
+    // Messages whose only field left in a row lies past beat 0. Child k
+    // (row + k) has it at entry k. Parent k holds child k and returns from it
+    // to such a field at entry k; for parent 0 (rows row + 8 and row + 9) that
+    // is entry 0 of its second row, and parent k > 0 is at row + 9 + k.
+    function void define_lone_fields(int unsigned row);
+      int unsigned kinds[8] = '{TYPE_UINT64, TYPE_UINT32, TYPE_SINT64, TYPE_BOOL, TYPE_FIXED64, TYPE_FIXED32,
+                                TYPE_BYTES, TYPE_UINT64};
+
+      // Children
+      for (int unsigned k = 0; k < 8; k++) begin
+        for (int unsigned j = 0; j < k; j++) set_entry(row + k, j, make_entry(TYPE_NONE, 0, 0, j == 0 ? 3 : 0));
+        set_entry(row + k, k, make_entry(kinds[k], 64 * (1 + k % 3) + 16, 1, k == 0 ? 3 : 0));
+      end
+
+      // Parents
+      for (int unsigned j = 0; j < 7; j++) set_entry(row + 8, j, make_entry(TYPE_NONE, 0, 0, j == 0 ? 3 : 0));
+      set_entry(row + 8, 7, make_entry(TYPE_MESSAGE, 64, 0));
+      set_entry(row + 8, 8, make_entry(TYPE_FIXED32, 3 * 64 + 36, 1));
+      for (int unsigned k = 1; k < 8; k++) begin
+        set_entry(row + 9 + k, 0, make_entry(TYPE_MESSAGE, 64 * (1 + k % 3), 0, 3));
+        for (int unsigned j = 1; j < k; j++) set_entry(row + 9 + k, j, make_entry(TYPE_NONE, 0, 0));
+        set_entry(row + 9 + k, k, make_entry(TYPE_FIXED32, 64 * (1 + k % 3) + 36, 1));
+      end
+    endfunction
+
+    function int unsigned lone_parent_row(int unsigned row, int unsigned k);
+      return k == 0 ? row + 8 : row + 9 + k;
+    endfunction
+
+    // Parent k of define_lone_fields holding child k
+    function longint unsigned lone_field_object(int unsigned row, int unsigned k);
+      longint unsigned child = new_struct(row + k);
+      longint unsigned parent = new_struct(lone_parent_row(row, k));
+      longint unsigned field_at = parent + (k == 0 ? 64 : 64 * (1 + k % 3));
+      bit [15:0] value = entry(row + k, k);
+      if (value[15:12] == TYPE_BYTES) put_bytes(child + value[11:4], pick_length());
+      image.write_le(field_at, child | $urandom_range(63), 8);
+      image.write_byte(field_at + 8, row + k);
+      return parent;
+    endfunction
+
     // Four-beat struct of 32 fixed64 fields in four rows
     function void define_fixed64(int unsigned row);
       for (int unsigned k = 0; k < 32; k++)
         set_entry(row, k, make_entry(TYPE_FIXED64, 8 * k, k == 31, k == 0 ? 3 : 0));
+    endfunction
+
+    // One-beat struct of eight fixed64 fields in one row
+    function void define_fixed64_row(int unsigned row);
+      for (int unsigned k = 0; k < 8; k++) set_entry(row, k, make_entry(TYPE_FIXED64, 8 * k, k == 7));
     endfunction
 
     // One-beat struct of 64 bool fields in eight rows
