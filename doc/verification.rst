@@ -142,3 +142,12 @@ Where the specification leaves a choice, the model takes the reading below. Each
 * An error in a root-level message field's size walk may leave that field's tag in the staging buffer.
 * Fields in the beats of a struct before a beat that fails may be written before the error.
 * The first span's closing point at the end of the root's first row exists only when that row wrote bytes.
+
+Known weaknesses
+----------------
+
+* One drawn mutant survives: the fetch unit's per-object slot count is never cleared when an object retires. Contents, order and rates are unchanged, and the head object is never limited, so the block cannot stop. Later objects read their root structs later when requests are not backed up (a request every 4 to 12 cycles raised the mean time to the first descriptor from 20 to 25 cycles to 43 to 69). The specification bounds the rates with requests backed up and the first-descriptor time with the block idle, and neither is affected, so no check covers it.
+* An object may match any register version from the last one known to be applied up to the newest taken before its request was accepted. A version counts as applied once the block has drained and 300 ns have passed.
+* The round-robin check skips the first four descriptors after the banks are released, because the output stage has already taken up to three from one bank.
+* A request is checked to be taken within 7 ``core_clk`` edges of a reset's release, not in the exact first cycle in which the port opens.
+* References longer than 1 MB are compared by address and length only.
