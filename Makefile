@@ -69,6 +69,7 @@ check-floorplan: $(RESULTS)/3_place.def
 # Proof of the placed netlist against the RTL
 include tools/equiv.mk
 include tools/sim.mk
+include flow/backend.mk
 
 # Sign-off checks that need no routed layout. Each run gets its own folder,
 # since a run empties the folder it writes to.

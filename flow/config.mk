@@ -15,8 +15,8 @@ export SDC_FILE = $(COWES_ROOT)/constraints/cowes_ser_func.sdc
 export COWES_SDC = $(SDC_FILE)
 
 # Libraries
-# RVT gives the flops and clock buffers, LVT the faster logic.
-export ASAP7_USE_VT = RVT LVT
+# RVT gives the flops, LVT the faster logic and SLVT the clock tree.
+export ASAP7_USE_VT = RVT LVT SLVT
 MACRO_NAMES = fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x256
 MACRO_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export ADDITIONAL_LEFS += $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -48,6 +48,15 @@ export COWES_PIN_LAYER_WEST = M4
 export MACRO_PLACEMENT_TCL = $(COWES_FLOW)/place_macros.tcl
 export COWES_CHANNEL_LAYERS = M3 M5 M7
 export COWES_CHANNEL_SHARE = 0.6
+# After macro placement, macros closer than COWES_MACRO_GAP (um) are moved
+# apart, because the router flags the 10 to 20 nm slivers that widths in
+# whole sites leave between macros set back to back. The global placer is
+# then kept off the pin edges and the mouths of the channels (um), which
+# overflowed the first global route along the west staging column (run 02).
+export POST_MACRO_PLACE_TCL = $(COWES_FLOW)/macro_channels.tcl
+export COWES_MACRO_GAP = 0.5
+export COWES_PIN_EDGE_STRIP = 3
+export COWES_CHANNEL_MOUTH = 6
 
 # Taps and power grid
 export TAPCELL_TCL = $(COWES_FLOW)/tapcell.tcl
@@ -66,13 +75,49 @@ export COWES_SCAN_CHAINS = 16
 # in 15 core chains. The limit is raised to 2,000 and the miss is listed.
 export COWES_SCAN_MAX_FLOPS = 2000
 export COWES_SCAN_ENABLE_FANOUT = 64
+export COWES_SCAN_ENABLE_SLEW_MARGIN = 20
 export COWES_PORT_BUFFER = BUFx2_ASAP7_75t_R
 
-# Placement
-export PLACE_DENSITY = 0.60
+# Placement. At 0.60 the walker's logic below the length store packed
+# tight enough to overflow the global route by 110 tracks, at 0.55 by 64.
+export PLACE_DENSITY = 0.55
 export POST_DETAIL_PLACE_TCL = $(COWES_FLOW)/place_done.tcl
 
 # Routing: signals on M2 to M7, M8 and M9 for power only
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+
+# The clock tree is built of SLVT BUFx12 from the west edge and priced as
+# M5 wires. Its skew is bounded, because the tree builder otherwise spends
+# it on timing. In RVT the tree reached 580 ps at the slow corner.
+export PRE_CTS_TCL = $(COWES_FLOW)/clock_tree.tcl
+export POST_CTS_TCL = $(COWES_FLOW)/clock_tree_done.tcl
+export COWES_CLOCK_BUFFER = BUFx12_ASAP7_75t_SL
+export COWES_CLOCK_GATE = ICGx1_ASAP7_75t_SL
+export COWES_CLOCK_WIRE_LAYER = M5
+export COWES_CLOCK_MAX_SKEW = 30
+export CTS_ARGS = -buf_list $(COWES_CLOCK_BUFFER) -root_buf $(COWES_CLOCK_BUFFER) \
+  -sink_clustering_enable -repair_clock_nets $(COWES_CTS_TOOL_ARGS)
+# SRAM clock pins are lifted up the register tree to about this far (ps)
+# ahead of the registers that write them, for the 50 ps macro hold at the
+# fast corner.
+export COWES_SRAM_CLOCK_PIN = clk
+export COWES_SRAM_CLOCK_LEAD = 40
+export COWES_SRAM_CLOCK_TOLERANCE = 8
+export COWES_INSERTION_LIMIT = 350
+# SLVT cells, the clock tree's among them, stay at or below this share.
+export COWES_SLVT_SHARE = 0.35
+
+# Timing repair after the tree, with the port budgets taken from it. Hold
+# is repaired to 5 ps, which left 3.4 ps at sign-off's fast corner.
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 5
+
+# Global route, repaired and judged before detailed routing
+export POST_GLOBAL_ROUTE_TCL = $(COWES_FLOW)/global_route_done.tcl
+
+# Detailed route, filler cells and the final reports
+export POST_DETAIL_ROUTE_TCL = $(COWES_FLOW)/route_done.tcl
+export POST_FILLCELL_TCL = $(COWES_FLOW)/fill_done.tcl
+export POST_FINAL_REPORT_TCL = $(COWES_FLOW)/final_done.tcl

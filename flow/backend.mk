@@ -1,0 +1,101 @@
+# Back end of the layout flow
+
+include tools/backend.mk
+
+BACKEND := $(ORFS) $(BACKEND_TOOLS)
+FINAL := $(BUILD)/final
+LATER_THAN_CTS := $(RESULTS)/5_1_grt* $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route* $(RESULTS)/6_*
+LATER_THAN_GRT := $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route* $(RESULTS)/6_*
+
+.PHONY: cts grt route final check-final check-final-cases final-pictures
+
+cts: $(RESULTS)/4_cts.def
+
+grt: $(RESULTS)/5_1_grt.def
+
+route: $(RESULTS)/5_route.def
+
+final: $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).gds
+
+# Clock trees, SRAM clocks and timing repair
+$(RESULTS)/4_cts.def: $(RESULTS)/3_place.def flow/clock_tree.tcl flow/clock_tree_done.tcl \
+    flow/timing_report.tcl flow/scan_enable.tcl
+	rm -f $(RESULTS)/4_* $(LATER_THAN_CTS)
+	$(BACKEND) do-cts
+	test -s $@
+
+# Global route with repair, judged before detailed routing
+$(RESULTS)/5_1_grt.def: $(RESULTS)/4_cts.def flow/global_route_done.tcl
+	rm -f $(LATER_THAN_CTS)
+	$(BACKEND) do-5_1_grt
+	test -s $@
+
+# Detailed route, antennas and filler cells
+$(RESULTS)/5_route.def: $(RESULTS)/5_1_grt.def flow/route_done.tcl flow/fill_done.tcl
+	rm -f $(LATER_THAN_GRT)
+	$(BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	test -s $@
+
+# Final database, parasitics and reports at each corner
+$(RESULTS)/6_final.def: $(RESULTS)/5_route.def flow/final_done.tcl
+	rm -f $(RESULTS)/6_*
+	$(BACKEND) do-finish
+	test -s $@
+
+# GDS merge of the cells, the macros and the routed design
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+	rm -f $@
+	$(BACKEND) do-gds
+	test -s $@
+
+# The files that sign-off reads
+$(FINAL)/$(DESIGN).def: $(RESULTS)/6_final.def
+	@mkdir -p $(FINAL)
+	cp $< $@
+
+$(FINAL)/$(DESIGN).gds: $(RESULTS)/6_final.gds
+	@mkdir -p $(FINAL)
+	cp $< $@
+
+# Targets that sign-off does not measure. Each check must pass on the final
+# design and reject each of its bad cases with status 1.
+LEF_DIR ?= $(FLOW_HOME)/platforms/asap7/lef
+CHECK_INSERTION := python3 scripts/check_insertion.py --config flow/config.mk --report
+CHECK_FINAL := python3 scripts/check_final.py --lef-dir $(LEF_DIR) --config flow/config.mk --def
+INSERTION_CASES := $(wildcard tests/cases/check_insertion/*.tsv)
+FINAL_CASES := $(wildcard tests/cases/check_final/*.def)
+
+check-final: check-final-cases $(FINAL)/$(DESIGN).def
+	$(CHECK_INSERTION) $(REPORTS)/insertion_final.tsv
+	$(CHECK_FINAL) $(FINAL)/$(DESIGN).def
+
+check-final-cases:
+	@for case in $(INSERTION_CASES); do \
+	  echo "check-final: the bad case $$case must fail"; \
+	  $(CHECK_INSERTION) $$case; status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "check-final: $$case gave $$status, not 1"; exit 1; fi; \
+	done
+	@for case in $(FINAL_CASES); do \
+	  echo "check-final: the bad case $$case must fail"; \
+	  $(CHECK_FINAL) $$case; status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "check-final: $$case gave $$status, not 1"; exit 1; fi; \
+	done
+	@echo "check-final: every bad case was rejected"
+
+# Pictures of the global route's congestion and of the routed design
+PICTURE := $(ORFS) run RUN_SCRIPT=$(abspath flow/stage_picture.tcl) RUN_LOG_NAME_STEM=stage_picture \
+  OPENROAD_EXE=$(shell command -v openroad) QT_QPA_PLATFORM=offscreen
+PICTURES := $(REPORTS)/cowes_ser_grt_congestion.png $(REPORTS)/cowes_ser_final.png
+
+final-pictures: $(PICTURES)
+
+$(REPORTS)/cowes_ser_grt_congestion.png: $(RESULTS)/5_1_grt.def flow/stage_picture.tcl
+	rm -f $@
+	$(PICTURE) COWES_PICTURE_DEF=$< COWES_PICTURE_CONGESTION=$(REPORTS)/congestion.rpt \
+	  COWES_PICTURE_WIRES=0 COWES_PICTURE_PNG=$@
+	test -s $@
+
+$(REPORTS)/cowes_ser_final.png: $(FINAL)/$(DESIGN).def flow/stage_picture.tcl
+	rm -f $@
+	$(PICTURE) COWES_PICTURE_DEF=$(abspath $<) COWES_PICTURE_PNG=$@
+	test -s $@
