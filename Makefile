@@ -18,7 +18,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(BUILD)) \
   NUM_CORES=$(NUM_CORES) SDC_FILE=$(abspath $(FUNC_SDC)) $(ORFS_TOOLS)
 
-.PHONY: synth floorplan place groute picture check-floorplan bench early ci clean xcheck tools-present
+.PHONY: synth floorplan place groute picture check-floorplan bench early ci clean xcheck tools-present signoff
 
 synth: $(SYNTH_NETLIST)
 
@@ -118,3 +118,10 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+
+# Whole sign-off of the base revision from a clean checkout, with the
+# project's own checks of the targets that the command does not measure
+signoff: final check-final xcheck
+	@echo "signoff: every check of $(SIGNOFF_CONFIG)"
+	bash scripts/signoff_step.sh $(SIGNOFF_OUT)/cowes_ser.log "PASS OPEN" \
+	  run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/cowes_ser
