@@ -33,3 +33,21 @@ Each row is one run of the flow. Slacks are at the slow corner with 5% OCV and 3
      - 186
      - not run
      - 18,056
+   * - 03
+     - ``783b708``
+     - detailed placement
+     - +4.9
+     - 0
+     - not run
+     - 
+     - not run
+     - 
+   * - 04
+     - ``a189539``
+     - GDS
+     - +26.8
+     - 0
+     - +2.7 (FF)
+     - 383 (adjusted capacity)
+     - 0
+     - 19,354

@@ -2,39 +2,44 @@
 
 Cowes-SER is the zero-copy gather serializer of one transmit engine of an RPC offload chip. It takes work requests, walks each object tree in host memory over a 512-bit AXI4 read master, encodes it into protocol-buffer wire format with eight encoder lanes, writes the inline bytes into a 128-beat staging buffer that the transmit DMA reads over a 512-bit AXI4 read slave, and streams a gather list of descriptors for each of eight queues. Byte fields longer than a programmable threshold stay in host memory as references. A register ring on its own 100 MHz clock sets the threshold and loads the schema table. The block is implemented flat in ASAP7 at 1.0 GHz with 18 SRAM macros.
 
-![Placed design](runs/images/02_placement.png)
+![Routed design](runs/images/04_final.png)
 
-The design is **not signed off**. It is placed on its floorplan and globally routed; the clock tree, detailed routing, GDS and the whole sign-off run are open (see Status).
+The design is **not signed off**. It is routed to GDS with setup and hold met in the flow's own timing, and its first whole sign-off run is recorded with its open items (see Status).
 
 ## Targets and results
 
-Figures come from the runs named, at commit `COMMIT`. Run records are in [runs/](runs/README.rst).
+Figures come from the runs named, at the commit that each run record gives. Run records are in [runs/](runs/README.rst). The bench figures come from the sign-off command's bench check at commit `bb8d303`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | WNS -68.7 ps, TNS -1,924 ps after placement, ideal clocks | 02 |
+| Core clock, setup | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | WNS +26.8 ps, TNS 0 (flow's own timing) | 04 |
+| Hold | at SS and FF, 8 ps uncertainty | +20.8 ps at SS, +2.7 ps at FF (flow's own timing), 10,840 hold cells | 04 |
 | Inline beats | 1,000 per kcycle | 1,000 | bench `test=workload` |
 | References | 1,000 per kcycle | 1,000 | bench `test=references` |
 | Scalar fields | 8,000 per kcycle at 8 lanes | 8,000 | bench `test=scalars` |
 | First descriptor | at most 13 cycles | 12 | bench `test=latency` |
-| Cells | about 50,000 | 88,281 after synthesis (27,135 registers) | 01 |
-| Utilization | 52% | 53.5% after placement | 02 |
-| Outline | 3:2, long edges north and south | core 327.7 x 218.4 um | 02 |
-| Scan chains | 16, at most 1,000 flops each | 16, up to 1,760 flops (missed) | 02 |
-| Global route overflow | none | 186 tracks on 176 gcell edges | 02 |
-| Hold at SS and FF, insertion delay 350 ps, SLVT 35%, IR drop 3% | | not measured yet | |
+| Core clock insertion delay | at most 350 ps | 340.1 ps at SS, 223.0 ps at FF | 04 |
+| SLVT share | at most 35% of cells | 3.2% | 04 |
+| Utilization | 52% | 52.8% (missed) | 04 |
+| Outline | 3:2, long edges north and south | core 335.4 x 223.6 um, die 339.7 x 227.9 um | 04 |
+| Edges | AXI4 master north, slave and descriptors south, requests and ring west | all 1,635 signal pins on their edges | 04 |
+| Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7 | 04 |
+| Cells | about 50,000 | 89,712 after synthesis, 27,566 registers (missed) | 01, 03 |
+| Scan chains | 16, at most 1,000 flops each | 16, up to 1,788 flops (missed) | 04 |
+| Router violations | none | none in the router's check | 04 |
+| IR drop | at most 3% per rail | not measured against the chip's feed points | |
 
 ## Status
 
-Closed: the specification, the reference model, the full-size RTL with all 18 macros, the testbench (twelve runs, all passing), the constraints of both modes, synthesis, and the flow through global placement and a first global route on the designed floorplan.
+Closed: the specification, the reference model, the full-size RTL with all 18 macros, the testbench (twelve runs passing, mutants caught within the bars, 99.6% of lines and 98.9% of branches covered), the constraints of both modes, synthesis, the layout flow to GDS on the designed floorplan, and CI.
 
-Open, with the reason in `signoff/pending` where sign-off judges it:
+Open, with the figure in `signoff/pending`:
 
-- Placed timing misses 1.0 GHz by 68.7 ps in the walker; RTL fixes are under way.
-- The design has 27,135 flops, so 15 core chains of at most 1,000 cannot hold them. Chains hold up to 2,000 flops.
-- The synthesized cell count is 76% over the planned 50,000 because of the walker's 16-beat struct pool and the write buffers.
-- Clock trees, hold repair, detailed routing, GDS, power and IR drop, and the whole sign-off run have not been run.
-- The page-boundary revision has not been started.
+- The design has 27,566 flops, so 15 core chains of at most 1,000 cannot hold them. Chains hold up to 1,788 flops.
+- The synthesized cell count is 79% over the planned 50,000, because of the walker's 16-beat struct pool and the write buffers.
+- Utilization ends at 52.8% after hold repair.
+- The items that the whole sign-off run leaves open are listed in `signoff/pending` with their figures.
+- The scan shift simulation through every chain, the chip's feed points for the IR drop, and the page-boundary revision have not been done.
 
 The block has one level, so flat timing across a hierarchy and a shared IR-drop budget between levels do not apply.
 
@@ -46,9 +51,9 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks, synthesis and the flow through global placement, the equivalence check of the placed netlist against the RTL, the early sign-off of the placed design, and the floorplan check, and ends with a line `N passed, M failed`. The build goes to `build/`.
+It runs the sign-off command's lock, design, bench and mutant checks, the four-state reset run, synthesis and the flow through global placement, the equivalence check of the placed netlist against the RTL, the early sign-off of the placed design, and the floorplan check, and ends with a line `N passed, M failed`. The build goes to `build/`.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make groute`, `make picture`, `make check-floorplan`, `make equiv`, `make early`, `make bench`.
+Other targets: `make synth`, `make floorplan`, `make place`, `make groute`, `make picture`, `make check-floorplan`, `make equiv`, `make early`, `make bench`, `make xcheck` (four-state reset run), `make final` (the flow to GDS and a DEF under `build/cowes_ser/final/`), `make check-final`, and `make signoff`, which rebuilds the level from a clean checkout and runs the whole sign-off command and the project's own checks.
 
 ## Documents
 
