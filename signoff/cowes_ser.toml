@@ -86,3 +86,31 @@ name = "desc_valid_without_reset"
 patch = "tests/faults/desc_valid_without_reset.patch"
 command = "make xcheck"
 says = "a valid or ready output is unknown"
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rlast", "m_axi_rresp[0]", "req_data[0]", "req_data[1]", "req_data[2]", "req_data[3]", "req_data[4]", "req_data[5]", "req_data[75]", "req_data[76]", "req_data[77]", "req_data[78]", "req_data[79]", "req_data[80]", "req_data[81]", "req_data[82]", "req_data[83]", "req_data[84]", "req_data[85]", "req_data[86]", "req_data[87]", "req_data[88]", "req_data[89]", "req_data[90]", "req_data[91]", "req_data[92]", "req_data[93]", "req_data[94]", "req_data[95]", "req_data[96]", "req_data[97]", "req_data[98]", "req_data[99]", "req_data[100]", "req_data[101]", "req_data[102]", "req_data[103]", "req_data[104]", "req_data[105]", "req_data[106]", "req_data[107]", "req_data[108]", "req_data[109]", "req_data[110]", "req_data[111]", "req_data[112]", "req_data[113]", "req_data[114]", "req_data[115]", "req_data[116]", "req_data[117]", "req_data[118]", "req_data[119]", "req_data[120]", "req_data[121]", "req_data[122]", "req_data[123]", "req_data[124]", "req_data[125]", "req_data[126]", "req_data[127]"]
+reason = "structs start on 64-byte boundaries and bits 127:75 of the request word are reserved, so those request bits are ignored; the master counts beats, so RLAST is not needed, and RRESP bit 0 only tells OKAY from EXOKAY, which pass alike"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]", "m_axi_araddr[5]", "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]"]
+reason = "every read starts on a 64-byte beat and no burst is longer than 16 beats, so the low address bits and the high length bits are always zero"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "the asynchronous resets reach only their own domain's two-flop synchronizer, which takes assertion and release"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.logic_rst_q", "u_ring_reset.logic_rst_q", "u_ring.u_fifo.rd_gray_q", "u_ring.u_fifo.wr_gray_q"]
+reason = "each domain's reset and the crossing FIFO's Gray pointers enter the other domain through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_fifo.g_entry[*].entry_q"]
+reason = "FIFO entries are written in the ring domain and read by the core only once the synchronized write pointer shows them, through a mux selected by the core's read pointer"
