@@ -15,7 +15,7 @@ module cowes_ser_tb;
   logic ring_rst_n = 1'b0;
 
   // Ports of the block
-  logic         req_valid;
+  logic         req_valid = 1'b0;
   logic         req_ready;
   logic [127:0] req_data;
   logic         m_axi_arvalid;

@@ -7,10 +7,10 @@ module cowes_tb_dma
   input  longint       cycle,
 
   input  logic         desc_valid,
-  output logic         desc_ready,
+  output logic         desc_ready = 1'b0,
   input  logic [127:0] desc_data,
 
-  output logic         s_axi_arvalid,
+  output logic         s_axi_arvalid = 1'b0,
   input  logic         s_axi_arready,
   output logic [12:0]  s_axi_araddr,
   output logic [7:0]   s_axi_arlen,
@@ -18,7 +18,7 @@ module cowes_tb_dma
   output logic [1:0]   s_axi_arburst,
   output logic [3:0]   s_axi_arid,
   input  logic         s_axi_rvalid,
-  output logic         s_axi_rready,
+  output logic         s_axi_rready = 1'b0,
   input  logic [511:0] s_axi_rdata,
   input  logic [1:0]   s_axi_rresp,
   input  logic         s_axi_rlast,

@@ -7,10 +7,10 @@ module cowes_tb_fabric
   input  longint       cycle,
 
   input  logic         m_axi_arvalid,
-  output logic         m_axi_arready,
+  output logic         m_axi_arready = 1'b0,
   input  logic [63:0]  m_axi_araddr,
   input  logic [7:0]   m_axi_arlen,
-  output logic         m_axi_rvalid,
+  output logic         m_axi_rvalid = 1'b0,
   input  logic         m_axi_rready,
   output logic [511:0] m_axi_rdata,
   output logic [1:0]   m_axi_rresp,

@@ -5,7 +5,7 @@ module cowes_tb_ring
   input  logic        clk,
   input  logic        rst_n,
 
-  output logic        ring_in_valid,
+  output logic        ring_in_valid = 1'b0,
   output logic [95:0] ring_in_flit,
   input  logic        ring_out_valid,
   input  logic [95:0] ring_out_flit
