@@ -51,3 +51,12 @@ Each row is one run of the flow. Slacks are at the slow corner with 5% OCV and 3
      - 383 (adjusted capacity)
      - 0
      - 19,354
+   * - 05
+     - ``a189539``
+     - sign-off
+     - +36.5
+     - 0
+     - -0.8 (FF)
+     - 
+     - 284 (M6.W.2)
+     - 19,074

@@ -4,7 +4,7 @@ Cowes-SER is the zero-copy gather serializer of one transmit engine of an RPC of
 
 ![Routed design](runs/images/04_final.png)
 
-The design is **not signed off**. It is routed to GDS with setup and hold met in the flow's own timing, and its first whole sign-off run is recorded with its open items (see Status).
+The design is **not signed off**. It is routed to GDS, and its first whole sign-off run (run 05) ended in SIGNOFF FAIL with 23 checks passed; what it left open is in Status and `signoff/pending`.
 
 ## Targets and results
 
@@ -12,8 +12,8 @@ Figures come from the runs named, at the commit that each run record gives. Run 
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | WNS +26.8 ps, TNS 0 (flow's own timing) | 04 |
-| Hold | at SS and FF, 8 ps uncertainty | +20.8 ps at SS, +2.7 ps at FF (flow's own timing), 10,840 hold cells | 04 |
+| Core clock, setup | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | +36.5 ps, every mode and corner | 05 |
+| Hold | at SS and FF, 8 ps uncertainty | -0.8 ps on one of 57,552 endpoints at FF (missed), 10,840 hold cells | 05, 04 |
 | Inline beats | 1,000 per kcycle | 1,000 | bench `test=workload` |
 | References | 1,000 per kcycle | 1,000 | bench `test=references` |
 | Scalar fields | 8,000 per kcycle at 8 lanes | 8,000 | bench `test=scalars` |
@@ -26,8 +26,10 @@ Figures come from the runs named, at the commit that each run record gives. Run 
 | Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7 | 04 |
 | Cells | about 50,000 | 89,712 after synthesis, 27,566 registers (missed) | 01, 03 |
 | Scan chains | 16, at most 1,000 flops each | 16, up to 1,788 flops (missed) | 04 |
-| Router violations | none | none in the router's check | 04 |
-| IR drop | at most 3% per rail | not measured against the chip's feed points | |
+| Router violations, LVS | none | none, LVS passes | 05 |
+| DRC | no class of error beyond a stock block's | 284 M6.W.2 maximum-width errors (missed) | 05 |
+| Clock skew, clock slew | sign-off's limits | 50.9 ps skew, 27.4 ps slew at typical | 05 |
+| IR drop | at most 3% per rail | 1.69% fed over every M9 pin shape; the chip's feed-point pitch is not modelled yet | 05 |
 
 ## Status
 
@@ -35,11 +37,13 @@ Closed: the specification, the reference model, the full-size RTL with all 18 ma
 
 Open, with the figure in `signoff/pending`:
 
+- DRC: 284 M6 shapes over the maximum width of 640 nm, not yet diagnosed.
+- Hold at FF misses by 0.8 ps on one input port path.
 - The design has 27,566 flops, so 15 core chains of at most 1,000 cannot hold them. Chains hold up to 1,788 flops.
 - The synthesized cell count is 79% over the planned 50,000, because of the walker's 16-beat struct pool and the write buffers.
 - Utilization ends at 52.8% after hold repair.
-- The items that the whole sign-off run leaves open are listed in `signoff/pending` with their figures.
-- The scan shift simulation through every chain, the chip's feed points for the IR drop, and the page-boundary revision have not been done.
+- The gate-level, structure and crossings failures of run 05 were fixed and pass when run alone; the fault check and `runs/signoff.csv` wait for the next whole run.
+- The scan shift simulation through every chain, the chip's feed points for the IR drop, coverage in CI, the RTL freeze and the page-boundary revision have not been done.
 
 The block has one level, so flat timing across a hierarchy and a shared IR-drop budget between levels do not apply.
 
