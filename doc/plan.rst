@@ -110,6 +110,8 @@ Memories
      - 8
      - one per queue
 
+The staging buffer counts a beat as held from the moment it enters a write slot, and a DMA read of a beat still in a slot waits one cycle while the slot writes it, so a descriptor can leave before its last beat reaches the macros.
+
 Every macro is single-port, reads in one cycle with 218 ps clock-to-output in its only (typical) view, and needs 50 ps of setup and hold on every input. Sign-off derates the typical views by 10%, so a read costs 240 ps of the cycle. All signal pins of a macro are on one vertical edge on M4. The kit ships no model for ``fakeram7_64x256`` and a model of the other three that ORs writes into the stored word, so the testbench carries its own models of all four.
 
 Clocks, resets and modes
@@ -135,7 +137,7 @@ The clocks are asynchronous. The crossings are the FIFO's Gray pointers through 
 
 Each reset is synchronized on both edges by two flops, so the ports close on a clock edge of their own domain. The handshake outputs close at the third edge after the reset falls, and the logic resets one edge later. Logic resets synchronously because no ASAP7 scan flop has an asynchronous reset. The minimum reset length of 100 ns covers the two synchronizers of the other domain (20 ns at 100 MHz), the port closing and the reset pipeline, with margin for the asynchronous phase.
 
-The modes are ``func`` and ``shift``. In ``shift`` both clock ports carry the 100 MHz tester clock and ``scan_en`` is 1. There are 16 scan chains: chain 15 on ``ring_clk`` and chains 0 to 14 on ``core_clk``, balanced, each at most 1,000 flops. Scan flops are ``SDFHx1``, which has only QN, so chains invert. The reset synchronizers stay out of the chains. Clock gates are ``ICGx1`` with SE tied to ``scan_en``.
+The modes are ``func`` and ``shift``. In ``shift`` both clock ports carry the 100 MHz tester clock and ``scan_en`` is 1. There are 16 scan chains: chain 15 on ``ring_clk`` and chains 0 to 14 on ``core_clk``, balanced and stitched by location after the first global placement. The plan's limit of 1,000 flops a chain cannot hold the 27,566 flops of the design, so chains hold up to 2,000 and the figure stands as missed (Design review, case I1). Scan flops are ``SDFHx1``, which has only QN, so chains invert. The reset synchronizers stay out of the chains. Clock gates are ``ICGx1`` with SE tied to ``scan_en``.
 
 Timing budgets
 --------------
