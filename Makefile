@@ -18,7 +18,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(BUILD)) \
   NUM_CORES=$(NUM_CORES) SDC_FILE=$(abspath $(FUNC_SDC)) $(ORFS_TOOLS)
 
-.PHONY: synth floorplan place groute picture check-floorplan bench early ci clean xcheck tools-present signoff
+.PHONY: synth floorplan place groute picture check-floorplan bench rates early ci clean xcheck tools-present signoff signoff-run signoff-rates
 
 synth: $(SYNTH_NETLIST)
 
@@ -69,6 +69,7 @@ check-floorplan: $(RESULTS)/3_place.def
 # Proof of the placed netlist against the RTL
 include tools/equiv.mk
 include tools/sim.mk
+include tools/scan.mk
 include flow/backend.mk
 
 # Sign-off checks that need no routed layout. Each run gets its own folder,
@@ -78,16 +79,30 @@ SIGNOFF_OUT := build/signoff
 SIGNOFF_ACCEPT := PASS OPEN PARTIAL
 PLACED_DEF := $(BUILD)/results/asap7/$(DESIGN)/base/3_place.def
 BENCH_CHECKS := lock,design,bench
-# Mutants join the bench checks once the bench passes.
+# Mutants join the bench checks once the bench passes, and coverage once
+# the RTL is frozen.
 CI_MUTANTS ?= 1
 ifeq ($(CI_MUTANTS),1)
-BENCH_CHECKS := $(BENCH_CHECKS),mutants
+BENCH_CHECKS := $(BENCH_CHECKS),mutants,coverage
 endif
 
 bench:
 	@echo "bench: sign-off checks $(BENCH_CHECKS)"
 	bash scripts/signoff_step.sh $(SIGNOFF_OUT)/ci_bench.log "$(SIGNOFF_ACCEPT)" \
 	  run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out $(SIGNOFF_OUT)/ci_bench
+
+# Rates and latency at the chosen lane count, from the bench figures of the
+# last sign-off run that ran the bench
+RATES_REPORT ?= $(SIGNOFF_OUT)/ci_bench/report.json
+RATES_CASES := $(wildcard tests/cases/check_rates/*.json)
+
+rates:
+	python3 scripts/check_rates.py --report $(RATES_REPORT) --top rtl/cowes_ser.sv
+	@for case in $(RATES_CASES); do \
+	  echo "rates: the bad case $$case must fail"; \
+	  python3 scripts/check_rates.py --report $$case --top rtl/cowes_ser.sv; status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "rates: $$case gave $$status, not 1"; exit 1; fi; \
+	done
 
 early: $(RESULTS)/3_place.def
 	@echo "early: constraints and taps of the placed design"
@@ -98,7 +113,7 @@ early: $(RESULTS)/3_place.def
 # Every step runs even after a failure, so that the summary counts all of
 # them. After a failed placement the later steps take the DEF as it stands,
 # to avoid placing again in each of them.
-CI_STEPS := bench xcheck place equiv early check-floorplan
+CI_STEPS := bench rates xcheck place equiv early check-floorplan
 
 ci:
 	@passed=0; failed=0; keep=""; \
@@ -120,8 +135,29 @@ clean:
 	rm -rf $(BUILD)
 
 # Whole sign-off of the base revision from a clean checkout, with the
-# project's own checks of the targets that the command does not measure
-signoff: final check-final xcheck
+# project's own checks of the targets that the command does not measure.
+# Every step runs even after a failure, and the run is recorded.
+SIGNOFF_STEPS := final check-final check-feed scan-shift xcheck signoff-run signoff-rates
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: make $$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    result=passed; passed=$$((passed + 1)); \
+	  else \
+	    result=failed; failed=$$((failed + 1)); \
+	  fi; \
+	  echo "signoff: $$step $$result in $$(($$(date +%s) - start)) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+signoff-run: $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).gds
 	@echo "signoff: every check of $(SIGNOFF_CONFIG)"
 	bash scripts/signoff_step.sh $(SIGNOFF_OUT)/cowes_ser.log "PASS OPEN" \
-	  run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/cowes_ser
+	  run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT)/cowes_ser
+
+signoff-rates:
+	$(MAKE) --no-print-directory rates RATES_REPORT=$(SIGNOFF_OUT)/cowes_ser/report.json

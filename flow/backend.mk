@@ -7,7 +7,7 @@ FINAL := $(BUILD)/final
 LATER_THAN_CTS := $(RESULTS)/5_1_grt* $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route* $(RESULTS)/6_*
 LATER_THAN_GRT := $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route* $(RESULTS)/6_*
 
-.PHONY: cts grt route final check-final check-final-cases final-pictures
+.PHONY: cts grt route final check-final check-final-cases check-feed final-pictures
 
 cts: $(RESULTS)/4_cts.def
 
@@ -39,7 +39,7 @@ $(RESULTS)/5_route.def: $(RESULTS)/5_1_grt.def flow/route_done.tcl flow/fill_don
 # Final database, parasitics and reports at each corner
 $(RESULTS)/6_final.def: $(RESULTS)/5_route.def flow/final_done.tcl
 	rm -f $(RESULTS)/6_*
-	$(BACKEND) do-finish
+	$(BACKEND) do-finish CORNERS="slow typ fast"
 	test -s $@
 
 # GDS merge of the cells, the macros and the routed design
@@ -60,7 +60,7 @@ $(FINAL)/$(DESIGN).gds: $(RESULTS)/6_final.gds
 # Targets that sign-off does not measure. Each check must pass on the final
 # design and reject each of its bad cases with status 1.
 LEF_DIR ?= $(FLOW_HOME)/platforms/asap7/lef
-CHECK_INSERTION := python3 scripts/check_insertion.py --config flow/config.mk --report
+CHECK_INSERTION := python3 scripts/check_insertion.py --config flow/config.mk --corners slow,typ,fast --report
 CHECK_FINAL := python3 scripts/check_final.py --lef-dir $(LEF_DIR) --config flow/config.mk --def
 INSERTION_CASES := $(wildcard tests/cases/check_insertion/*.tsv)
 FINAL_CASES := $(wildcard tests/cases/check_final/*.def)
@@ -81,6 +81,18 @@ check-final-cases:
 	  if [ $$status -ne 1 ]; then echo "check-final: $$case gave $$status, not 1"; exit 1; fi; \
 	done
 	@echo "check-final: every bad case was rejected"
+
+# The committed feed points must match the M9 straps of the final design
+FEED_POINTS := python3 scripts/feed_points.py --output signoff/cowes_ser_feed.toml --check --def
+FEED_CASES := $(wildcard tests/cases/feed_points/*.def)
+
+check-feed: $(FINAL)/$(DESIGN).def
+	$(FEED_POINTS) $(FINAL)/$(DESIGN).def
+	@for case in $(FEED_CASES); do \
+	  echo "check-feed: the bad case $$case must fail"; \
+	  $(FEED_POINTS) $$case; status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "check-feed: $$case gave $$status, not 1"; exit 1; fi; \
+	done
 
 # Pictures of the global route's congestion and of the routed design
 PICTURE := $(ORFS) run RUN_SCRIPT=$(abspath flow/stage_picture.tcl) RUN_LOG_NAME_STEM=stage_picture \

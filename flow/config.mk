@@ -25,6 +25,8 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+# The final report adds the typical corner, for the insertion delay there.
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export LAYER_PARASITICS_FILE = $(COWES_FLOW)/layer_rc.tcl
 
 # Floorplan size

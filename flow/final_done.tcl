@@ -4,7 +4,7 @@ source [file join $::env(COWES_ROOT) flow timing_report.tcl]
 
 # Read the extracted parasitics for each corner, so that each corner is
 # timed on them as sign-off times it
-foreach scene {slow fast} {
+foreach scene $::env(CORNERS) {
   read_spef -corner $scene $::env(RESULTS_DIR)/6_final.spef
 }
 

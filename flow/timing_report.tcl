@@ -35,7 +35,7 @@ proc cowes_write_insertion {clock file} {
   puts $channel "corner\tkind\tpin\tearly_ps\tlate_ps"
   set worst {0 ""}
   set counts {}
-  foreach scene {slow fast} {
+  foreach scene $::env(CORNERS) {
     foreach sink [cowes_clock_sinks $clock] {
       lassign $sink pin kind
       set arrival [cowes_clock_arrival $pin $scene]

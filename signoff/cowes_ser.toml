@@ -1,6 +1,6 @@
 # Cowes-SER sign-off configuration
 
-include = "signoff/cowes_ser.limits.toml"
+include = ["signoff/cowes_ser.limits.toml", "signoff/cowes_ser_feed.toml"]
 design = "design.json"
 
 [files]
