@@ -31,9 +31,9 @@ export LAYER_PARASITICS_FILE = $(COWES_FLOW)/layer_rc.tcl
 
 # Floorplan size
 export COWES_UTILIZATION = 0.52
-# Scan flops, placement repair and the tree add to the synthesized area.
-# The first placement grew it by 23% (runs, first placement).
-export COWES_SCAN_TREE_REPAIR = 0.25
+# Scan flops, repair, the tree and hold repair add to the synthesized area.
+# The first routed design grew it by 30% (runs, first full pass).
+export COWES_SCAN_TREE_REPAIR = 0.30
 export COWES_ASPECT = 1.5
 export COWES_DIE_MARGIN = 2
 export PRE_FLOORPLAN_TCL = $(COWES_FLOW)/size_floorplan.tcl

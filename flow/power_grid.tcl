@@ -17,8 +17,10 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 20.0 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # Space the cuts of the stacks through M6 and M7, whose default arrays are
-# too dense for the V6 spacing rule.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# too dense for the V6 spacing rule. Keep the stacks to seven rows, because
+# a stack as tall as the 1.6 um M8 strap leaves an M6 pad over the 640 nm
+# maximum width of M6 (rule M6.W.2).
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 7
 # Space the M8 to M9 cuts likewise, for the GDS wire check.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 

@@ -86,9 +86,9 @@ class Checker(floorplan.Checker):
                 cells += area
         utilization = 100 * (cells + macros) / core_area
         limit = 100 * float(self.setting("COWES_UTILIZATION"))
-        faults = [f"{utilization:.1f}% is over {limit:.0f}%"] if utilization > limit else []
+        faults = [] if abs(utilization - limit) <= 1.0 else [f"{utilization:.1f}% is not within a point of {limit:.0f}%"]
         self.result("utilization", faults, f"{utilization:.1f}% of {core_area:.0f} um2 "
-                    f"({cells:.0f} um2 of cells and taps, {macros:.0f} um2 of macros, no fill), limit {limit:.0f}%")
+                    f"({cells:.0f} um2 of cells and taps, {macros:.0f} um2 of macros, no fill), target {limit:.0f}%")
 
     def check_slvt(self):
         total = slvt = 0

@@ -20,6 +20,8 @@ MACRO_ORIENTATIONS = {"N", "FN"}
 TOP_SIGNAL_LAYER = 7
 BUFFER_PATTERNS = ["BUF*", "INV*", "HB*"]
 CLOCK_GATE_PATTERNS = ["ICG*"]
+# Points of utilization that the tree and hold repair add after placement
+PLACED_GROWTH = 3.0
 
 
 class Failure(Exception):
@@ -249,7 +251,9 @@ class Checker:
                 cells += area
         utilization = 100 * (cells + macros) / core_area
         target = 100 * float(self.setting("COWES_UTILIZATION"))
-        faults = [] if abs(utilization - target) <= 1.0 else [f"{utilization:.1f}% is not within a point of {target:.0f}%"]
+        # The tree and hold repair still add about two points after placement.
+        low = target - PLACED_GROWTH
+        faults = [] if low <= utilization <= target else [f"{utilization:.1f}% is not between {low:.0f}% and {target:.0f}%"]
         self.result("utilization", faults,
                     f"{utilization:.1f}% of {core_area:.0f} um2 ({cells:.0f} um2 of cells, {macros:.0f} um2 of macros)")
 
