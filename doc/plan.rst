@@ -170,7 +170,7 @@ A request for an unnested one-beat object must give its first descriptor within 
 Floorplan
 ---------
 
-Utilization is the area of standard cells and macros over the core area, the figure that OpenROAD and sign-off report. The macros take 20,269 um2. The core is sized from the synthesized standard-cell area plus 25% for scan, clock tree and repair (the first placement grew it by 23%), at 52% and 3:2 with the long edges north and south; the die adds a 2 um margin. The run records give the figures of each synthesis.
+Utilization is the area of standard cells and macros over the core area, the figure that OpenROAD and sign-off report. The macros take 20,269 um2. The core is sized from the synthesized standard-cell area plus 30% for scan, clock tree, timing repair and hold repair (the first routed design grew it by 30%), at 52% and 3:2 with the long edges north and south; the die adds a 2 um margin. The run records give the figures of each synthesis.
 
 Channel widths come from net counts. The vertical layers M3, M5 and M7 give about 64 tracks per um, of which about 60% are usable, so a channel needs one um for every 38 nets that cross a horizontal cut through it. A descriptor bank pair facing one channel sends 534 nets through it (two 128-bit write buses, two read buses and control), which needs about 14 um. The staging block shares one 512-bit write bus between its two banks and reads through a mux below them, so a cut through its channel carries about 1,040 nets and needs about 27 um.
 
@@ -181,9 +181,11 @@ Pins follow the data. The AXI4 master is on the north edge, with ``m_axi_rdata``
 Power and clock plan
 --------------------
 
-Standard-cell rails are on M1 and M2, straps on M5 over the rows and over every macro to reach its M4 supply pins, and a mesh on M8 and M9 that only power uses. Signals route on M1 to M7. The static drop limit is 3% of the supply on each rail, with 1.2 mW for each 256x128 macro and 0.8 mW for every other macro added to the workload's power. The feed points model the chip grid reaching the block's M9 straps, on the pitch that Integration states.
+Standard-cell rails are on M1 and M2, straps on M5 over the rows and over every macro to reach its M4 supply pins, and a mesh on M8 and M9 that only power uses (1.6 um straps on a 20 um pitch). Signals route on M1 to M7. The via stacks from M5 to M8 are held to seven cuts in height, because a stack as tall as the M8 strap leaves an M6 pad wider than the 640 nm that M6 allows.
 
-The ``core_clk`` tree is fed from the west edge at mid-height. Its insertion delay to every sink, the SRAM clock pins included, is at most 350 ps at every corner. The SRAM clock pins are taken from the register tree about 40 ps ahead of the registers that write them, because a scan flop's clock-to-output at FF is 18 to 25 ps short of the 50 ps macro hold plus 8 ps of uncertainty. Clock buffers may be SLVT, but SLVT cells stay at or below 35% of all cells.
+The static drop limit is 3% of the supply on each rail, with 1.2 mW for each 256x128 macro and 0.8 mW for every other macro added to the workload's power. The drop is computed with feed points only where the chip grid reaches the block's M9 straps, 50 um apart on each rail as Integration states, with the VSS points offset by half a pitch from the VDD points. ``scripts/feed_points.py`` writes them from the final DEF into ``signoff/cowes_ser_feed.toml``, and ``make check-feed`` fails when that file no longer matches the straps.
+
+The ``core_clk`` tree is fed from the west edge at mid-height. Its insertion delay to every sink, the SRAM clock pins included, is at most 350 ps at SS, TT and FF, which the final report measures at each corner. The SRAM clock pins are taken from the register tree about 40 ps ahead of the registers that write them, because a scan flop's clock-to-output at FF is 18 to 25 ps short of the 50 ps macro hold plus 8 ps of uncertainty. Clock buffers may be SLVT, but SLVT cells stay at or below 35% of all cells.
 
 Size
 ----
@@ -215,4 +217,6 @@ Hold repair, the clock tree and timing repair come on top at layout, about 5,000
 Page-boundary change
 --------------------
 
-A later functional change splits a reference that crosses a 4 KB page boundary into page-bounded descriptors. It touches only the builder's reference stage and bank write select. To fit within 400 cells on the frozen layout, the builder registers each reference's address and length one cycle before the bank write, that stage keeps at least 300 ps of setup slack at SS and the write select 150 ps, and clusters of spare gates are placed beside the builder in the bank channels after global placement.
+A later functional change splits a reference that crosses a 4 KB page boundary into page-bounded descriptors. It touches only the builder's reference stage and bank write select. To fit within 400 cells on the frozen layout, the builder registers each reference's address and length one cycle before the bank write, and that stage keeps at least 300 ps of setup slack at SS and the write select 150 ps. Every layout stage from the clock tree on reports both slacks.
+
+Eight clusters of 24 spare gates (4 ``INVx1``, 5 ``NAND2x1``, 5 ``NOR2x1``, 4 ``AO22x1``, 3 ``XOR2x1`` and 3 ``BUFx2``, inputs tied low) are placed with the scan chains after the first global placement. Four sit among the builder's cells, one for each quarter of them by height, and four in the channels between facing descriptor banks. They are kept from repair and sizing, so the change can use them without moving other cells.

@@ -218,5 +218,6 @@ close $channel
 
 report_leads $::env(REPORTS_DIR)/sram_leads_repaired.txt
 cowes_stage_summary cts
+cowes_builder_slack cts
 cowes_write_insertion core_clk $::env(REPORTS_DIR)/insertion_cts.tsv
 write_def $::env(RESULTS_DIR)/4_cts.def

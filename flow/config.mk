@@ -67,7 +67,7 @@ export POST_PDN_TCL = $(COWES_FLOW)/floorplan_done.tcl
 
 # Scan
 export POST_FLOORPLAN_TCL = $(COWES_FLOW)/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(COWES_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(COWES_FLOW)/global_place_done.tcl
 export COWES_SCAN_FLOP = SDFHx1_ASAP7_75t_R
 export COWES_PLAIN_FLOPS = DFFHQN*
 export COWES_SCAN_EXCLUDE = u_*_reset.u_sync.*
@@ -79,6 +79,19 @@ export COWES_SCAN_MAX_FLOPS = 2000
 export COWES_SCAN_ENABLE_FANOUT = 64
 export COWES_SCAN_ENABLE_SLEW_MARGIN = 20
 export COWES_PORT_BUFFER = BUFx2_ASAP7_75t_R
+
+# Spare gates for the page-boundary change: four clusters among the
+# builder's cells and one in each channel between facing descriptor banks,
+# placed with the scan chains after the first global placement
+export COWES_SPARE_NEAR = u_emitter.u_builder.*
+export COWES_SPARE_BUILDER_CLUSTERS = 4
+export COWES_SPARE_CELLS = INVx1 4 NAND2x1 5 NOR2x1 5 AO22x1 4 XOR2x1 3 BUFx2 3
+export COWES_SPARE_TIE_FANOUT = 24
+export COWES_SPARE_VT = R
+# Setup slack (ps) that the builder's reference stage and bank write select
+# keep at the slow corner for that change
+export COWES_REFERENCE_SLACK = 300
+export COWES_SELECT_SLACK = 150
 
 # Placement. At 0.60 the walker's logic below the length store packed
 # tight enough to overflow the global route by 110 tracks, at 0.55 by 64.

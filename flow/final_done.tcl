@@ -9,6 +9,7 @@ foreach scene $::env(CORNERS) {
 }
 
 cowes_stage_summary final
+cowes_builder_slack final
 cowes_hold_profile fast $::env(REPORTS_DIR)/hold_profile_final.txt
 cowes_write_insertion core_clk $::env(REPORTS_DIR)/insertion_final.tsv
 foreach scene {slow fast} {

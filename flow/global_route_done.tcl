@@ -12,6 +12,7 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 
 cowes_stage_summary grt
+cowes_builder_slack grt
 cowes_hold_profile fast $::env(REPORTS_DIR)/hold_profile_grt.txt
 cowes_write_insertion core_clk $::env(REPORTS_DIR)/insertion_grt.tsv
 report_checks -path_delay max -scenes slow -group_path_count 10 -format end > $::env(REPORTS_DIR)/setup_grt.txt

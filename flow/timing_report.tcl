@@ -152,3 +152,36 @@ proc cowes_hold_profile {scene file} {
   }
   close $channel
 }
+
+# Worst setup slack at the slow corner from one group of registers
+proc cowes_slack_from {patterns} {
+  set cells {}
+  foreach pattern $patterns {
+    lappend cells {*}[get_cells $pattern]
+  }
+  if {![llength $cells]} {
+    error "slack_from: no register matches $patterns"
+  }
+  with_output_to_variable text {
+    report_checks -path_delay max -scenes slow -from $cells -format end -group_path_count 1
+  }
+  foreach line [split $text \n] {
+    if {[regexp {^\S+\s+(?:\(\S+\)\s+)?[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+)} $line -> slack]} {
+      return $slack
+    }
+  }
+  error "slack_from: no path from $patterns"
+}
+
+# Setup slack kept for the page-boundary change: the builder's reference
+# stage and its bank write select
+proc cowes_builder_slack {stage} {
+  set reference [cowes_slack_from {u_emitter.u_builder.g_entry*.ref_addr_q* u_emitter.u_builder.g_entry*.ref_bytes_q*}]
+  set select [cowes_slack_from {u_emitter.u_builder.read_ptr_q* u_emitter.u_builder.entry_valid_q* u_emitter.u_builder.g_entry*.queue_q*}]
+  puts [format "%s: builder reference stage setup slack %.1f ps (plan %d)" $stage $reference $::env(COWES_REFERENCE_SLACK)]
+  puts [format "%s: builder bank write select setup slack %.1f ps (plan %d)" $stage $select $::env(COWES_SELECT_SLACK)]
+  set channel [open $::env(REPORTS_DIR)/builder_slack_$stage.txt w]
+  puts $channel "reference_stage_ps $reference"
+  puts $channel "write_select_ps $select"
+  close $channel
+}
