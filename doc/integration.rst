@@ -65,7 +65,9 @@ The node passes flits with one ``ring_clk`` cycle of delay and takes those whose
 Power
 -----
 
-The block has one supply, VDD, and one ground, VSS, both reached on the M9 straps of its mesh. M8 and M9 carry only power; signals stay on M1 to M7. The static drop in the block is held to 3% of the supply with the chip's grid modelled as feed points on the M9 straps at a pitch of about 50 um. If your grid reaches the block at a coarser pitch, the drop rises, and the share of the 3% between chip and block must be agreed.
+The block has one supply, VDD, and one ground, VSS, both reached on the M9 straps of its mesh. M8 and M9 carry only power; signals stay on M1 to M7. The static drop in the block is held to 3% of the supply with the chip's grid modelled as feed points on the M9 straps, 50 um apart on each rail in rows centred on the block, with each VSS point 25 um east of a VDD point (``signoff/cowes_ser_feed.toml``). Your grid must reach the block at least that densely. At a coarser pitch the drop rises, and the share of the 3% between chip and block must be agreed.
+
+The M9 straps are 1.8 um wide, one of each rail every 10 um, running north to south over the whole core. The M8 straps below them run east to west on the same pitch.
 
 Pin order
 ---------

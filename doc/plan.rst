@@ -181,7 +181,7 @@ Pins follow the data. The AXI4 master is on the north edge, with ``m_axi_rdata``
 Power and clock plan
 --------------------
 
-Standard-cell rails are on M1 and M2, straps on M5 over the rows and over every macro to reach its M4 supply pins, and a mesh on M8 and M9 that only power uses (1.6 um straps on a 20 um pitch). Signals route on M1 to M7. The via stacks from M5 to M8 are held to seven cuts in height, because a stack as tall as the M8 strap leaves an M6 pad wider than the 640 nm that M6 allows.
+Standard-cell rails are on M1 and M2, straps on M5 over the rows and over every macro to reach its M4 supply pins, and a mesh on M8 and M9 that only power uses (1.8 um straps of each rail every 10 um, because M9 is thin and the chip feeds it only at points). Signals route on M1 to M7. The via stacks from M5 to M8 are held to seven cuts in height, because a stack as tall as the M8 strap leaves an M6 pad wider than the 640 nm that M6 allows.
 
 The static drop limit is 3% of the supply on each rail, with 1.2 mW for each 256x128 macro and 0.8 mW for every other macro added to the workload's power. The drop is computed with feed points only where the chip grid reaches the block's M9 straps, 50 um apart on each rail as Integration states, with the VSS points offset by half a pitch from the VDD points. ``scripts/feed_points.py`` writes them from the final DEF into ``signoff/cowes_ser_feed.toml``, and ``make check-feed`` fails when that file no longer matches the straps.
 

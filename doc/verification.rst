@@ -130,6 +130,21 @@ Runs
      - One queue with 25% ``desc_ready`` stalls, then all banks filled while ``desc_ready`` is low, then 72 one-row objects sent 10 to 30 cycles apart while the DMA holds its reads, then stalls on every port
      - Descriptors leave in every cycle that ``desc_ready`` is high, and banks leave in turn once all hold descriptors (Descriptor stream). While reads are held, the descriptors describe at most 128 span beats, because the aligner must wait on a held beat (Staging buffer and AXI4 read slave).
 
+Coverage and mutants
+--------------------
+
+CI runs the sign-off command's bench, mutant and coverage checks on every landing. At the frozen RTL the bench covers 99.9% of lines and 99.2% of branches (bar 90%), and catches 30 of 30 drawn mutants and 19 of 20 in control logic.
+
+Scan shift
+----------
+
+``tb/cowes_scan_tb.sv`` shifts the routed netlist in the ``shift`` mode: both clock ports take one 100 MHz tester clock, ``scan_en`` is 1 and both resets are held. Each of the 16 chains gets a random bit a cycle at ``scan_in``, and ``scan_out`` must give the bit that went in exactly the chain's length earlier, inverted when the length is odd, because every ``SDFHx1`` inverts. The lengths come from the chain report that the stitching step writes. Any unknown at an output once its chain is full is a failure. ``make scan-shift`` runs it on the kit's cell models and then on a copy of the netlist in which one flop's scan input is tied low (``tests/cases/scan_shift``), which must fail.
+
+Rates at the chosen lane count
+------------------------------
+
+The sign-off command judges the inline beat rate, the reference rate and the first-descriptor time. ``make rates`` also reads the scalar field rate from the same run's figures and holds it to 1,000 times ``NUM_LANES``, as read from the top-level RTL. A report with the scalar rate of four lanes must fail it.
+
 Readings of the specification
 -----------------------------
 

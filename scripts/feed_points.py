@@ -2,6 +2,7 @@
 # Feed points of the chip's grid on the block's M9 straps
 
 import argparse
+import math
 import re
 import sys
 
@@ -38,16 +39,19 @@ def read_straps(path, layer):
     return size, straps
 
 
-def feed_points(straps, size, pitch, offset):
-    """Take the strap nearest each column of a grid of the given pitch, and points along it."""
+def feed_points(straps, size, pitch, shift):
+    """Take the strap nearest each column of a grid centred on the die, and points along it."""
+    columns = math.ceil(size[0] / pitch)
+    rows = math.ceil(size[1] / pitch)
+    x0 = (size[0] - pitch * (columns - 1) - pitch / 2) / 2 + shift
+    y0 = (size[1] - pitch * (rows - 1)) / 2
     points = []
-    columns = [offset + pitch * index for index in range(int(size[0] / pitch) + 1) if offset + pitch * index < size[0]]
-    rows = [offset + pitch * index for index in range(int(size[1] / pitch) + 1) if offset + pitch * index < size[1]]
-    for column in columns:
-        x, low, high = min(straps, key=lambda strap: abs(strap[0] - column))
-        for row in rows:
-            if low <= row <= high:
-                points.append((x, row))
+    for column in range(columns):
+        x, low, high = min(straps, key=lambda strap: abs(strap[0] - (x0 + pitch * column)))
+        for row in range(rows):
+            y = y0 + pitch * row
+            if low <= y <= high:
+                points.append((x, y))
     return sorted(set(points))
 
 
@@ -70,10 +74,11 @@ def main():
         print(f"feed_points: cannot write: {error}")
         return 2
 
-    # Interleave the rails: VSS sits half a pitch from VDD in both directions.
+    # Stagger the rails in rows centred on the die: each VSS point sits half
+    # a pitch east of a VDD point.
     lines = [HEADER.format(pitch=arguments.pitch).rstrip("\n"), "[power]"]
-    for net, offset in (("VDD", arguments.pitch / 2), ("VSS", arguments.pitch)):
-        points = feed_points(straps[net], size, arguments.pitch, offset)
+    for net, shift in (("VDD", 0.0), ("VSS", arguments.pitch / 2)):
+        points = feed_points(straps[net], size, arguments.pitch, shift)
         print(f"feed_points: {net}: {len(points)} points on {len(straps[net])} straps")
         entries = ", ".join(f'["{arguments.layer}", {x:.3f}, {y:.3f}]' for x, y in points)
         lines.append(f"sources.{net} = [{entries}]")

@@ -2,5 +2,5 @@
 # rail, as the integration notes state. Written by scripts/feed_points.py
 # from the final DEF; make check-feed fails when this file is out of date.
 [power]
-sources.VDD = [["M9", 16.160, 25.000], ["M9", 16.160, 75.000], ["M9", 16.160, 125.000], ["M9", 16.160, 175.000], ["M9", 16.160, 225.000], ["M9", 76.160, 25.000], ["M9", 76.160, 75.000], ["M9", 76.160, 125.000], ["M9", 76.160, 175.000], ["M9", 76.160, 225.000], ["M9", 116.160, 25.000], ["M9", 116.160, 75.000], ["M9", 116.160, 125.000], ["M9", 116.160, 175.000], ["M9", 116.160, 225.000], ["M9", 176.160, 25.000], ["M9", 176.160, 75.000], ["M9", 176.160, 125.000], ["M9", 176.160, 175.000], ["M9", 176.160, 225.000], ["M9", 216.160, 25.000], ["M9", 216.160, 75.000], ["M9", 216.160, 125.000], ["M9", 216.160, 175.000], ["M9", 216.160, 225.000], ["M9", 276.160, 25.000], ["M9", 276.160, 75.000], ["M9", 276.160, 125.000], ["M9", 276.160, 175.000], ["M9", 276.160, 225.000], ["M9", 316.160, 25.000], ["M9", 316.160, 75.000], ["M9", 316.160, 125.000], ["M9", 316.160, 175.000], ["M9", 316.160, 225.000]]
-sources.VSS = [["M9", 46.160, 50.000], ["M9", 46.160, 100.000], ["M9", 46.160, 150.000], ["M9", 46.160, 200.000], ["M9", 106.160, 50.000], ["M9", 106.160, 100.000], ["M9", 106.160, 150.000], ["M9", 106.160, 200.000], ["M9", 146.160, 50.000], ["M9", 146.160, 100.000], ["M9", 146.160, 150.000], ["M9", 146.160, 200.000], ["M9", 206.160, 50.000], ["M9", 206.160, 100.000], ["M9", 206.160, 150.000], ["M9", 206.160, 200.000], ["M9", 246.160, 50.000], ["M9", 246.160, 100.000], ["M9", 246.160, 150.000], ["M9", 246.160, 200.000], ["M9", 306.160, 50.000], ["M9", 306.160, 100.000], ["M9", 306.160, 150.000], ["M9", 306.160, 200.000]]
+sources.VDD = [["M9", 9.160, 15.020], ["M9", 9.160, 65.020], ["M9", 9.160, 115.020], ["M9", 9.160, 165.020], ["M9", 9.160, 215.020], ["M9", 59.160, 15.020], ["M9", 59.160, 65.020], ["M9", 59.160, 115.020], ["M9", 59.160, 165.020], ["M9", 59.160, 215.020], ["M9", 109.160, 15.020], ["M9", 109.160, 65.020], ["M9", 109.160, 115.020], ["M9", 109.160, 165.020], ["M9", 109.160, 215.020], ["M9", 159.160, 15.020], ["M9", 159.160, 65.020], ["M9", 159.160, 115.020], ["M9", 159.160, 165.020], ["M9", 159.160, 215.020], ["M9", 209.160, 15.020], ["M9", 209.160, 65.020], ["M9", 209.160, 115.020], ["M9", 209.160, 165.020], ["M9", 209.160, 215.020], ["M9", 259.160, 15.020], ["M9", 259.160, 65.020], ["M9", 259.160, 115.020], ["M9", 259.160, 165.020], ["M9", 259.160, 215.020], ["M9", 309.160, 15.020], ["M9", 309.160, 65.020], ["M9", 309.160, 115.020], ["M9", 309.160, 165.020], ["M9", 309.160, 215.020]]
+sources.VSS = [["M9", 34.160, 15.020], ["M9", 34.160, 65.020], ["M9", 34.160, 115.020], ["M9", 34.160, 165.020], ["M9", 34.160, 215.020], ["M9", 84.160, 15.020], ["M9", 84.160, 65.020], ["M9", 84.160, 115.020], ["M9", 84.160, 165.020], ["M9", 84.160, 215.020], ["M9", 134.160, 15.020], ["M9", 134.160, 65.020], ["M9", 134.160, 115.020], ["M9", 134.160, 165.020], ["M9", 134.160, 215.020], ["M9", 184.160, 15.020], ["M9", 184.160, 65.020], ["M9", 184.160, 115.020], ["M9", 184.160, 165.020], ["M9", 184.160, 215.020], ["M9", 234.160, 15.020], ["M9", 234.160, 65.020], ["M9", 234.160, 115.020], ["M9", 234.160, 165.020], ["M9", 234.160, 215.020], ["M9", 284.160, 15.020], ["M9", 284.160, 65.020], ["M9", 284.160, 115.020], ["M9", 284.160, 165.020], ["M9", 284.160, 215.020], ["M9", 334.160, 15.020], ["M9", 334.160, 65.020], ["M9", 334.160, 115.020], ["M9", 334.160, 165.020], ["M9", 334.160, 215.020]]
