@@ -177,3 +177,13 @@ Found in implementation
      - minor
      - ``NUM_LANES`` stays at 8, and the count stands as missed. It is within the sign-off size limit.
      - run 01
+   * - I3
+     - Fed only at the chip's points 50 um apart, the plan's mesh of 1.6 um M8 and M9 straps on a 20 um pitch drops 4.3% on VDD and 5.4% on VSS, because M9 has 0.4 ohm a square.
+     - serious
+     - Straps of 1.8 um for each rail every 10 um, and feed rows centred on the block. The drop is 2.5% on VDD and 1.8% on VSS.
+     - ir check, run 06
+   * - I4
+     - With the dense mesh, the builder's bank write select keeps 92 ps of setup slack against the 150 ps that the page-boundary change needs, because the mesh's via stacks take M6 and M7 tracks on the way to the far banks.
+     - serious
+     - None yet. The figure is listed, and the change must close it on the frozen layout or lengthen the select by a stage.
+     - builder slack report, run 06
