@@ -60,3 +60,21 @@ Each row is one run of the flow. Slacks are at the slow corner with 5% OCV and 3
      - 
      - 284 (M6.W.2)
      - 19,074
+   * - 06
+     - ``2b8d733``
+     - GDS
+     - +18.6
+     - 0
+     - +3.0 (FF)
+     - 296 (adjusted capacity)
+     - 0
+     - 19,103
+   * - 07
+     - ``2b8d733``
+     - sign-off (PASS)
+     - +27.6
+     - 0
+     - +2.5 (FF)
+     - 
+     - 0
+     - 18,821
