@@ -64,6 +64,8 @@ The project's own checks gave:
    scan-shift: the broken chain was found
    check_rates: bench_scalar_fields_per_kcycle: ok, 8000 against at least 8000
 
+The SRAM inputs hold with 15.9 ps at FF and 88.3 ps at SS by the flow's final figures. Before hold repair only register inputs missed (1,056 data and 513 scan inputs), none at an SRAM, so taking the SRAM clock pins early did its work (review case B2).
+
 Still missed
 ------------
 
