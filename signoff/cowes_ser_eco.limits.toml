@@ -85,3 +85,13 @@ min = 1000
 [[goal]]
 figure = "bench_first_descriptor_cycles"
 max = 13
+
+# Scalar field rate at the frozen lane count of 8
+[[goal]]
+figure = "bench_scalar_fields_per_kcycle"
+min = 8000
+
+# Outline frozen at RTL freeze: 52% utilization at 3:2
+[[goal]]
+figure = "die_area_um2"
+max = 78900
