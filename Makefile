@@ -28,11 +28,12 @@ place: $(RESULTS)/3_place.def
 
 groute: $(RESULTS)/5_1_groute.def
 
-$(RESULTS)/2_floorplan.def: $(SYNTH_NETLIST) $(FUNC_SDC) $(FLOW_FILES)
+$(RESULTS)/2_floorplan.def: $(SYNTH_NETLIST) $(FUNC_SDC) constraints/signoff_path.tcl $(FLOW_FILES)
 	@mkdir -p $(RESULTS)
 	rm -f $(RESULTS)/1_* $(RESULTS)/2_* $(RESULTS)/3_* $(RESULTS)/5_*
 	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
 	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
+	cp constraints/signoff_path.tcl $(RESULTS)/
 	$(ORFS) do-1_synth do-floorplan
 
 $(RESULTS)/3_place.def: $(RESULTS)/2_floorplan.def

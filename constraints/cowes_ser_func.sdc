@@ -37,7 +37,8 @@ set_load 5 [all_outputs]
 set_load 10 [cowes_match get_ports req_ready]
 
 # Port budgets count from the mean clock arrival at the registers.
-source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] signoff_path.tcl]
+source $cowes_signoff_sdc
 set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]
 

@@ -1,7 +1,7 @@
 Run 01: first synthesis
 =======================
 
-The whole RTL at commit ``d14b0c2`` was synthesized at the mission clock of 1.0 GHz with the slow corner of RVT and LVT, flops kept by name and polarity, and only flops that have a scan twin. It was run again with ``NUM_LANES`` set to 4 to see how far the lane count moves the size.
+The whole RTL at commit ``d14b0c2`` was synthesized at the target clock of 1.0 GHz with the slow corner of RVT and LVT, flops kept by name and polarity, and only flops that have a scan twin. It was run again with ``NUM_LANES`` set to 4 to see how far the lane count moves the size.
 
 .. list-table::
    :header-rows: 1
