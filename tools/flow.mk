@@ -14,7 +14,7 @@ ORFS_TOOLS := OPENROAD_EXE=$(LAYPNR)
 SYNTH_VT := RVT LVT
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQNx1* DHL* DLL* DFF*_ASAP7_75t_L
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/flow.mk
+$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) constraints/signoff_path.tcl tools/synth.tcl tools/flow.mk
 	@mkdir -p $(dir $@)
 	@echo "synth: $(words $(RTL_FILES)) sources"
 	ASAP7_USE_VT="$(SYNTH_VT)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \

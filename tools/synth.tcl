@@ -31,7 +31,8 @@ set_reset_inputs {core_rst_n ring_rst_n}
 
 puts "synth: reading [llength $sources] sources"
 read_rtl -top cowes_ser {*}$sources
-read_sdc -read_dir /opt/signoff $sdc_file
+source [file join [file dirname [info script]] .. constraints signoff_path.tcl]
+read_sdc -read_dir [file dirname $cowes_signoff_sdc] $sdc_file
 
 # Map, keeping the inner stages that guide the equivalence check
 puts "synth: mapping"
