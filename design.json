@@ -77,9 +77,9 @@
    "+test=strings",
    "+test=errors",
    "+test=ring",
-   "+test=reset_core",
-   "+test=reset_ring",
-   "+test=reset_both",
+   "+test=reset_core +verilator+rand+reset+2 +verilator+seed+2",
+   "+test=reset_ring +verilator+rand+reset+2 +verilator+seed+3",
+   "+test=reset_both +verilator+rand+reset+2 +verilator+seed+4",
    "+test=stalls"
   ]
  },

@@ -34,7 +34,33 @@ A reset asserts in this order in its own domain:
 #. The synchronized reset closes the domain's handshake outputs. From the third rising edge of the domain's clock after the reset falls, ``req_ready``, ``m_axi_arvalid``, ``m_axi_rready``, ``s_axi_arready``, ``s_axi_rvalid`` and ``desc_valid`` (core), or ``ring_out_valid`` (ring), are low. They change only at clock edges, so a peer's flops never see an edge between two of its clock edges.
 #. One cycle later the logic behind the ports resets.
 
-On release, the logic leaves reset first, and the ports open at most four cycles after the synchronized release. The first transfer can then be accepted in the first cycle in which the port is open.
+On release, the logic leaves reset at the third edge of the domain's clock and the ports open one edge later. The table gives the edges, counted from the release, so that edge 1 is the first rising edge of the domain's clock after the reset rises. A peer may hold a transfer valid from edge 1, and it is then taken at the edge given.
+
+.. list-table:: First transfers after a reset
+   :header-rows: 1
+
+   * - Port
+     - Closed up to and including
+     - First transfer
+   * - ``req_valid``, ``req_ready``
+     - ``core_clk`` edge 4
+     - ``core_clk`` edge 5, where ``req_ready`` is high
+   * - ``s_axi_arvalid``, ``s_axi_arready``
+     - ``core_clk`` edge 4
+     - ``core_clk`` edge 5, where ``s_axi_arready`` is high. The read returns SLVERR, because the reset cleared every held bit.
+   * - ``m_axi_rready``
+     - ``core_clk`` edge 4
+     - ``core_clk`` edge 5, where ``m_axi_rready`` is high
+   * - ``desc_valid``, ``m_axi_arvalid``
+     - ``core_clk`` edge 4
+     - Either may be high from ``core_clk`` edge 5. The first to rise is ``m_axi_arvalid``, for the root struct of the first request taken, three edges after that request (edge 8 for a request held from edge 1).
+   * - ``ring_in_valid``
+     - ``ring_clk`` edge 3
+     - ``ring_clk`` edge 4. A flit that arrives at edges 1 to 3 is dropped. From edge 4 every flit is passed on, and ``ring_out_valid`` is low up to and including edge 4.
+
+A write to this node that arrives at ``ring_clk`` edge 4 after a ring reset alone is taken. After ``core_rst_n`` rises, the ring node goes on refusing writes to this node up to and including the second ``ring_clk`` edge after ``core_clk`` edge 3, and takes them from the third. Counted from the release, that is ``ring_clk`` edge 3 when ``core_clk`` edge 3 comes before ``ring_clk`` edge 1, and edge 4 otherwise. When both resets rise together, a write at ``ring_clk`` edge 4 is taken.
+
+These edges are exact in simulation, where a reset rises between two clock edges. In silicon a synchronizer can take one cycle more to pass the release, so each edge can be one later there.
 
 A core reset alone:
 
@@ -476,5 +502,10 @@ Rates are counted per 1,000 ``core_clk`` cycles over a steady-state window of at
    * - ``first_descriptor_cycles``
      - Cycles from a request's transfer to its first descriptor's transfer, less the fabric's latency from AR to the first R beat, for unnested one-beat objects of 1 to 64 fields with the block idle
      - at most 13
+   * - ``root_read_cycles``
+     - Cycles from a request's transfer to the AR transfer of its root struct, on four-beat objects of 32 fixed64 fields (four rows) at a fabric latency of 8 cycles from AR to the first R beat. The requests are sent 5 to 12 cycles apart, or are the three that follow a request whose root struct the fabric holds back.
+     - at most 6
+
+On an idle block the root struct is read three cycles after the request's transfer (request register, schema read, address register). While older objects are walked or wait for their structs, the master reads the root structs of later objects ahead, up to 12 beats of them in all. The other four beats of its 16-beat struct buffer are kept for the oldest object's child structs and the reread of its parent. Three four-beat roots are therefore read ahead, and a fourth waits until the oldest object ends. The first row of a new object is read on the schema port that the object ahead uses while it is encoded, one row a cycle after its first row, so a four-row object ahead can hold the struct read back by three cycles more.
 
 Objects with inline byte fields or nested messages are limited by fabric round trips. An unnested object with ``k`` inline byte fields needs ``1 + k`` round trips in sequence at most. A nested object needs at most one round trip for each inline byte field, plus four for each struct below the root (reading it in each walk, and reading its parent again on the return in each walk).

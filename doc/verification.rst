@@ -44,14 +44,20 @@ Run it from the project root with one run's plusargs::
 
 ``+seed`` (default 1) seeds ``$urandom``, so a run repeats exactly. ``+period_ns`` sets the ``core_clk`` period (default 1 ns). The bench gives every delay as a time literal and needs a time precision of 1 ps, so give a simulator without such a default the timescale ``1ns/1ps``. Each run prints a line per phase and ends with ``BENCH PASS``. A failed check prints ``BENCH FAIL``, the phase, the reason and the cycle, and raises ``$error``.
 
+Built with ``--x-initial unique``, as the sign-off command builds it, the bench starts every register without a reset at zero. Add ``+verilator+rand+reset+2`` to start each at a random value drawn from ``+verilator+seed``, as the three reset runs of the sign-off configuration do::
+
+   obj_dir/Vcowes_ser_tb +test=reset_both +seed=4 +verilator+rand+reset+2 +verilator+seed+4
+
+The reset runs also pass in the simulator from a two-state random start of ``cowes_ser``. The block's assertions are held off for the first 100 ns of the power-up reset, because the logic reset that guards them starts random too.
+
 Models of the peers
 -------------------
 
-The fabric answers each read after a set latency from the AR transfer (8 cycles unless the run changes it), in order and one beat a cycle, and can stall R at random. It returns the response held for each beat of the memory image, so SLVERR, DECERR and EXOKAY can be placed on any beat. It holds a chosen burst back on request, which the ring run uses to keep an object in flight.
+The fabric answers each read after a set latency from the AR transfer (8 cycles unless the run changes it), in order and one beat a cycle, and can stall R at random. It returns the response held for each beat of the memory image, so SLVERR, DECERR and EXOKAY can be placed on any beat. It holds a chosen burst back on request, which the ring run uses to keep an object in flight and the latency run to have later root structs read ahead.
 
 The DMA takes descriptors with ``desc_ready`` high or stalled at random. It reads the beats of each span once, in bursts of at most 16 beats, and rebuilds each object's wire bytes from its spans and, for references, from the memory image. References longer than 1 MB are compared by address and length alone. The DMA can also issue reads that break the slave's rules.
 
-The ring master sends one flit at a time and sends a refused write again. A row is written low half first, and the low half is sent again when a reset has dropped it.
+The ring master sends one flit at a time and sends a refused write again. A row is written low half first, and the low half is sent again when a reset has dropped it. The reset runs also have it hold one write on ``ring_in`` over several edges and record what left the node for it at each edge.
 
 Bench outputs change 100 ps after the clock edge, so that flops behind the block's clock gates never take a new value early.
 
@@ -79,6 +85,10 @@ Checks in every run
      - Register ring
    * - From the third edge after a reset falls, the domain's handshake outputs are low
      - Clocks and resets
+   * - After ``core_rst_n`` rises, the core's handshake outputs are low up to and including ``core_clk`` edge 4, and ``req_ready``, ``s_axi_arready`` and ``m_axi_rready`` are high at edge 5
+     - Clocks and resets
+   * - After ``ring_rst_n`` rises, ``ring_out_valid`` is low up to and including ``ring_clk`` edge 4, and every flit that arrives from edge 4 on is passed on
+     - Clocks and resets, Register ring
    * - The valid, ready and ``scan_out`` outputs are known once reset has acted
      - Clocks and resets
    * - Every accepted request finishes, and objects see register versions in the order accepted
@@ -103,8 +113,8 @@ Runs
      - 800 one-beat objects of 64 bool fields in eight rows
      - Prints ``scalar_fields_per_kcycle`` over 4,000 cycles, and fails below 8,000
    * - ``+test=latency``
-     - Two objects each of 22 unnested one-beat types of 1 to 64 mixed fields, with a short inline byte field in the first row from four fields on, each sent to an idle block
-     - Prints ``first_descriptor_cycles``, the worst time from request to first descriptor less the root struct's AR-to-R latency, and fails above 13
+     - Two objects each of 22 unnested one-beat types of 1 to 64 mixed fields, with a short inline byte field in the first row from four fields on, each sent to an idle block. Then 60 four-beat objects of 32 fixed64 fields in four rows, sent 5 to 12 cycles apart. Then eight rounds of five such objects 5 cycles apart, in which the fabric holds back the first root struct for 60 cycles, so that each round starts at another entry of the fetch unit's object table.
+     - Prints ``first_descriptor_cycles``, the worst time from request to first descriptor less the root struct's AR-to-R latency, and fails above 13. Prints ``root_read_cycles``, the worst time from request to root struct AR over the 60 objects and the three behind each held one, and fails above 6.
    * - ``+test=nested``
      - Random trees up to 16 levels deep, 40 message fields in some objects, two chains of 16 levels, fabric latency 60 with 20% R stalls, 20% ``desc_ready``, ``s_axi_rready`` and AR stalls. Then eight parents and children in which the only field left in a row lies past beat 0, at each entry from 0 to 7, both at the start of the child and where the parent resumes after it.
      - Runs to completion under the watchdog
@@ -119,13 +129,13 @@ Runs
      - STATUS bits, and refusal of a low half into a full FIFO, of a high half with no low half and of other writes while a low half waits. No request is accepted inside an update, and a stray ``SCHEMA_END`` or a second ``SCHEMA_BEGIN`` does nothing (Register ring, Schema table).
    * - ``+test=reset_core``
      - A core reset in mid-traffic while the ring reads STATUS and writes the threshold
-     - Writes are refused during the reset, STATUS shows it, a new request is taken within 7 edges of the release, the threshold is 64 again (Clocks and resets)
+     - Writes are refused during the reset and STATUS shows it. A request and a DMA read held from the first edge after the release are taken at ``core_clk`` edge 5, the request's struct read is offered at edge 8, and the threshold is 64 again (Clocks and resets).
    * - ``+test=reset_ring``
-     - A ring reset in mid-traffic with a low half waiting and flits arriving during the reset, then ring writes from the first ring cycle after it
-     - Core traffic completes untouched, the low half and the flits sent during the reset have no effect, and the first write is taken within 80 ns (Clocks and resets)
+     - A ring reset in mid-traffic with a low half waiting and flits arriving during the reset, then a threshold write held from the first ring cycle after it
+     - Core traffic completes untouched, and the low half and the flits sent during the reset have no effect. The held write is dropped at ``ring_clk`` edges 2 and 3 and taken at edge 4 (Clocks and resets).
    * - ``+test=reset_both``
-     - Core, ring and both resets of 100 ns at each of six ring cycles of a row write crossing into the core, then traffic
-     - Each row ends either old or new, never mixed, and STATUS is clear after the reset (Clocks and resets, Register ring)
+     - Core, ring and both resets of 100 ns at each of six ring cycles of a row write crossing into the core. After each, a threshold write and, after a core reset, a request and a DMA read are held from the first edge after the release. Then traffic.
+     - Each row ends either old or new, never mixed, and STATUS is clear after the reset. Each held transfer is taken at the edge that Clocks and resets gives and at no edge before, so the write is taken at ``ring_clk`` edge 3 or 4 after a core reset alone and at edge 4 otherwise (Clocks and resets, Register ring).
    * - ``+test=stalls``
      - One queue with 25% ``desc_ready`` stalls, then all banks filled while ``desc_ready`` is low, then 72 one-row objects sent 10 to 30 cycles apart while the DMA holds its reads, then stalls on every port
      - Descriptors leave in every cycle that ``desc_ready`` is high, and banks leave in turn once all hold descriptors (Descriptor stream). While reads are held, the descriptors describe at most 128 span beats, because the aligner must wait on a held beat (Staging buffer and AXI4 read slave).
@@ -133,7 +143,7 @@ Runs
 Coverage and mutants
 --------------------
 
-CI runs the sign-off command's bench, mutant and coverage checks on every landing. At the frozen RTL the bench covers 99.9% of lines and 99.2% of branches (bar 90%), and catches 30 of 30 drawn mutants and 19 of 20 in control logic.
+CI runs the sign-off command's bench, mutant and coverage checks on every landing. At the frozen RTL the bench covers 99.9% of lines and 99.2% of branches (bar 90%), and catches 30 of 30 drawn mutants and 20 of 20 in control logic. The fetch unit's slot count that is never cleared when an object retires is caught by ``root_read_cycles`` in ``+test=latency``.
 
 Scan shift
 ----------
@@ -161,8 +171,10 @@ Where the specification leaves a choice, the model takes the reading below. Each
 Known weaknesses
 ----------------
 
-* One drawn mutant survives: the fetch unit's per-object slot count is never cleared when an object retires. Contents, order and rates are unchanged, and the head object is never limited, so the block cannot stop. Later objects read their root structs later when requests are not backed up (a request every 4 to 12 cycles raised the mean time to the first descriptor from 20 to 25 cycles to 43 to 69). The specification bounds the rates with requests backed up and the first-descriptor time with the block idle, and neither is affected, so no check covers it.
+* The root struct read bound is checked on four-beat objects at a fabric latency of 8 only. Other object sizes and latencies are held only to the rates and to the first-descriptor time on an idle block.
+* Only the three reset runs start from a random state. The other runs start every register without a reset at zero.
+* The block's assertions are off for the first 100 ns of the power-up reset.
+* After a core reset alone, a held ring write is checked in ``+test=reset_both`` only. In ``+test=reset_core`` the ring traffic keeps the ring master busy across the release.
 * An object may match any register version from the last one known to be applied up to the newest taken before its request was accepted. A version counts as applied once the block has drained and 300 ns have passed.
 * The round-robin check skips the first four descriptors after the banks are released, because the output stage has already taken up to three from one bank.
-* A request is checked to be taken within 7 ``core_clk`` edges of a reset's release, not in the exact first cycle in which the port opens.
 * References longer than 1 MB are compared by address and length only.

@@ -230,6 +230,29 @@ module cowes_ser_tb;
     end
   end
 
+  // After a core reset the handshake outputs stay low through edge 4 and the
+  // ready outputs rise at edge 5
+  localparam int unsigned CORE_OPEN_EDGE = 5;
+
+  int unsigned core_edges_open = 0;
+  int unsigned first_ar_edge = 0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_edges_open = 0;
+      first_ar_edge = 0;
+    end else begin
+      if (core_edges_open < 1000) core_edges_open++;
+      if (core_edges_open < CORE_OPEN_EDGE &&
+          (req_ready || m_axi_arvalid || m_axi_rready || s_axi_arready || s_axi_rvalid || desc_valid))
+        fail($sformatf("handshake output high %0d edges after the core reset ended", core_edges_open));
+      if (core_edges_open == CORE_OPEN_EDGE && !(req_ready && s_axi_arready && m_axi_rready))
+        fail($sformatf("req_ready, s_axi_arready or m_axi_rready low %0d edges after the core reset ended",
+                       CORE_OPEN_EDGE));
+      if (m_axi_arvalid && first_ar_edge == 0) first_ar_edge = core_edges_open;
+    end
+  end
+
   // Control outputs are known once reset has acted
   always @(posedge core_clk)
     if (outputs_checked && core_rst_n &&
@@ -330,11 +353,15 @@ module cowes_ser_tb;
     $display("[%0d] %s: %0d schema rows written", cycle, test_name, count);
   endtask
 
-  // Power-up reset of both domains
+  // Power-up reset of both domains. The block's assertions are held off until
+  // the reset has acted, because the reset that guards them starts random too.
   task automatic reset_all();
+    $assertoff(0, dut);
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
-    wait_ns(120.3);
+    wait_ns(100);
+    $asserton(0, dut);
+    wait_ns(20.3);
     core_rst_n = 1'b1;
     wait_ns(7.1);
     ring_rst_n = 1'b1;
@@ -394,7 +421,24 @@ module cowes_ser_tb;
   localparam longint WINDOW = 4000;
   localparam int unsigned NUM_LANES = 8;
   localparam longint FIRST_DESCRIPTOR_LIMIT = 13;
-  localparam int unsigned OPEN_EDGES = 7;
+  localparam longint ROOT_READ_LIMIT = 6;
+  localparam int unsigned STREAM_ROW = 4;
+  localparam int unsigned STREAM_OBJECTS = 60;
+  localparam int unsigned STREAM_GAP_MIN = 5;
+  localparam int unsigned STREAM_GAP_MAX = 12;
+  localparam int unsigned READ_AHEAD = 3;
+  localparam int unsigned READ_AHEAD_ROUNDS = 8;
+  localparam int unsigned READ_AHEAD_HOLD = 60;
+
+  // Edges of the port opening after a release
+  localparam int unsigned ROOT_READ_EDGES = 3;
+  localparam int unsigned CORE_LOGIC_EDGE = 3;
+  localparam int unsigned CROSS_EDGES = 3;
+  localparam int unsigned RING_OPEN_EDGE = 4;
+
+  localparam int unsigned STATE_TAKEN = 1;
+  localparam int unsigned STATE_REFUSED = 2;
+  localparam int unsigned STATE_LOST = 4;
 
   bit ring_traffic_on = 0;
   bit status_saw_core_reset = 0;
@@ -458,6 +502,83 @@ module cowes_ser_tb;
 
   task automatic wait_accepted(int unsigned count);
     while (u_scoreboard.b.accepted.size() < count) @(posedge core_clk);
+  endtask
+
+  function automatic string flit_fate(int unsigned state);
+    return state == STATE_TAKEN ? "taken" : state == STATE_REFUSED ? "refused" : "not passed on";
+  endfunction
+
+  // Hold a request and a DMA read from the first edge after a core reset, and
+  // check the edges at which they and the first struct read are taken. Call
+  // it in the time step of the release.
+  task automatic hold_core(longint unsigned root, int unsigned row);
+    longint      release_cycle = cycle;
+    int unsigned accepted_before = u_scoreboard.b.accepted.size();
+    int unsigned probes_before = u_dma.finished_probes.size();
+    longint      request_edge;
+    longint      read_edge;
+
+    enqueue(root, row, $urandom_range(7));
+    void'(u_dma.probe($urandom_range(STAGING_BEATS - 1), 0));
+
+    wait_accepted(accepted_before + 1);
+    request_edge = u_scoreboard.b.accepted[accepted_before].accept_cycle - release_cycle + 1;
+    while (u_dma.finished_probes.size() == probes_before) @(posedge core_clk);
+    read_edge = u_dma.finished_probes[probes_before].ar_cycle - release_cycle + 1;
+    while (first_ar_edge == 0) @(posedge core_clk);
+    $display("[%0d] %s: request taken at core edge %0d after the reset ended, DMA read at %0d, struct read at %0d",
+             cycle, test_name, request_edge, read_edge, first_ar_edge);
+    if (request_edge != CORE_OPEN_EDGE)
+      fail($sformatf("request taken at core edge %0d after the reset ended, not %0d", request_edge, CORE_OPEN_EDGE));
+    if (read_edge != CORE_OPEN_EDGE)
+      fail($sformatf("DMA read taken at core edge %0d after the reset ended, not %0d", read_edge, CORE_OPEN_EDGE));
+    if (first_ar_edge != CORE_OPEN_EDGE + ROOT_READ_EDGES)
+      fail($sformatf("first struct read offered at core edge %0d after the reset ended, not %0d", first_ar_edge,
+                     CORE_OPEN_EDGE + ROOT_READ_EDGES));
+  endtask
+
+  // Hold a write to this node on ring_in from the first ring edge after a
+  // release, and check the edge at which it is taken. Call it in the time
+  // step of the release, with the ring master idle.
+  task automatic hold_ring_write(bit core, bit ring, int unsigned threshold, output realtime taken);
+    realtime     first_ring_edge = 0.0;
+    int unsigned write_id;
+    int unsigned state;
+    int unsigned taken_edge = 0;
+    bit [95:0]   answer;
+
+    u_ring.hold_edge = 0;
+    u_ring.hold_last = ring ? RING_OPEN_EDGE : CROSS_EDGES;
+    write_id = u_ring.hold_op(u_ring.make_flit(ADDRESS_THRESHOLD, threshold, 1'b1));
+
+    // Move the edge once the core logic leaves reset, since the node takes
+    // writes from the third ring edge after that
+    fork
+      begin
+        @(posedge ring_clk);
+        first_ring_edge = $realtime;
+      end
+      if (core) begin
+        repeat (CORE_LOGIC_EDGE) @(posedge core_clk);
+        if (u_ring.hold_edge + CROSS_EDGES > u_ring.hold_last) u_ring.hold_last = u_ring.hold_edge + CROSS_EDGES;
+      end
+    join
+
+    // Check what left the node for the write at every edge it was held
+    ring_wait(write_id, state, answer, taken);
+    if (u_ring.hold_start != first_ring_edge) fail("the held ring write was not raised at the first ring edge");
+    foreach (u_ring.hold_states[i]) begin
+      int unsigned at = i + 2;
+      int unsigned expected = at == u_ring.hold_last ? STATE_TAKEN :
+                              ring && at < RING_OPEN_EDGE ? STATE_LOST : STATE_REFUSED;
+      if (u_ring.hold_states[i] == STATE_TAKEN && taken_edge == 0) taken_edge = at;
+      if (u_ring.hold_states[i] != expected)
+        fail($sformatf("held ring write %s at ring edge %0d after the reset ended, expected %s",
+                       flit_fate(u_ring.hold_states[i]), at, flit_fate(expected)));
+    end
+    if (taken_edge != 0) u_scoreboard.b.config_taken(ADDRESS_THRESHOLD, threshold, taken);
+    $display("[%0d] %s: ring write taken at ring edge %0d after the reset ended, expected %0d", cycle, test_name,
+             taken_edge, u_ring.hold_last);
   endtask
 
   // Run 1: four-beat objects of 32 fixed64 fields on all queues
@@ -538,7 +659,9 @@ module cowes_ser_tb;
     int unsigned counts[$] = '{1, 2, 3, 4, 5, 7, 8, 9, 12, 16, 17, 23, 24, 31, 32, 33, 40, 47, 48, 56, 63, 64};
     int unsigned type_rows[$];
     int unsigned row = 24;
+    int unsigned first_index;
     longint worst = 0;
+    longint first_total = 0;
     start_watchdog(60000);
     phase("load schema");
     u_work.b.zero_percent = 5;
@@ -549,6 +672,7 @@ module cowes_ser_tb;
       type_rows.push_back(row);
       row += u_work.b.rows_of(counts[i]);
     end
+    u_work.b.define_fixed64(STREAM_ROW);
     load_rows();
     settle();
     phase("single objects");
@@ -572,6 +696,62 @@ module cowes_ser_tb;
     print_figure("first_descriptor_cycles", worst);
     if (worst > FIRST_DESCRIPTOR_LIMIT)
       fail($sformatf("first descriptor %0d cycles after the request, more than %0d", worst, FIRST_DESCRIPTOR_LIMIT));
+
+    // Requests far enough apart that none waits for the intake or the struct
+    // pool, so each root read can wait only for the schema port
+    phase("four-beat objects 5 to 12 cycles apart");
+    u_fabric.log.delete();
+    first_index = u_scoreboard.b.accepted.size();
+    for (int i = 0; i < STREAM_OBJECTS; i++) begin
+      enqueue(u_work.b.new_struct(STREAM_ROW), STREAM_ROW, $urandom_range(7));
+      wait_cycles($urandom_range(STREAM_GAP_MIN, STREAM_GAP_MAX));
+    end
+    drain();
+    worst = 0;
+    for (int i = first_index; i < u_scoreboard.b.accepted.size(); i++) begin
+      longint read_cycle = u_fabric.first_read(u_scoreboard.b.accepted[i].request.root & ~64'h3F);
+      longint cycles = read_cycle - u_scoreboard.b.accepted[i].accept_cycle;
+      if (read_cycle < 0)
+        fail($sformatf("no read of root struct %h was logged", u_scoreboard.b.accepted[i].request.root));
+      if (cycles > worst) worst = cycles;
+      first_total += u_scoreboard.b.accepted[i].first_desc_cycle - u_scoreboard.b.accepted[i].accept_cycle;
+    end
+    $display("[%0d] %s: %0d objects, worst root struct read %0d cycles after the request, mean first descriptor %0d",
+             cycle, test_name, STREAM_OBJECTS, worst, first_total / STREAM_OBJECTS);
+
+    // Hold back the first root struct of each round, so that the next three
+    // are read ahead behind it and a fourth waits. Five objects a round move
+    // the first through every entry of the fetch unit's object table.
+    phase("four-beat objects read ahead of a held one");
+    for (int round = 0; round < READ_AHEAD_ROUNDS; round++) begin
+      longint unsigned held = u_work.b.new_struct(STREAM_ROW);
+      longint round_worst = 0;
+      u_fabric.log.delete();
+      u_fabric.hold_address = held;
+      u_fabric.holding = 1;
+      first_index = u_scoreboard.b.accepted.size();
+      enqueue(held, STREAM_ROW, $urandom_range(7));
+      for (int i = 0; i <= READ_AHEAD; i++) begin
+        wait_cycles(STREAM_GAP_MIN);
+        enqueue(u_work.b.new_struct(STREAM_ROW), STREAM_ROW, $urandom_range(7));
+      end
+      wait_cycles(READ_AHEAD_HOLD);
+      u_fabric.holding = 0;
+      drain();
+      for (int i = first_index + 1; i <= first_index + READ_AHEAD; i++) begin
+        longint read_cycle = u_fabric.first_read(u_scoreboard.b.accepted[i].request.root & ~64'h3F);
+        longint cycles = read_cycle - u_scoreboard.b.accepted[i].accept_cycle;
+        if (read_cycle < 0)
+          fail($sformatf("no read of root struct %h was logged", u_scoreboard.b.accepted[i].request.root));
+        if (cycles > round_worst) round_worst = cycles;
+      end
+      $display("[%0d] %s: round %0d, worst root struct read %0d cycles after the request behind a held one", cycle,
+               test_name, round, round_worst);
+      if (round_worst > worst) worst = round_worst;
+    end
+    print_figure("root_read_cycles", worst);
+    if (worst > ROOT_READ_LIMIT)
+      fail($sformatf("root struct read %0d cycles after the request, more than %0d", worst, ROOT_READ_LIMIT));
   endtask
 
   // Run 5: nested messages at long fabric latency with stalls on every port
@@ -1044,8 +1224,6 @@ module cowes_ser_tb;
 
   // Run 9: core reset alone in mid-traffic, with the ring still busy
   task automatic test_reset_core();
-    longint release_cycle;
-    int unsigned accepted_before;
     longint unsigned root;
     start_watchdog(120000);
     phase("load schema");
@@ -1068,16 +1246,9 @@ module cowes_ser_tb;
     core_rst_n = 1'b0;
     wait_ns(100 + $urandom_range(30));
     core_rst_n = 1'b1;
-    release_cycle = cycle;
     u_scoreboard.b.core_reset($realtime);
-    accepted_before = u_scoreboard.b.accepted.size();
     root = u_work.b.random_object(u_work.b.types[0], 2);
-    enqueue(root, u_work.b.types[0], 2);
-    wait_accepted(accepted_before + 1);
-    $display("[%0d] %s: request taken %0d edges after the reset ended", cycle, test_name,
-             u_scoreboard.b.accepted[$].accept_cycle - release_cycle + 1);
-    if (u_scoreboard.b.accepted[$].accept_cycle - release_cycle + 1 > OPEN_EDGES)
-      fail("the intake opened late after the core reset");
+    hold_core(root, u_work.b.types[0]);
     drain();
     if (!status_saw_core_reset) fail("STATUS never showed the core in reset");
     phase("traffic after the reset");
@@ -1125,8 +1296,7 @@ module cowes_ser_tb;
         ring_rst_n = 1'b1;
         released = $realtime;
         phase("ring writes after the reset");
-        ring_retry(ADDRESS_THRESHOLD, 200, taken);
-        u_scoreboard.b.config_taken(ADDRESS_THRESHOLD, 200, taken);
+        hold_ring_write(0, 1, 200, taken);
         u_work.b.threshold = 200;
         $display("[%0d] %s: first write taken %0.1f ns after the ring reset ended", cycle, test_name,
                  (taken - released) / 1ns);
@@ -1179,7 +1349,11 @@ module cowes_ser_tb;
         join
         if (kind != 1) u_scoreboard.b.core_reset($realtime);
         if (kind != 0) u_scoreboard.b.ring_reset();
-        wait_ns(150);
+        fork
+          if (kind != 1) hold_core(u_work.b.random_object(u_work.b.types[0], 2), u_work.b.types[0]);
+          hold_ring_write(kind != 1, kind != 0, RESET_THRESHOLD, taken);
+        join
+        wait_ns(100);
         ring_read(ADDRESS_STATUS, status);
         if (status != 0) fail($sformatf("STATUS is %h after the reset", status));
         u_scoreboard.b.row_alternatives(row, current, other, $realtime);

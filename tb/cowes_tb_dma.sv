@@ -40,6 +40,7 @@ module cowes_tb_dma
     bit           expect_error;
     assembly      target;
     int unsigned  keep[$];
+    longint       ar_cycle;
   endclass
 
   host_memory image;
@@ -227,6 +228,7 @@ module cowes_tb_dma
       presented = null;
     end else begin
       if (s_axi_arvalid && s_axi_arready) begin
+        presented.ar_cycle = cycle;
         in_flight.push_back(presented);
         presented = null;
       end
@@ -285,6 +287,7 @@ module cowes_tb_dma
     b.id = next_id++;
     b.expect_error = expect_error;
     b.target = null;
+    b.ar_cycle = -1;
     probes.push_back(b);
     return b;
   endfunction

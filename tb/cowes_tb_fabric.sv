@@ -121,6 +121,13 @@ module cowes_tb_fabric
     return outstanding.size() == 0;
   endfunction
 
+  // Cycle of the AR transfer of the first logged read at an address
+  function automatic longint first_read(longint unsigned address);
+    foreach (log[i])
+      if (log[i].address == address) return log[i].ar_cycle;
+    return -1;
+  endfunction
+
   // Latency from AR to first R of the first logged read at an address
   function automatic longint first_latency(longint unsigned address);
     foreach (log[i])

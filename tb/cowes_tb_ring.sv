@@ -17,13 +17,13 @@ module cowes_tb_ring
   localparam int unsigned STATE_TAKEN = 1;
   localparam int unsigned STATE_LOST  = 4;
 
-  // Edges after a ring reset in which flits may be dropped
-  localparam int unsigned OPEN_EDGES = 8;
+  // First edge after a ring reset at which the node takes a flit
+  localparam int unsigned OPEN_EDGE = 4;
 
   bit          previous_valid = 0;
   bit [95:0]   previous_flit = '0;
   int unsigned edges_in_reset = 0;
-  int unsigned edges_since_release = OPEN_EDGES;
+  int unsigned edges_since_release = 2 * OPEN_EDGE;
   int unsigned passed = 0;
   int unsigned failures = 0;
   realtime     last_edge = -1.0;
@@ -72,13 +72,16 @@ module cowes_tb_ring
       edges_since_release = 0;
     end else begin
       edges_in_reset = 0;
-      if (edges_since_release < OPEN_EDGES) edges_since_release++;
-      if (ring_out_valid && !previous_valid) fail($sformatf("flit %h left with none arriving", ring_out_flit));
+      if (edges_since_release < 2 * OPEN_EDGE) edges_since_release++;
+      if (ring_out_valid && edges_since_release <= OPEN_EDGE)
+        fail($sformatf("flit %h left %0d edges after the ring reset ended", ring_out_flit, edges_since_release));
+      else if (ring_out_valid && !previous_valid)
+        fail($sformatf("flit %h left with none arriving", ring_out_flit));
       if (ring_out_valid && previous_valid) begin
         check_flit(previous_flit, ring_out_flit);
         passed++;
       end
-      if (!ring_out_valid && previous_valid && edges_since_release >= OPEN_EDGES)
+      if (!ring_out_valid && previous_valid && edges_since_release > OPEN_EDGE)
         fail($sformatf("flit %h was dropped", previous_flit));
     end
     previous_valid = ring_in_valid;
@@ -93,6 +96,7 @@ module cowes_tb_ring
   localparam int unsigned OP_RETRY = 2;
   localparam int unsigned OP_READ  = 3;
   localparam int unsigned OP_ROW   = 4;
+  localparam int unsigned OP_HOLD  = 5;
 
   int unsigned op_kind[$];
   bit [95:0]   op_flit[$];
@@ -134,6 +138,10 @@ module cowes_tb_ring
     return submit(OP_ROW, make_flit(row, 64'h0, 1'b1), value);
   endfunction
 
+  function automatic int unsigned hold_op(bit [95:0] flit);
+    return submit(OP_HOLD, flit);
+  endfunction
+
   // Send one flit and collect it a cycle after the node takes it. The flit
   // changes 100 ps after the edge, clear of the block's gated clocks.
   task automatic send(input bit [95:0] flit, output int unsigned state, output bit [95:0] answer,
@@ -147,6 +155,39 @@ module cowes_tb_ring
     @(posedge clk);
     answer = ring_out_flit;
     state = ring_out_valid ? ring_out_flit[95:94] : STATE_LOST;
+  endtask
+
+  // Hold a flit on ring_in from the edge at which the op starts, counted as
+  // edge 1, up to and including edge hold_last. The bench may move hold_last
+  // while the flit waits, so it is read again at every edge.
+  int unsigned hold_edge = 0;
+  int unsigned hold_last = 0;
+  realtime     hold_start = 0.0;
+  int unsigned hold_states[$];
+
+  function automatic int unsigned leaving_state();
+    return ring_out_valid ? ring_out_flit[95:94] : STATE_LOST;
+  endfunction
+
+  task automatic hold(input bit [95:0] flit, output int unsigned state, output bit [95:0] answer,
+                      output realtime taken_at);
+    hold_states.delete();
+    hold_start = $realtime;
+    hold_edge = 1;
+    ring_in_valid <= #100ps 1'b1;
+    ring_in_flit <= #100ps flit;
+    forever begin
+      @(posedge clk);
+      hold_edge++;
+      if (hold_edge > 2) hold_states.push_back(leaving_state());
+      if (hold_edge >= hold_last) break;
+    end
+    taken_at = $realtime;
+    ring_in_valid <= #100ps 1'b0;
+    @(posedge clk);
+    hold_states.push_back(leaving_state());
+    answer = ring_out_flit;
+    state = hold_states[$];
   endtask
 
   task automatic write(input bit [15:0] address, input bit [63:0] data, output int unsigned state,
@@ -218,6 +259,7 @@ module cowes_tb_ring
           read(op_flit[next_op][79:64], data);
           answer[63:0] = data;
         end
+        OP_HOLD:  hold(op_flit[next_op], state, answer, taken_at);
         default:  write_row(op_flit[next_op][79:64], op_row[next_op], taken_at);
       endcase
       op_state[next_op] = state;
