@@ -12,7 +12,7 @@ include tools/flow.mk
 # Layout in the stock flow, with this project's settings and hooks
 RESULTS := $(abspath $(BUILD))/results/asap7/$(DESIGN)/base
 REPORTS := $(abspath $(BUILD))/reports/asap7/$(DESIGN)/base
-FLOW_FILES := flow/config.mk $(filter-out flow/global_route.tcl flow/picture.tcl,$(wildcard flow/*.tcl)) \
+FLOW_FILES := flow/config.mk flow/pin_order.tsv $(filter-out flow/global_route.tcl flow/picture.tcl flow/views.tcl,$(wildcard flow/*.tcl)) \
   $(wildcard constraints/*.sdc)
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(BUILD)) \
@@ -59,6 +59,7 @@ picture: $(RESULTS)/5_1_groute.def
 # The placed design must pass, and the bad case must be rejected
 LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 BAD_CASE := tests/cases/check_floorplan/bad_floorplan.def
+BAD_SCAN_CASE := tests/cases/check_floorplan/bad_scan_chains.def
 
 check-floorplan: $(RESULTS)/3_place.def
 	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --lef-dir $(LEF_DIR) --config flow/config.mk
@@ -66,12 +67,17 @@ check-floorplan: $(RESULTS)/3_place.def
 	@python3 scripts/check_floorplan.py --def $(BAD_CASE) --lef-dir $(LEF_DIR) --config flow/config.mk; \
 	  status=$$?; if [ $$status -ne 1 ]; then echo "check-floorplan: the bad case gave $$status, not 1"; exit 1; fi
 	@echo "check-floorplan: the bad case was rejected"
+	@echo "check-floorplan: the unbalanced scan chains must fail"
+	@python3 scripts/check_floorplan.py --def $(BAD_SCAN_CASE) --lef-dir $(LEF_DIR) --config flow/config.mk --only scan; \
+	  status=$$?; if [ $$status -ne 1 ]; then echo "check-floorplan: the scan case gave $$status, not 1"; exit 1; fi
+	@echo "check-floorplan: the unbalanced scan chains were rejected"
 
 # Proof of the placed netlist against the RTL
 include tools/equiv.mk
 include tools/sim.mk
 include tools/scan.mk
 include flow/backend.mk
+include flow/views.mk
 
 # Sign-off checks that need no routed layout. Each run gets its own folder,
 # since a run empties the folder it writes to.

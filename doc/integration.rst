@@ -72,4 +72,24 @@ The M9 straps are 1.8 um wide, one of each rail every 10 um, running north to so
 Pin order
 ---------
 
-The pin order is written by the flow with the layout, as one file per edge, west to east on the north and south edges and south to north on the west edge. ``m_axi_rdata`` runs in bit order across the north edge, and ``s_axi_rdata`` across the south edge under the staging buffer, so the router port and the DMA engine should order their pins the same way.
+The pin order is kept in ``flow/pin_order.tsv``, which ``python3 scripts/pin_order.py`` generates from the top module's ports and the frozen outline, and you receive it with the views as ``cowes_ser_pins.tsv``. The floorplan places every pin where the file says, and the final check holds the routed layout to it. Each pin must be on its edge and layer, in its order, and within 0.01 um of its position. The file has one row per port bit, after a comment line that names the command that wrote it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - ``port``
+     - Port name, with the bit index for a bus
+   * - ``edge``
+     - ``north``, ``south`` or ``west``
+   * - ``order``
+     - Place on the edge, counted from 1, west to east on the north and south edges and south to north on the west edge
+   * - ``layer``
+     - Pin layer, M5 on the north and south edges and M4 on the west edge
+   * - ``pitch_um``
+     - Spacing of the pins of its interface along the edge, in um
+   * - ``position_um``
+     - Centre of the pin along the edge, in um from the die's south-west corner, on a routing track of its layer
+
+``m_axi_rdata`` runs in bit order across the north edge, and ``s_axi_rdata`` across the south edge under the staging buffer, so the router port and the DMA engine should order their pins the same way.

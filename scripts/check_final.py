@@ -2,6 +2,7 @@
 # Final layout checks
 
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
@@ -10,6 +11,10 @@ import check_floorplan as floorplan
 
 SLVT_SUFFIX = "_SL"
 PHYSICAL_CLASSES = ("CORE SPACER", "CORE WELLTAP")
+PIN_ORDER = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "flow", "pin_order.tsv")
+PIN_ORDER_COLUMNS = ("port", "edge", "order", "layer", "position_um")
+# A pin may sit this far (um) from its position in the pin order file.
+PIN_POSITION_TOLERANCE = 0.01
 
 
 def read_def(path):
@@ -60,6 +65,30 @@ def read_def(path):
     return design
 
 
+def read_pin_order(path):
+    rows = []
+    header = None
+    with open(path) as order_file:
+        for line in order_file:
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if header is None:
+                header = fields
+                missing = [column for column in PIN_ORDER_COLUMNS if column not in header]
+                if missing:
+                    raise floorplan.Failure(f"{path} has no column {missing[0]}")
+                continue
+            if len(fields) != len(header):
+                raise floorplan.Failure(f"{path}: {len(fields)} fields in {line.strip()!r}")
+            row = dict(zip(header, fields))
+            row["order"], row["position_um"] = int(row["order"]), float(row["position_um"])
+            rows.append(row)
+    if not rows:
+        raise floorplan.Failure(f"{path} lists no pins")
+    return rows
+
+
 class Checker(floorplan.Checker):
     def result(self, name, faults, summary):
         if faults:
@@ -105,6 +134,43 @@ class Checker(floorplan.Checker):
         limit = 100 * float(self.setting("COWES_SLVT_SHARE"))
         faults = [f"{share:.1f}% is over {limit:.0f}%"] if share > limit else []
         self.result("SLVT share", faults, f"{slvt} of {total} cells, {share:.1f}%, limit {limit:.0f}%")
+
+    def check_pin_order(self, rows, name):
+        dx0, dy0, dx1, dy1 = self.design["die"]
+        edge_tolerance = 1.0 * self.dbu
+        pins = {port: pin for port, pin in self.design["pins"].items() if not pin["special"]}
+        listed = {row["port"] for row in rows}
+        faults = [f"{port} is not in {name}" for port in sorted(set(pins) - listed)]
+        along_edge = {}
+        for row in rows:
+            port, edge = row["port"], row["edge"]
+            pin = pins.get(port)
+            if pin is None:
+                faults.append(f"{port} of {name} has no pin")
+                continue
+            if "x" not in pin:
+                faults.append(f"{port} is not placed")
+                continue
+            edges = [side for side, near in (("north", abs(pin["y"] - dy1)), ("south", abs(pin["y"] - dy0)),
+                                             ("west", abs(pin["x"] - dx0)), ("east", abs(pin["x"] - dx1)))
+                     if near <= edge_tolerance]
+            if edges != [edge]:
+                faults.append(f"{port} is on the {' and '.join(edges) or 'inside'}, not the {edge} edge")
+                continue
+            if pin.get("layer") != row["layer"]:
+                faults.append(f"{port} is on {pin.get('layer')}, not {row['layer']}")
+            along = (pin["x"] if edge in ("north", "south") else pin["y"]) / self.dbu
+            if abs(along - row["position_um"]) > PIN_POSITION_TOLERANCE:
+                faults.append(f"{port} is at {along:.3f} um, not {row['position_um']:.3f} um")
+            along_edge.setdefault(edge, []).append((row["order"], along, port))
+        for edge, placed in sorted(along_edge.items()):
+            placed.sort()
+            for earlier, later in zip(placed, placed[1:]):
+                if later[1] <= earlier[1]:
+                    faults.append(f"{later[2]} (order {later[0]}) is not past {earlier[2]} (order {earlier[0]}) "
+                                  f"on the {edge} edge")
+        self.result("pin order", faults, f"{len(rows)} pins of {name} held to their edge, order, layer and "
+                    f"position within {PIN_POSITION_TOLERANCE} um")
 
     def check_scan_enable(self):
         components = self.design["components"]
@@ -153,10 +219,11 @@ class Checker(floorplan.Checker):
 
 def main():
     parser = argparse.ArgumentParser(description="Check the final layout against its utilization, threshold, "
-                                     "pin, macro and scan enable targets.")
+                                     "pin, pin order, macro and scan enable targets.")
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF")
     parser.add_argument("--lef-dir", required=True, help="folder of the technology, cell and macro LEFs")
     parser.add_argument("--config", required=True, help="flow settings (config.mk)")
+    parser.add_argument("--pin-order", default=os.path.normpath(PIN_ORDER), help="pin order file")
     arguments = parser.parse_args()
 
     try:
@@ -165,11 +232,14 @@ def main():
         settings = floorplan.read_settings(arguments.config)
         print(f"check_final: reading {arguments.def_file}")
         design = read_def(arguments.def_file)
+        print(f"check_final: reading {arguments.pin_order}")
+        pin_order = read_pin_order(arguments.pin_order)
         checker = Checker(design, layers, masters, sites, settings)
         checker.check_final_utilization()
         checker.check_slvt()
         checker.check_macros()
         checker.check_pins()
+        checker.check_pin_order(pin_order, os.path.basename(arguments.pin_order))
         checker.check_scan_enable()
     except (floorplan.Failure, OSError, ValueError, KeyError, IndexError) as error:
         print(f"check_final: cannot check: {error}")

@@ -4,6 +4,7 @@
 import argparse
 import fnmatch
 import glob
+import math
 import os
 import re
 import sys
@@ -22,6 +23,7 @@ BUFFER_PATTERNS = ["BUF*", "INV*", "HB*"]
 CLOCK_GATE_PATTERNS = ["ICG*"]
 # Points of utilization that the tree and hold repair add after placement
 PLACED_GROWTH = 3.0
+CHECKS = ["outline", "utilization", "macros", "channels", "pins", "layers", "scan"]
 
 
 class Failure(Exception):
@@ -399,7 +401,6 @@ class Checker:
         components = self.design["components"]
         scan_master = self.setting("COWES_SCAN_FLOP")
         chains = int(self.setting("COWES_SCAN_CHAINS"))
-        limit = int(self.setting("COWES_SCAN_MAX_FLOPS"))
         sync_pattern = self.setting("COWES_SYNC_FLOPS")
         excluded = self.setting("COWES_SCAN_EXCLUDE")
         loads = defaultdict(list)
@@ -457,7 +458,7 @@ class Checker:
             return root
 
         faults = []
-        lengths = []
+        lengths = {}
         seen = set()
         for chain in range(chains):
             start = net_of.get(("PIN", f"scan_in[{chain}]"))
@@ -489,25 +490,36 @@ class Checker:
                 continue
             if ending != f"scan_out[{chain}]":
                 faults.append(f"chain {chain} ends on {ending}")
-            if len(flops) > limit:
-                faults.append(f"chain {chain} holds {len(flops)} flops, over {limit}")
             if flops and fnmatch.fnmatchcase(flops[-1], sync_pattern):
                 faults.append(f"chain {chain} ends on the synchronizer {flops[-1]}")
             clock = "ring_clk" if chain == chains - 1 else "core_clk"
             strays = [flop for flop in flops if clock_root(net_of.get((flop, "CLK"))) != clock]
             if strays:
                 faults.append(f"chain {chain} holds {len(strays)} flops not on {clock}, such as {strays[0]}")
-            lengths.append(len(flops))
+            lengths[chain] = len(flops)
         scan_flops = {name for name, component in components.items() if component["master"] == scan_master}
         if scan_flops - seen:
             faults.append(f"{len(scan_flops - seen)} scan flops are in no chain, such as {sorted(scan_flops - seen)[0]}")
         kept = [name for name in scan_flops if fnmatch.fnmatchcase(name, excluded)]
         if kept:
             faults.append(f"reset synchronizer flop {kept[0]} is a scan flop")
-        core_lengths = lengths[:chains - 1] if len(lengths) == chains else []
-        if core_lengths and max(core_lengths) - min(core_lengths) > 1:
+
+        # Hold the core chains to the balanced length, within one flop of each other
+        core_chains = chains - 1
+        core_flops = [name for name in scan_flops if clock_root(net_of.get((name, "CLK"))) == "core_clk"]
+        longest = math.ceil(len(core_flops) / core_chains)
+        if not core_flops:
+            faults.append("no scan flop is clocked from core_clk")
+        core_lengths = [lengths[chain] for chain in range(core_chains) if chain in lengths]
+        for chain in range(core_chains):
+            if lengths.get(chain, 0) > longest:
+                faults.append(f"chain {chain} holds {lengths[chain]} flops, over {longest}")
+        if len(core_lengths) == core_chains and max(core_lengths) - min(core_lengths) > 1:
             faults.append(f"core chains hold {min(core_lengths)} to {max(core_lengths)} flops, not balanced")
-        summary = f"{len(lengths)} chains, {sum(lengths)} flops, {min(lengths, default=0)} to {max(lengths, default=0)} a chain"
+
+        summary = (f"{len(lengths)} chains, {sum(lengths.values())} flops, core chains "
+                   f"{min(core_lengths, default=0)} to {max(core_lengths, default=0)} of at most {longest} "
+                   f"({len(core_flops)} core flops over {core_chains}), chain {core_chains} {lengths.get(core_chains, 0)}")
         self.result("scan chains", faults, summary)
 
 
@@ -516,7 +528,9 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
     parser.add_argument("--lef-dir", required=True, help="folder of the technology, cell and macro LEFs")
     parser.add_argument("--config", required=True, help="flow settings (config.mk)")
+    parser.add_argument("--only", action="append", choices=CHECKS, help="run this check alone (repeatable)")
     arguments = parser.parse_args()
+    selected = arguments.only or CHECKS
 
     try:
         print(f"check_floorplan: reading {arguments.lef_dir}")
@@ -525,13 +539,20 @@ def main():
         print(f"check_floorplan: reading {arguments.def_file}")
         design = read_def(arguments.def_file)
         checker = Checker(design, layers, masters, sites, settings)
-        checker.check_outline()
-        checker.check_utilization()
-        boxes = checker.check_macros()
-        checker.check_channels(boxes)
-        checker.check_pins()
-        checker.check_layers()
-        checker.check_scan()
+        if "outline" in selected:
+            checker.check_outline()
+        if "utilization" in selected:
+            checker.check_utilization()
+        if "macros" in selected or "channels" in selected:
+            boxes = checker.check_macros()
+        if "channels" in selected:
+            checker.check_channels(boxes)
+        if "pins" in selected:
+            checker.check_pins()
+        if "layers" in selected:
+            checker.check_layers()
+        if "scan" in selected:
+            checker.check_scan()
     except (Failure, OSError, ValueError, KeyError, IndexError) as error:
         print(f"check_floorplan: cannot check: {error}")
         return 2
