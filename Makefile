@@ -78,6 +78,7 @@ include tools/sim.mk
 include tools/scan.mk
 include flow/backend.mk
 include flow/views.mk
+include eco/eco.mk
 
 # Sign-off checks that need no routed layout. Each run gets its own folder,
 # since a run empties the folder it writes to.

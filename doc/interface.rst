@@ -509,3 +509,78 @@ Rates are counted per 1,000 ``core_clk`` cycles over a steady-state window of at
 On an idle block the root struct is read three cycles after the request's transfer (request register, schema read, address register). While older objects are walked or wait for their structs, the master reads the root structs of later objects ahead, up to 12 beats of them in all. The other four beats of its 16-beat struct buffer are kept for the oldest object's child structs and the reread of its parent. Three four-beat roots are therefore read ahead, and a fourth waits until the oldest object ends. The first row of a new object is read on the schema port that the object ahead uses while it is encoded, one row a cycle after its first row, so a four-row object ahead can hold the struct read back by three cycles more.
 
 Objects with inline byte fields or nested messages are limited by fabric round trips. An unnested object with ``k`` inline byte fields needs ``1 + k`` round trips in sequence at most. A nested object needs at most one round trip for each inline byte field, plus four for each struct below the root (reading it in each walk, and reading its parent again on the return in each walk).
+
+Page-boundary revision
+----------------------
+
+The revision ``cowes_ser_eco`` is for a platform whose IOMMU accepts only segments that stay within one 4 KB page. A reference that crosses a page boundary is split at each boundary it crosses into page-bounded reference descriptors. Everything else in this document holds for both revisions, so you choose the revision by the IOMMU that your platform has.
+
+Pieces of a reference
+~~~~~~~~~~~~~~~~~~~~~
+
+For a reference at address ``A`` of ``L`` bytes (``L`` > 0), let ``o = A mod 4096`` be its offset in its page. The reference crosses ``n = floor((o + L - 1) / 4096)`` boundaries and is written as ``n + 1`` descriptors, the pieces ``k = 0`` to ``n``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Piece
+     - ``ref_addr``
+     - ``ref_bytes``
+     - Span
+     - ``last``
+   * - ``k = 0``
+     - ``A``
+     - ``L`` when ``n = 0``, otherwise ``4096 - o``
+     - The span that precedes the reference
+     - The object's last flag when ``n = 0``, otherwise 0
+   * - ``0 < k < n``
+     - ``A - o + 4096 k``
+     - 4096
+     - Empty (``span_beat`` and ``span_bytes`` are 0)
+     - 0
+   * - ``k = n > 0``
+     - ``A - o + 4096 n``
+     - ``o + L - 4096 n``
+     - Empty
+     - The object's last flag
+
+A reference within one page (``n = 0``) is written as one descriptor. A reference that starts on a boundary (``o = 0``) or ends on one (``o + L`` a multiple of 4096) gets no empty descriptor, because its first or last piece is then a whole page. The longest reference, of 2^32 - 1 bytes, is written as at most 2^20 + 1 descriptors.
+
+The pieces follow one another in the queue's bank in address order, with no descriptor of the same object between them. Each piece keeps the queue and the status of the descriptor it was cut from. That status is always 0, because an error descriptor carries no reference. The DMA gathers the same bytes from the pieces as from the one descriptor of the base revision.
+
+An object that ends in error after one of its references has every piece of that reference ahead of its error descriptor. The error never cuts a split short, and the error descriptor is still the object's last.
+
+Reference rate
+~~~~~~~~~~~~~~
+
+The builder writes one descriptor a cycle into the banks, and that rate is shared by all queues. A reference that crosses ``n`` boundaries takes ``n + 1`` of those cycles. On a workload in which every descriptor carries a reference, the block therefore writes ``1,000 / (1 + mean n)`` references per kcycle, with the mean taken over the references, while the descriptor rate stays at 1,000 per kcycle.
+
+.. list-table:: References per kcycle on one-beat objects of four byte fields above the threshold
+   :header-rows: 1
+
+   * - Boundaries crossed by the four references
+     - Mean ``n``
+     - References per kcycle
+   * - 0, 0, 0, 0
+     - 0
+     - 1,000
+   * - 1, 1, 1, 1
+     - 1
+     - 500
+   * - 0, 2, 0, 1
+     - 0.75
+     - 571.4
+
+These rates are counted over a window of 4,000 cycles under the conditions of Rates and latency, and hold within 2 per kcycle. The figure ``references_per_kcycle`` of Rates and latency counts descriptors that carry a reference, pieces included, so its target of 1,000 holds in both revisions.
+
+Bank back-pressure
+~~~~~~~~~~~~~~~~~~
+
+When the bank of the object's queue is full, the builder waits between two pieces until the bank has room, just as it waits before any descriptor (see Descriptor stream). A split holds the builder's head, so descriptors of every other queue wait behind it, even when their own banks have room. No piece is dropped or reordered.
+
+A bank is a single-port macro behind a two-entry write buffer, and the output read goes first, so while its queue is being read the bank takes a piece only in cycles without a read, and a split of ``n`` boundaries can take up to ``2(n + 1)`` cycles. With ``desc_ready`` held low, the bank fills, and the rest of the reference waits in the builder with every object behind it. Once ``desc_ready`` rises, the bank gives one descriptor a cycle while the builder refills it, and the other queues' descriptors reach their banks only after the last piece. A reference of many pages therefore delays every queue by about one cycle per piece.
+
+Base revision
+~~~~~~~~~~~~~
+
+The base revision writes every reference, of any length up to 2^32 - 1 bytes, as one descriptor, whatever page boundaries it crosses. Its reference rate is 1,000 per kcycle for any reference lengths, and a full bank stops the builder only between descriptors.

@@ -168,6 +168,26 @@ Where the specification leaves a choice, the model takes the reading below. Each
 * Fields in the beats of a struct before a beat that fails may be written before the error.
 * The first span's closing point at the end of the root's first row exists only when that row wrote bytes.
 
+Page-boundary revision
+----------------------
+
+The revision's bench is the base bench with the patch ``eco/page_split_bench.patch``, which ``make eco-source`` applies to a copy of the sources together with the revision's RTL patch. In the patched model package ``COWES_PAGE_SPLIT`` is 1, so the model splits every reference at each 4 KB boundary as Interface, Page-boundary revision gives, and the twelve base runs are checked against the split. Building with ``-DCOWES_PAGE_SPLIT=0`` gives the base model back. The DMA model counts whole references and their later pieces apart, and the scoreboard fails an error descriptor that stands where the model has a piece.
+
+Two runs are added, listed as extra benches in ``signoff/cowes_ser_eco.toml`` because the design file holds twelve runs. The sign-off command runs them in its coverage and mutant checks, so ``make eco-bench`` runs the design, bench and coverage checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus
+     - Checks
+   * - ``+test=page_split``
+     - Single references within one page, ending on a boundary, starting on one, crossing one and seven boundaries, of 1.14 MB and of exactly 1 MB from a boundary, and with carries through every page bit. An inline field ahead of two split references. 40 objects back to back into one queue and 64 into all eight. A bank held full by ``desc_ready`` while 701 pieces wait. Read errors after references of 301, 121 and 42 pieces, and 24 such objects back to back. Random objects with references up to 12 KB and stalls on every port.
+     - Each reference gives ``n + 1`` pieces with the addresses, lengths, spans and last flags of the table, in order, with no other descriptor of the object between them. The pieces leave every cycle that ``desc_ready`` is high once the bank is released. Every piece of a reference leaves before the object's error descriptor.
+   * - ``+test=page_rate``
+     - One-beat objects of four byte fields by reference crossing 0, 0, 0, 0, then 1, 1, 1, 1, then 0, 2, 0, 1 boundaries
+     - References per kcycle over 4,000 cycles within 2 of ``1,000 / (1 + mean n)``
+
 Known weaknesses
 ----------------
 
