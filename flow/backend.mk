@@ -25,7 +25,7 @@ $(RESULTS)/4_cts.def: $(RESULTS)/3_place.def flow/clock_tree.tcl flow/clock_tree
 	test -s $@
 
 # Global route with repair, judged before detailed routing
-$(RESULTS)/5_1_grt.def: $(RESULTS)/4_cts.def flow/global_route_done.tcl
+$(RESULTS)/5_1_grt.def: $(RESULTS)/4_cts.def flow/global_route_start.tcl flow/global_route_done.tcl
 	rm -f $(LATER_THAN_CTS)
 	$(BACKEND) do-5_1_grt
 	test -s $@

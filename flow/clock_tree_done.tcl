@@ -121,6 +121,10 @@ cowes_repair_scan_enable $::env(COWES_SCAN_ENABLE_SLEW_MARGIN)
 detailed_placement
 estimate_parasitics -placement
 
+# Order each scan chain by clock arrival, now that the tree is built
+source [file join $::env(COWES_ROOT) flow scan_restitch.tcl]
+estimate_parasitics -placement
+
 # Keep the buffer at each port. Timing repair takes out buffers that do not
 # pay, which left req_valid driving logic straight from the pin.
 set clock_ports [lmap clock [all_clocks] {get_full_name [lindex [get_property $clock sources] 0]}]
@@ -169,11 +173,22 @@ report_leads $::env(REPORTS_DIR)/sram_leads_cts.txt
 cowes_stage_summary cts_tree
 cowes_hold_profile fast $::env(REPORTS_DIR)/hold_profile_cts.txt
 
-# Repair setup, then hold, counting the cells that hold repair adds
+# Repair setup with the builder's reserves held, then hold, counting the
+# cells that hold repair adds
+cowes_builder_reserve on
 repair_timing_helper -setup
+cowes_builder_reserve off
 detailed_placement
 estimate_parasitics -placement
 
+cowes_hold_classes fast 0 $::env(REPORTS_DIR)/hold_classes_cts.txt
+cowes_hold_classes slow 0 $::env(REPORTS_DIR)/hold_classes_cts_slow.txt
+# Hold repair works to its margin at both corners, so its cells are counted
+# against the endpoints under the margin at either
+set owner [dict merge \
+  [cowes_hold_classes slow $::env(HOLD_SLACK_MARGIN) $::env(REPORTS_DIR)/hold_classes_cts_margin_slow.txt] \
+  [cowes_hold_classes fast $::env(HOLD_SLACK_MARGIN) $::env(REPORTS_DIR)/hold_classes_cts_margin.txt]]
+set leakage_before [cowes_leakage]
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 repair_timing_helper -hold
@@ -183,6 +198,15 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 estimate_parasitics -placement
+cowes_hold_cells_by_class $added $owner $::env(REPORTS_DIR)/hold_cells_cts.txt
+
+# Keep the names of the hold cells, so that the next stage counts its own
+set channel [open $::env(REPORTS_DIR)/hold_cells_cts.list w]
+foreach inst [$block getInsts] {
+  if {[regexp {^hold\d+$} [$inst getName]]} { puts $channel [$inst getName] }
+}
+close $channel
+puts [format "hold: leakage %.4f mW before hold repair, %.4f mW after" $leakage_before [cowes_leakage]]
 
 # Count the hold cells in front of the SRAMs, each new cell on a chain that
 # ends at an SRAM input

@@ -73,9 +73,12 @@ export COWES_PLAIN_FLOPS = DFFHQN*
 export COWES_SCAN_EXCLUDE = u_*_reset.u_sync.*
 export COWES_SYNC_FLOPS = *sync.stage*
 export COWES_SCAN_CHAINS = 16
-# The plan's 1,000 flops a chain cannot hold the 27,000 flops of the design
-# in 15 core chains. The limit is raised to 2,000 and the miss is listed.
+# The stitcher stops above this many flops in a chain. The floorplan check
+# holds the core chains to ceil(core scan flops / 15), within one flop.
 export COWES_SCAN_MAX_FLOPS = 2000
+# After the tree, each chain is ordered by clock arrival in steps of this
+# much (ps), within which shift hold still holds without delay cells.
+export COWES_SCAN_ARRIVAL_STEP = 5
 export COWES_SCAN_ENABLE_FANOUT = 64
 export COWES_SCAN_ENABLE_SLEW_MARGIN = 20
 export COWES_PORT_BUFFER = BUFx2_ASAP7_75t_R
@@ -92,6 +95,14 @@ export COWES_SPARE_VT = R
 # keep at the slow corner for that change
 export COWES_REFERENCE_SLACK = 300
 export COWES_SELECT_SLACK = 150
+export COWES_REFERENCE_REGISTERS = u_emitter.u_builder.g_entry*.ref_addr_q* u_emitter.u_builder.g_entry*.ref_bytes_q*
+export COWES_SELECT_REGISTERS = u_emitter.u_builder.read_ptr_q* u_emitter.u_builder.entry_valid_q* \
+  u_emitter.u_builder.g_entry*.queue_q*
+# Setup repair holds both stages to their reserves and this much more (ps),
+# because their slack moves by up to 30 ps between the tree, the global
+# route and the routed design (run 07: the select had 68, 70 and 92 ps).
+export COWES_RESERVE_MARGIN = 40
+export PRE_GLOBAL_ROUTE_TCL = $(COWES_FLOW)/global_route_start.tcl
 
 # Placement. At 0.60 the walker's logic below the length store packed
 # tight enough to overflow the global route by 110 tracks, at 0.55 by 64.
