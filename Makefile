@@ -60,6 +60,7 @@ picture: $(RESULTS)/5_1_groute.def
 LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 BAD_CASE := tests/cases/check_floorplan/bad_floorplan.def
 BAD_SCAN_CASE := tests/cases/check_floorplan/bad_scan_chains.def
+BAD_CHANNEL_CASE := tests/cases/check_floorplan/narrow_channel.def
 
 check-floorplan: $(RESULTS)/3_place.def
 	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --lef-dir $(LEF_DIR) --config flow/config.mk
@@ -71,6 +72,10 @@ check-floorplan: $(RESULTS)/3_place.def
 	@python3 scripts/check_floorplan.py --def $(BAD_SCAN_CASE) --lef-dir $(LEF_DIR) --config flow/config.mk --only scan; \
 	  status=$$?; if [ $$status -ne 1 ]; then echo "check-floorplan: the scan case gave $$status, not 1"; exit 1; fi
 	@echo "check-floorplan: the unbalanced scan chains were rejected"
+	@echo "check-floorplan: the narrow channel must fail"
+	@python3 scripts/check_floorplan.py --def $(BAD_CHANNEL_CASE) --lef-dir $(LEF_DIR) --config flow/config.mk --only channels; \
+	  status=$$?; if [ $$status -ne 1 ]; then echo "check-floorplan: the channel case gave $$status, not 1"; exit 1; fi
+	@echo "check-floorplan: the narrow channel was rejected"
 
 # Proof of the placed netlist against the RTL
 include tools/equiv.mk

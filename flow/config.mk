@@ -59,6 +59,8 @@ export POST_MACRO_PLACE_TCL = $(COWES_FLOW)/macro_channels.tcl
 export COWES_MACRO_GAP = 0.5
 export COWES_PIN_EDGE_STRIP = 3
 export COWES_CHANNEL_MOUTH = 6
+# A gap between macros wider than this (um) is open logic, not a channel.
+export COWES_CHANNEL_WIDEST = 40
 
 # Taps and power grid
 export TAPCELL_TCL = $(COWES_FLOW)/tapcell.tcl
@@ -104,9 +106,11 @@ export COWES_SELECT_REGISTERS = u_emitter.u_builder.read_ptr_q* u_emitter.u_buil
 export COWES_RESERVE_MARGIN = 40
 export PRE_GLOBAL_ROUTE_TCL = $(COWES_FLOW)/global_route_start.tcl
 
-# Placement. At 0.60 the walker's logic below the length store packed
-# tight enough to overflow the global route by 110 tracks, at 0.55 by 64.
-export PLACE_DENSITY = 0.55
+# Placement. The logic north of the staging buffer carries the aligner's
+# buses west over every M5 strap column. At 0.55 its cells packed tight
+# enough to overflow the global route there by about 50 tracks, at 0.40 by
+# about 20 (runs, channel congestion).
+export PLACE_DENSITY = 0.40
 export POST_DETAIL_PLACE_TCL = $(COWES_FLOW)/place_done.tcl
 
 # Routing: signals on M2 to M7, M8 and M9 for power only

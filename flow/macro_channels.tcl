@@ -3,7 +3,6 @@
 source [file join $::env(COWES_ROOT) flow plan.tcl]
 
 set block [ord::get_db_block]
-set strip $::env(COWES_PIN_EDGE_STRIP)
 set mouth $::env(COWES_CHANNEL_MOUTH)
 set least_gap $::env(COWES_MACRO_GAP)
 
@@ -80,31 +79,69 @@ proc keep_clear {x0 y0 x1 y1} {
   $blockage setSoft
 }
 
-# Find each facing pair, a macro in MY, whose pins face east, and the
-# nearest R0 macro east of it that overlaps it in height
-set pairs 0
+# Find each channel: a macro in MY, whose pins face east, and the nearest
+# macro east of it that overlaps it in height, no further than a channel.
+# A macro's signal pins are on its west edge in R0 and on its east edge in MY.
+set widest $::env(COWES_CHANNEL_WIDEST)
+set channels {}
+set facing {}
 foreach west $macros {
   if {[$west getOrient] ne "MY"} continue
   lassign [box_um $west] wx0 wy0 wx1 wy1
   set east ""
   foreach other $macros {
-    if {[$other getOrient] ne "R0"} continue
     lassign [box_um $other] ox0 oy0 ox1 oy1
     if {$ox0 < $wx1 || $oy0 >= $wy1 || $oy1 <= $wy0} continue
     if {$east eq "" || $ox0 < [lindex [box_um $east] 0]} { set east $other }
   }
-  if {$east eq ""} continue
+  if {$east eq "" || [lindex [box_um $east] 0] - $wx1 > $widest} continue
+  lappend channels [list $west $east]
+  dict set facing [$west getName] 1
+  if {[$east getOrient] eq "R0"} { dict set facing [$east getName] 1 }
+}
+
+# Output nets of the macros stacked above a macro in its column, on the same
+# pin edge. They run down past it to the read band under the block.
+proc passing_nets {inst macros} {
+  lassign [box_um $inst] x0 y0 x1 y1
+  set count 0
+  foreach other $macros {
+    if {$other eq $inst || [$other getOrient] ne [$inst getOrient]} continue
+    lassign [box_um $other] ox0 oy0 ox1 oy1
+    if {abs($ox0 - $x0) > 1e-3 || $oy0 < $y1} continue
+    foreach iterm [$other getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { incr count }
+    }
+  }
+  return $count
+}
+
+# Keep cells off every pin edge, so that the M4 pins have room to leave. A
+# pin edge that faces open logic rather than a channel also gets room for
+# the read data of the macros above it, which otherwise ran over the macro's
+# edge and overflowed on M6 there (runs, channel congestion).
+foreach inst $macros {
+  lassign [box_um $inst] x0 y0 x1 y1
+  set strip $::env(COWES_PIN_EDGE_STRIP)
+  if {![dict exists $facing [$inst getName]]} {
+    set strip [expr {max($strip, [passing_nets $inst $macros] / [cowes::nets_per_um])}]
+  }
+  puts [format "macro_channels: %-60s pin edge strip %.1f um" [$inst getName] $strip]
+  if {[$inst getOrient] eq "MY"} {
+    keep_clear $x1 $y0 [expr {$x1 + $strip}] $y1
+  } else {
+    keep_clear [expr {$x0 - $strip}] $y0 $x0 $y1
+  }
+}
+
+# Keep the mouths of each channel clear too, where its buses turn in
+foreach pair $channels {
+  lassign $pair west east
+  lassign [box_um $west] wx0 wy0 wx1 wy1
   lassign [box_um $east] ex0 ey0 ex1 ey1
-
-  # Keep cells off the pin edges, so that the M4 pins have room to leave
-  keep_clear $wx1 $wy0 [expr {$wx1 + $strip}] $wy1
-  keep_clear [expr {$ex0 - $strip}] $ey0 $ex0 $ey1
-
-  # Keep the mouths of the channel clear too, where its buses turn in
   set y0 [expr {min($wy0, $ey0)}]
   set y1 [expr {max($wy1, $ey1)}]
   keep_clear $wx1 [expr {$y0 - $mouth}] $ex0 $y0
   keep_clear $wx1 $y1 $ex0 [expr {$y1 + $mouth}]
-  incr pairs
 }
-puts "macro_channels: pin edges and mouths of $pairs channels kept clear"
+puts "macro_channels: [llength $macros] pin edges and the mouths of [llength $channels] channels kept clear"

@@ -5,10 +5,14 @@ namespace eval cowes {
   variable band_gap 10.0
   # Height of the band under the staging block for its read mux
   variable read_band 10.0
-  # Gap between the two rows of descriptor banks. Without it the first
-  # global route overflowed on M6 over the banks, because wires into the
-  # inner channels could cross the block on no lower horizontal layer.
-  variable bank_gap 5.4
+  # Gap between the two rows of descriptor banks. The builder's write bus
+  # and the read data cross between the two bank channels here, because
+  # over the banks only M6 runs east to west. At 5.4 um the global routes
+  # overflowed on M6 over the inner banks (runs, channel congestion).
+  variable bank_gap 16.2
+  # Gap between the staging buffer's two banks, for the wires between its
+  # channel and the aligner east of it
+  variable stage_gap 10.8
 }
 
 proc cowes::um {dbu} {
@@ -130,6 +134,7 @@ proc cowes::plan {} {
   variable band_gap
   variable read_band
   variable bank_gap
+  variable stage_gap
   lassign [core] x0 y0 x1 y1
   set places {}
 
@@ -158,18 +163,27 @@ proc cowes::plan {} {
     }
   }
 
-  # Staging buffer: even bank above odd bank, each a facing pair, centred
-  # in the logic west of the banks and above the read mux band
+  # Staging buffer: even bank above odd bank, centred in the logic west of
+  # the banks and above the read mux band, with a gap between the banks.
+  # Both columns face east. The low halves face the channel, and the high
+  # halves face the aligner, which is placed east and north of the block.
+  # Facing west, the high halves drew the aligner's beat bus over the
+  # macros on M6, the only horizontal layer there, and the first global
+  # routes overflowed over them (runs, channel congestion). The channel
+  # keeps the width of a facing pair's nets, so that it also holds the low
+  # halves' write slots and read mux. The gap carries the wires between
+  # the channel and the aligner that would otherwise cross the macros.
   set staging [expect [macros fakeram7_64x256] 4 "staging"]
   lassign [size [lindex $staging 0]] stage_w stage_h
   set stage_channel [expr {max([channel_width [lrange $staging 0 1]], [channel_width [lrange $staging 2 3]])}]
   set stage_block_w [expr {2 * $stage_w + $stage_channel}]
   set stage_x0 [snap_x [expr {($x0 + $bank_x0 - $stage_block_w) / 2}] up]
   set stage_y0 [snap_y [expr {$y0 + $read_band}] up]
+  set row_step [expr {$stage_h + [snap_y $stage_gap up]}]
   foreach {row first} {1 0 0 2} {
-    set y [expr {$stage_y0 + $row * $stage_h}]
+    set y [expr {$stage_y0 + $row * $row_step}]
     lappend places [list [lindex $staging $first] $stage_x0 $y MY]
-    lappend places [list [lindex $staging [expr {$first + 1}]] [expr {$stage_x0 + $stage_w + $stage_channel}] $y R0]
+    lappend places [list [lindex $staging [expr {$first + 1}]] [expr {$stage_x0 + $stage_w + $stage_channel}] $y MY]
   }
 
   # North band: the schema table at the west end, the length store next
@@ -197,7 +211,7 @@ proc cowes::plan {} {
   return [dict create places $places \
     channels [dict create bank $bank_channel staging $stage_channel schema $schema_channel length $length_channel] \
     banks [list $bank_x0 $bank_y0 $x1 [expr {$bank_y0 + 2 * $bank_h + $row_gap}]] \
-    staging [list $stage_x0 $stage_y0 [expr {$stage_x0 + $stage_block_w}] [expr {$stage_y0 + 2 * $stage_h}]]]
+    staging [list $stage_x0 $stage_y0 [expr {$stage_x0 + $stage_block_w}] [expr {$stage_y0 + $row_step + $stage_h}]]]
 }
 
 # Stop on a macro that is unplaced, turned, outside the core, off the

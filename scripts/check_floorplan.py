@@ -319,31 +319,45 @@ class Checker:
                     if lef_pin and lef_pin["use"] == "SIGNAL":
                         signal_nets[component].add(net)
         per_um = self.nets_per_um()
+        widest = float(self.setting("COWES_CHANNEL_WIDEST"))
         faults = []
-        facing = set()
         widths = []
+        open_edges = 0
+        seen = set()
         for name, box in sorted(boxes.items()):
-            if self.pin_side(macros[name]) != "east":
-                continue
+            side = self.pin_side(macros[name])
+            # Find the nearest macro on the pin side that overlaps in height
             partner = None
             for other, other_box in boxes.items():
-                if other_box[0] >= box[2] and other_box[1] < box[3] and box[1] < other_box[3]:
+                if other == name or not (other_box[1] < box[3] and box[1] < other_box[3]):
+                    continue
+                if side == "east" and other_box[0] >= box[2]:
                     if partner is None or other_box[0] < boxes[partner][0]:
                         partner = other
-            if partner is None or self.pin_side(macros[partner]) != "west":
-                faults.append(f"the pins of {name} face no channel")
+                elif side == "west" and other_box[2] <= box[0]:
+                    if partner is None or other_box[2] > boxes[partner][2]:
+                        partner = other
+            if partner is None:
+                open_edges += 1
                 continue
-            facing.update((name, partner))
-            gap = (boxes[partner][0] - box[2]) / self.dbu
-            nets = len(signal_nets[name] | signal_nets[partner])
-            needed = nets / per_um
+            other_box = boxes[partner]
+            gap = (other_box[0] - box[2] if side == "east" else box[0] - other_box[2]) / self.dbu
+            if gap > widest:
+                open_edges += 1
+                continue
+            # A channel carries the nets of every macro whose pins face it
+            pair = tuple(sorted((name, partner)))
+            if pair in seen:
+                continue
+            seen.add(pair)
+            facing_back = self.pin_side(macros[partner]) == ("west" if side == "east" else "east")
+            nets = signal_nets[name] | (signal_nets[partner] if facing_back else set())
+            needed = len(nets) / per_um
             widths.append(gap)
             if gap < needed - 1e-3:
-                faults.append(f"{name} and {partner}: channel {gap:.2f} um for {nets} nets, needs {needed:.2f} um")
-        for name in sorted(set(boxes) - facing):
-            if self.pin_side(macros[name]) == "west":
-                faults.append(f"the pins of {name} face no channel")
-        summary = f"{len(widths)} facing pairs, channels {min(widths, default=0):.2f} to {max(widths, default=0):.2f} um at {per_um:.1f} nets per um"
+                faults.append(f"{name} and {partner}: channel {gap:.2f} um for {len(nets)} nets, needs {needed:.2f} um")
+        summary = (f"{len(widths)} channels, {min(widths, default=0):.2f} to {max(widths, default=0):.2f} um at "
+                   f"{per_um:.1f} nets per um, {open_edges} pin edges facing open logic")
         self.result("channels", faults, summary)
 
     def check_pins(self):
