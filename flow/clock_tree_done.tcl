@@ -191,7 +191,7 @@ set owner [dict merge \
 set leakage_before [cowes_leakage]
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
-repair_timing_helper -hold
+repair_timing_helper -hold {*}$::env(COWES_HOLD_REPAIR_ARGS)
 set added {}
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]]} { lappend added $inst }

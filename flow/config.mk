@@ -140,9 +140,10 @@ export COWES_INSERTION_LIMIT = 350
 export COWES_SLVT_SHARE = 0.35
 
 # Timing repair after the tree, with the port budgets taken from it. Hold
-# is repaired to 5 ps, which left 3.4 ps at sign-off's fast corner.
+# is repaired to 8 ps, and only ends under it are padded. The routed design
+# loses about 5 ps of that at FF, so at 5 ps it kept only 0.9 ps.
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 8
 
 # Global route, repaired and judged before detailed routing
 export POST_GLOBAL_ROUTE_TCL = $(COWES_FLOW)/global_route_done.tcl
