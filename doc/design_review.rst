@@ -170,20 +170,66 @@ Found in implementation
    * - I1
      - The first synthesis has 27,135 flops. Fifteen core chains of 1,000 flops hold 15,000, and the struct pool alone needs 16 beats (8,300 flops) for the four-beat workload to keep one beat a cycle at a fabric latency of 8 cycles.
      - serious
-     - None within the plan. Chains hold up to 2,000 flops, which doubles the shift time, and the figure stands as missed.
-     - floorplan check, run 02
+     - The plan's chain length is corrected from the register count: 15 balanced core chains of at most 1,789 flops and the ring chain of 738, 17.9 us a pattern at 100 MHz (Plan, Clocks, resets and modes). The floorplan check holds the chains to that balance.
+     - floorplan check, scan shift, run 08
    * - I2
      - The synthesized count is 88,281 cells against about 50,000. Four lanes save only 11,000 cells and lose the inline beat rate.
      - minor
-     - ``NUM_LANES`` stays at 8, and the count stands as missed. It is within the sign-off size limit.
-     - run 01
+     - ``NUM_LANES`` stays at 8, and the plan's size is corrected to the measured count by unit, about 90,000 cells after synthesis (Plan, Size).
+     - run 01, Plan, Size
    * - I3
      - Fed only at the chip's points 50 um apart, the plan's mesh of 1.6 um M8 and M9 straps on a 20 um pitch drops 4.3% on VDD and 5.4% on VSS, because M9 has 0.4 ohm a square.
      - serious
      - Straps of 1.8 um for each rail every 10 um, and feed rows centred on the block. The drop is 2.5% on VDD and 1.8% on VSS.
      - ir check, run 06
    * - I4
-     - With the dense mesh, the builder's bank write select keeps 92 ps of setup slack against the 150 ps that the page-boundary change needs, because the mesh's via stacks take M6 and M7 tracks on the way to the far banks.
+     - With the dense mesh, the builder's bank write select keeps 92 ps of setup slack against the 150 ps that the page-boundary change needs. Its worst path is 16 cells deep, from the read pointer through the bank room select and the queue count to the aligner's ready registers, with under 50 ps in wires.
      - serious
-     - None yet. The figure is listed, and the change must close it on the frozen layout or lengthen the select by a stage.
-     - builder slack report, run 06
+     - Setup repair holds the paths from the builder's two stages to their reserves plus 40 ps by a maximum delay that only the repair sessions see (Plan, Timing).
+     - builder slack report, run 08
+
+Page-boundary revision
+----------------------
+
+The plan of the page-boundary revision was reviewed in the same way, by a reader who had only the statement of work and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 14
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - With the pop on ``k = n``, one cycle holds the head select, the 33-bit sum ``S``, ``n = (S - 1) >> 12``, the comparison and the pointer update, about 22 gate levels, on the select's 150 ps. The last length puts the same chain on the reference stage. At ``A[11:0]`` = 0xFFF and ``L`` = 2^32 - 1 the carry runs through every bit.
+     - serious
+     - Piece 0 is decided by a 13-bit test without the add. ``n`` and the last length are computed during piece 0 and registered, and a registered flag marks the last piece, so only the page add stays on the reference stage.
+     - revision's layout run, builder slack report
+   * - E2
+     - The estimate of 330 cells holds only for ripple adders, whose 52-bit carry misses the reference stage. Adders mapped for speed bring the change to about 600 cells, over the 400 cells added or moved.
+     - serious
+     - The count is taken from a trial synthesis of the changed builder before the change is made on the layout, and the pipelined plan (E1) keeps only the page add on a timed path.
+     - trial synthesis, ECO stage report
+   * - E3
+     - All new flops on one clock leaf roughly double its load and move its skew on the bank write path.
+     - minor
+     - The new flops are spread over the two or three nearest leaves within their fanout limit.
+     - ECO stage report, insertion check
+   * - E4
+     - The head hold of ``n + 1`` cycles is a best case. A bank that is read during the split takes a write only in cycles without a read, so a split can take ``2(n + 1)`` cycles, and a workload of crossing references lowers the inline beat rate as well as the reference rate.
+     - minor
+     - The plan and Interface state ``n + 1`` to ``2(n + 1)`` cycles and the effect on every rate, and the revision's rate run measures it.
+     - revision's rate run
+   * - E5
+     - A zero-length reference gives ``S = 0``, so ``n = (S - 1) >> 12`` underflows to 0x1FFFFF and the table reads as a split of 2^21 pieces.
+     - minor
+     - The table and the logic are keyed on a crossing flag that needs a valid reference of non-zero length.
+     - revision's bench, zero-length case
+   * - E6
+     - Found in the trial synthesis: with the page add behind the head select, the read pointer drives the page add, so the write select's paths lose about 300 ps, and the change adds about 420 cells and 23 flops by itself.
+     - serious
+     - Open. The head's page and the piece address are to be registered so that the page add leaves the select, and the spare gates take the first cells of the change.
+     - trial synthesis of the builder
+

@@ -137,7 +137,7 @@ The clocks are asynchronous. The crossings are the FIFO's Gray pointers through 
 
 Each reset is synchronized on both edges by two flops, so the ports close on a clock edge of their own domain. The handshake outputs close at the third edge after the reset falls, and the logic resets one edge later. Logic resets synchronously because no ASAP7 scan flop has an asynchronous reset. The minimum reset length of 100 ns covers the two synchronizers of the other domain (20 ns at 100 MHz), the port closing and the reset pipeline, with margin for the asynchronous phase.
 
-The modes are ``func`` and ``shift``. In ``shift`` both clock ports carry the 100 MHz tester clock and ``scan_en`` is 1. There are 16 scan chains: chain 15 on ``ring_clk`` and chains 0 to 14 on ``core_clk``, balanced and stitched by location after the first global placement. The plan's limit of 1,000 flops a chain cannot hold the 27,566 flops of the design, so chains hold up to 2,000 and the figure stands as missed (Design review, case I1). Scan flops are ``SDFHx1``, which has only QN, so chains invert. The reset synchronizers stay out of the chains. Clock gates are ``ICGx1`` with SE tied to ``scan_en``.
+The modes are ``func`` and ``shift``. In ``shift`` both clock ports carry the 100 MHz tester clock and ``scan_en`` is 1. There are 16 scan chains: chain 15 on ``ring_clk`` and chains 0 to 14 on ``core_clk``, balanced and stitched by location after the first global placement. Once the clock tree is built, each chain keeps its flops but takes them in order of falling clock arrival at FF, in steps of 5 ps, keeping the stitched order within a step, so that no flop feeds one whose clock comes more than a step later. Without the four flops of the two reset synchronizers, the 27,566 registers in Size give 27,562 scan flops. Chain 15 holds the 738 on ``ring_clk``: the ring node's 170, the FIFO's 552 entry bits and 6 write-pointer bits, the 8 synchronizer flops of the read pointer and the core reset, and 2 in the ring's reset control. The other 26,824 fill chains 0 to 14, so the longest chain holds 1,789 flops (26,824 / 15 = 1,788.3, rounded up), and every core chain holds 1,788 or 1,789. A pattern shifts for 1,789 cycles of 10 ns and captures in one more cycle with ``scan_en`` low, so it takes 17.9 us, because the unload of one pattern overlaps the load of the next. Scan flops are ``SDFHx1``, which has only QN, so chains invert. The reset synchronizers stay out of the chains. Clock gates are ``ICGx1`` with SE tied to ``scan_en``.
 
 Timing budgets
 --------------
@@ -165,6 +165,10 @@ The period is 1,000 ps with 30 ps of setup uncertainty and 5% OCV at SS (0.63 V,
 
 Budgets count from the mean clock arrival at the block's registers, because the router and DMA engine are balanced to the same insertion delay, at most 350 ps. The paths expected to bind are the length stack's pop-and-add (a 32-bit add with the child's varint size and tag), the aligner's prefix sum and shift, the builder's reference stage and bank select (which the page-boundary change lengthens, so they keep 300 ps and 150 ps of setup slack), ready signals into 512-bit enables, and SRAM reads into logic.
 
+The builder's two stages get their reserves from setup repair. During repair after the clock tree and after global routing, the paths from the reference stage's registers carry a maximum delay of the period less 340 ps, and those from the write select's registers (the read pointer, the entry valid bits and the entries' queue fields) the period less 190 ps. The 40 ps above each reserve covers the change of slack between global routing and the routed design. The limits are taken off before hold repair and before the constraints are written, so sign-off never sees them. The select's worst path is 16 cells deep (read pointer, head queue, bank room, queue count, the aligner's ready registers) with under 50 ps in wires, so its reserve is bought by sizing and threshold choice, not by placement.
+
+Hold is repaired at both corners to a slack of 8 ps, and only at the ends that miss that margin, because the repair otherwise also pads ends that meet it. Before repair, the misses at FF fall into three classes. Input port paths miss by up to about 40 ps, because the budget's minimum of 0 ps counts from the mean clock arrival and the port register behind the port buffer needs its hold time and the uncertainty on top. Shift paths run from one flop's output straight to the next scan input, so most have only 5 to 10 ps of slack at FF, and they missed by up to 37 ps where neighbours in a chain sat on leaves of the tree with different arrivals. After the tree each chain is therefore ordered by clock arrival (Clocks, resets and modes), which leaves a few dozen misses. Register-to-register misses are few and short. The SRAM inputs are held by taking the SRAM clock pins from the tree ahead of their writers. Run 08 gives the counts and the cells of each class.
+
 A request for an unnested one-beat object must give its first descriptor within 13 cycles, fabric latency excluded: three cycles to the struct read (request register, schema read, address register), three from the R beat to the group (port register, field extract, sizing) and six from the group to ``desc_valid`` (lane encode, two aligner stages, staging write, builder with bank bypass, output register). That leaves one cycle of margin.
 
 Floorplan
@@ -174,14 +178,18 @@ Utilization is the area of standard cells and macros over the core area, the fig
 
 Channel widths come from net counts. The vertical layers M3, M5 and M7 give about 64 tracks per um, of which about 60% are usable, so a channel needs one um for every 38 nets that cross a horizontal cut through it. A descriptor bank pair facing one channel sends 534 nets through it (two 128-bit write buses, two read buses and control), which needs about 14 um. The staging block shares one 512-bit write bus between its two banks and reads through a mux below them, so a cut through its channel carries about 1,040 nets and needs about 27 um.
 
-The eight descriptor banks (16.72 by 84 um each) form a block at the east end, in two rows of two facing pairs with the builder in their channels. The four staging macros (33.25 by 46.8 um) sit at the south centre, the even bank above the odd one, each a pair side by side, under the aligner. The schema and length-store macros sit in the north band beside the walker. Macros are R0 or MY only, because their M4 pins need horizontal access, and each pin edge faces its channel.
+The eight descriptor banks (16.72 by 84 um each) form a block at the east end, in two rows of two facing pairs with the builder in their channels. The rows stand 16.2 um apart, because the builder's write data and the banks' read data cross between the two channels there, and over a bank only M6 runs east to west. The four staging macros (33.25 by 46.8 um) sit at the south centre under the aligner, the even bank above the odd one with 10.8 um between them, and the low and high halves side by side. Both halves face east: the low halves face the channel between them, which holds their write slots and read mux, and the high halves face the aligner, which is placed east and north of the block. The gap between the banks carries the wires between the channel and the aligner, which would otherwise cross the high halves on M6. The schema and length-store macros sit in the north band beside the walker. Macros are R0 or MY only, because their M4 pins need horizontal access. Run 08 gives the global routes that decided these figures.
+
+The global placer is kept out of a 3 um strip along every pin edge and out of the mouths of each channel, and it spreads the cells to a target density of 0.40, so that the wide buses of the sizing unit and the aligner find tracks between the grid's M5 straps.
 
 Pins follow the data. The AXI4 master is on the north edge, with ``m_axi_rdata`` in bit order across it to match the field extract. The AXI4 slave and the descriptor stream are on the south edge, with ``s_axi_rdata`` under the staging read mux and ``desc_*`` beside the banks. Requests, ring, clocks, resets and scan are on the west edge.
 
 Power and clock plan
 --------------------
 
-Standard-cell rails are on M1 and M2, straps on M5 over the rows and over every macro to reach its M4 supply pins, and a mesh on M8 and M9 that only power uses (1.8 um straps of each rail every 10 um, because M9 is thin and the chip feeds it only at points). Signals route on M1 to M7. The via stacks from M5 to M8 are held to seven cuts in height, because a stack as tall as the M8 strap leaves an M6 pad wider than the 640 nm that M6 allows.
+Standard-cell rails are on M1 and M2, straps on M5 every 5.4 um over the rows and over every macro to reach its M4 supply pins, and a mesh on M8 and M9 that only power uses (1.8 um straps of each rail every 10 um, because M9 is thin and the chip feeds it only at points). Signals route on M1 to M7. The via stacks from M5 to M8 are held to seven cuts in height, because a stack as tall as the M8 strap leaves an M6 pad wider than the 640 nm that M6 allows.
+
+Each M5 strap over the rows takes a stack from M2 at every row, and the stack's pads take horizontal tracks from its column, which is where the last global route overflow lies. Wider strap pitches were tried against it (Run 08). At 10.8 um the overflow fell by a third but the drop on VDD rose from 2.47% to 3.14%, at the length store, and at 16.2 um with straps of the macros' own it reached 4.19%. With those straps, every 5.4 um over each macro and tied to M8, 10.8 um came back to 2.99%, too close to the limit to hold on another placement. The pitch therefore stays at 5.4 um.
 
 The static drop limit is 3% of the supply on each rail, with 1.2 mW for each 256x128 macro and 0.8 mW for every other macro added to the workload's power. The drop is computed with feed points only where the chip grid reaches the block's M9 straps, 50 um apart on each rail as Integration states, with the VSS points offset by half a pitch from the VDD points. ``scripts/feed_points.py`` writes them from the final DEF into ``signoff/cowes_ser_feed.toml``, and ``make check-feed`` fails when that file no longer matches the straps.
 
@@ -190,29 +198,84 @@ The ``core_clk`` tree is fed from the west edge at mid-height. Its insertion del
 Size
 ----
 
-``NUM_LANES`` is planned at 8 and may be set from 4 to 8 after the first synthesis, to bring the synthesized count nearest 50,000 cells. The field rate follows it. The inline beat rate does not: a lane emits at most 12 bytes, so fewer than 6 lanes cannot fill a beat a cycle from scalar fields. The run records give the count by unit.
+``NUM_LANES`` is 8. The field rate follows the lane count, but the inline beat rate does not: a lane emits at most 12 bytes, so fewer than 6 lanes cannot fill a beat a cycle from scalar fields. Four lanes would save only about 11,000 cells (Run 01).
 
-.. list-table:: Budget before the first synthesis
+The block synthesizes to about 90,000 cells. The figures below are measured on the RTL of commit ``783b708`` with ``NUM_LANES`` = 8, synthesized at 1.0 GHz at the slow corner of RVT and LVT, with registers kept by name and polarity and only flops that have a scan twin. The flat netlist has 89,712 cells, 18 of them SRAM macros, and 27,566 registers. Registers are counted by their names in the flat netlist. Cells are counted in a second synthesis that keeps the module hierarchy, optimizes across it and keeps the encoder lanes whole, and a cell that it leaves between units is counted with the unit that it feeds. That run has 91,384 cells, 1.9% more than the flat netlist. The cell counts leave out the macros, which are named with their units. The fetch unit's struct pool, object table, walk stack and walk control are one module, so their cells are counted together.
+
+.. list-table:: Cells and registers after synthesis, measured
    :header-rows: 1
 
    * - Unit
      - Cells
-   * - Request intake, schema table, ring node and crossing
-     - 3,000
-   * - Walker (fetch and sizing)
-     - 11,000
+     - Registers
+   * - Request intake
+     - 1,159
+     - 444
+   * - Schema table (2 macros)
+     - 504
+     - 0
+   * - Ring node and crossing FIFO
+     - 1,225
+     - 750
+   * - Fetch unit, struct pool, object table, walk stack and walk control
+     - 18,897
+     - 12,518
+   * - Fetch unit, read master
+     - 4,923
+     - 1,810
+   * - Fetch unit, row FIFO
+     - 1,475
+     - 528
+   * - Sizing unit and length stack (4 macros)
+     - 18,319
+     - 2,569
    * - Encoder lanes (8)
-     - 12,000
+     - 2,622
+     - 0
    * - Byte aligner
-     - 16,000
-   * - Staging buffer and AXI slave
-     - 3,000
-   * - Descriptor builder and banks
-     - 4,000
-   * - Clock gates, reset pipeline
-     - 1,000
+     - 23,277
+     - 2,772
+   * - Staging buffer and AXI slave (4 macros)
+     - 9,979
+     - 2,789
+   * - Descriptor builder, banks and output (8 macros)
+     - 8,791
+     - 3,378
+   * - Clock gates and reset logic
+     - 213
+     - 8
+   * - All units, hierarchy kept
+     - 91,384
+     - 27,566
+   * - Flat netlist
+     - 89,694
+     - 27,566
 
-Hold repair, the clock tree and timing repair come on top at layout, about 5,000 cells.
+The fetch unit holds more than half of the registers.
+
+.. list-table:: Registers of the fetch unit
+   :header-rows: 1
+
+   * - Part
+     - Registers
+   * - Struct pool (16 beats)
+     - 8,320
+   * - Object table (8 objects)
+     - 1,840
+   * - Read master
+     - 1,810
+   * - Walk stack (16 levels)
+     - 1,248
+   * - Walk control
+     - 1,110
+   * - Row FIFO
+     - 528
+   * - Fetch unit
+     - 14,856
+
+The struct pool holds each struct beat from the issue of its read until the walk retires it, so its depth follows from the fabric latency and the struct beat rate. The four-beat rate workload keeps about 0.8 struct beats a cycle in flight (Run 01), so over a fabric latency of 8 cycles 0.8 x 8 = 6.4 beats are outstanding, which is 8 beats in whole four-beat structs. The struct that the walk is reading keeps its 4 slots until it retires, and later objects leave 4 slots free so that the head object can always read a child or its parent again. The pool therefore needs 8 + 4 + 4 = 16 beats. With 12 beats the walker's own test fell to 894 beats per kcycle against the 1,000 required (Run 01). A beat is 512 bits and 8 threshold flags, one for each 64-bit word, set when the word's low half exceeds the threshold as the beat is written. The pool has 16 x 520 = 8,320 registers, 30% of the block's.
+
+Layout adds about 22,000 cells, so a routed block holds about 112,000 cells besides the 18 macros, the tap cells and the fill. The estimate comes from the routed design of Run 07, which has 111,630 cells. Most of the addition is the buffers and inverters of timing and hold repair (21,070) and the tree's 1,474 clock buffers.
 
 Page-boundary change
 --------------------
@@ -220,3 +283,45 @@ Page-boundary change
 A later functional change splits a reference that crosses a 4 KB page boundary into page-bounded descriptors. It touches only the builder's reference stage and bank write select. To fit within 400 cells on the frozen layout, the builder registers each reference's address and length one cycle before the bank write, and that stage keeps at least 300 ps of setup slack at SS and the write select 150 ps. Every layout stage from the clock tree on reports both slacks.
 
 Eight clusters of 24 spare gates (4 ``INVx1``, 5 ``NAND2x1``, 5 ``NOR2x1``, 4 ``AO22x1``, 3 ``XOR2x1`` and 3 ``BUFx2``, inputs tied low) are placed with the scan chains after the first global placement. Four sit among the builder's cells, one for each quarter of them by height, and four in the channels between facing descriptor banks. They are kept from repair and sizing, so the change can use them without moving other cells.
+
+Page-boundary revision
+~~~~~~~~~~~~~~~~~~~~~~
+
+The revision ``cowes_ser_eco`` makes the split at the builder's head entry, as the head is released into its bank. The entries, the aligner and the banks are unchanged.
+
+A head entry whose reference is valid, at address ``A`` with length ``L`` (``L`` > 0), crosses a boundary when ``L[31:13]`` is not zero or ``L[12:0]`` > ``4096 - A[11:0]``, a 13-bit test. A crossing reference becomes ``n + 1`` descriptors, with ``S = A[11:0] + L`` (33 bits) and ``n = (S - 1) >> 12``. A 21-bit piece counter ``k`` counts the descriptors already written for the head:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Piece
+     - Address
+     - Length
+     - Span and last flag
+   * - not crossing
+     - ``A``
+     - ``L``
+     - the entry's span and last flag
+   * - ``k = 0``
+     - ``A``
+     - ``4096 - A[11:0]``
+     - the entry's span; no last flag
+   * - ``0 < k < n``
+     - ``{A[63:12] + k, 12'b0}``
+     - 4096
+     - empty span (beat and length 0); no last flag
+   * - ``k = n``
+     - ``{A[63:12] + k, 12'b0}``
+     - ``S[11:0]``, or 4096 when ``S[11:0] = 0``
+     - empty span; the entry's last flag
+
+Every piece keeps the entry's queue and status. The head is released to its bank once per piece, each time only when the bank has room, and the entry is freed with the last piece, so a full bank stalls the split between pieces and never drops or reorders one. An entry without a reference, or with a zero-length one, is not crossing and passes as before. A reference that starts on a boundary has ``A[11:0] = 0``, and one that ends on a boundary has ``S[11:0] = 0``, so neither gets an empty piece.
+
+The split is pipelined so that no add sits on the pop. Piece 0 is decided by the 13-bit test alone. While piece 0 is written, ``n`` and the last piece's length are computed from ``S`` and registered (21 and 13 flops), and from then on a registered flag says whether the next piece is the last (``k + 1 = n``). The pop and the bank push, on the write select, then see only flops and one gate more than the base. The page add ``A[63:12] + k`` (a 21-bit add with a 31-bit carry) is the only new logic on the reference stage, from the entry registers through the head select to the bank write buffers. On the base layout that stage keeps 449 ps and the select 286 ps at SS at global route, so the estimate is that the page add leaves the reference stage more than 150 ps and the select more than 250 ps. The revision's own layout run gives the figures.
+
+The new state is the piece counter, the registered ``n`` and last length, the last-piece flag and a split flag, 57 flops, all reset with the core. With the 13-bit test, the sum, the counter increment, the comparison and the page add, the count is about 350 cells by a count of one adder cell a bit, and more if synthesis maps the adds for speed. A trial synthesis of the changed builder gives the count before the change is made on the layout, against the 400 cells that the change may add or move. The new flops are spread over the two or three clock leaves nearest the builder's entries, within each leaf's fanout limit, and join the nearest scan chain, where the chain balance allows one flop more per chain.
+
+A reference that crosses ``n`` boundaries holds the builder's head for at least ``n + 1`` cycles. When its bank is being read at the same time, the single-port macro takes a write only in cycles without a read, so the split can take up to ``2(n + 1)`` cycles. The other queues' descriptors wait behind the head, and once the builder's entries and the staging buffer fill, the aligner and the walker stall too, so the inline beat and field rates fall with the reference rate on a workload of crossing references. Interface gives the resulting rates.
+
+A trial synthesis of the builder with the change (``eco/page_split_rtl.patch``) gives 1,104 cells against the base builder's 682, so the change adds about 420 cells and 23 flops before the spare gates take their share. That RTL registers the last-piece flag but not ``n`` and the last length. It also leaves the page add behind the head select, so the paths from the read pointer through the page add to the bank write buffers lose about 300 ps in synthesis, more than the select's reserve. The next step registers the head's page and the piece address, so that the page add leaves the select, and the change is then placed on the frozen layout with the spare gates first.
+

@@ -78,3 +78,12 @@ Each row is one run of the flow. Slacks are at the slow corner with 5% OCV and 3
      - 
      - 0
      - 18,821
+   * - 08
+     - ``5c06de1``
+     - sign-off (PASS)
+     - +46.7
+     - 0
+     - +0.8 (FF)
+     - 36 (adjusted capacity)
+     - 0
+     - 18,677
