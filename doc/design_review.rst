@@ -230,6 +230,6 @@ The plan of the page-boundary revision was reviewed in the same way, by a reader
    * - E6
      - Found in the trial synthesis: with the page add behind the head select, the read pointer drives the page add, so the write select's paths lose about 300 ps, and the change adds about 420 cells and 23 flops by itself.
      - serious
-     - Open. The head's page and the piece address are to be registered so that the page add leaves the select, and the spare gates take the first cells of the change.
-     - trial synthesis of the builder
+     - The boundary test and the first and last lengths are computed before the entry, and the later pieces' page comes from a 21-bit counter and a flip of the high bits, so the select loses 12.8 ps in synthesis. Open on the count: the change adds 553 cells and 101 flops, over the 400 cells added or moved.
+     - trial synthesis of the builder, revision's bench
 

@@ -323,5 +323,7 @@ The new state is the piece counter, the registered ``n`` and last length, the la
 
 A reference that crosses ``n`` boundaries holds the builder's head for at least ``n + 1`` cycles. When its bank is being read at the same time, the single-port macro takes a write only in cycles without a read, so the split can take up to ``2(n + 1)`` cycles. The other queues' descriptors wait behind the head, and once the builder's entries and the staging buffer fill, the aligner and the walker stall too, so the inline beat and field rates fall with the reference rate on a workload of crossing references. Interface gives the resulting rates.
 
-A trial synthesis of the builder with the change (``eco/page_split_rtl.patch``) gives 1,104 cells against the base builder's 682, so the change adds about 420 cells and 23 flops before the spare gates take their share. That RTL registers the last-piece flag but not ``n`` and the last length. It also leaves the page add behind the head select, so the paths from the read pointer through the page add to the bank write buffers lose about 300 ps in synthesis, more than the select's reserve. The next step registers the head's page and the piece address, so that the page add leaves the select, and the change is then placed on the frozen layout with the spare gates first.
+A first version left the page add behind the head select, so the write select lost about 235 ps and the reference stage about 400 ps in synthesis. The change now takes every add and comparison off the head select. The 13-bit boundary test, the first piece's length ``4096 - A[11:0]``, the last piece's length ``S[11:0]`` and a count target are computed once on the aligner's side of the entries, where the entry load path has over 600 ps of slack, and are stored with the entry, so piece 0 leaves the head select exactly as a plain descriptor does. After piece 0 a split flag holds the head and the later pieces come from registers. Page bits 20:0 count up in a 21-bit register, a 20-bit count loaded with ``L[31:12]`` steps down to the target (0, 1 or 2, for the carry out of ``A[11:0] + L[11:0]`` and an end on a boundary), and page bits 51:21 are the head's own bits, flipped up to their lowest zero once bits 20:0 have wrapped, which happens at most once for a reference of less than 4 GB. A 5-bit register keeps the position of that zero. The head select then reaches the bank write buffers through the base's select and one gate more.
+
+The change adds 101 flops, 17 in each entry on the entry's clock gate and 50 on the core clock, of which only the split flag is reset, because the others are loaded before they are read. In a trial synthesis of the whole design with the builder kept whole, the builder grows from 690 cells (375 flops) to 1,243 (476 flops), and the worst paths in the synthesized netlist at SS with ideal clocks lose 12.8 ps from the select registers to the bank write buffers (407.3 to 394.5 ps) and 92.0 ps from the reference registers (720.2 to 628.2 ps). The 553 added cells are more than the 400 that the change may add or move on the layout, so the spare gates must take part of the logic, and flops cannot go into them.
 

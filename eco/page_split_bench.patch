@@ -92,7 +92,7 @@ diff -ruN a/tb/cowes_tb_dma.sv b/tb/cowes_tb_dma.sv
 diff -ruN a/tb/cowes_tb_page_split.svh b/tb/cowes_tb_page_split.svh
 --- a/tb/cowes_tb_page_split.svh	1970-01-01 00:00:00.000000000 +0000
 +++ b/tb/cowes_tb_page_split.svh	2026-12-23 07:36:00.757035251 +0000
-@@ -0,0 +1,336 @@
+@@ -0,0 +1,337 @@
 +// Page-boundary runs
 +
 +  localparam int unsigned ROW_SINGLE     = 140;
@@ -308,6 +308,7 @@ diff -ruN a/tb/cowes_tb_page_split.svh b/tb/cowes_tb_page_split.svh
 +
 +    phase("page numbers that carry");
 +    send_reference("carry out of page bit 20", 64'h0000_3A51_FFFF_FF40, 3 * 4096);
++    send_reference("carry out of page bit 20 inside a split", 64'h0000_000F_FFFF_E800, 3 * 4096);
 +    send_reference("carry through every page bit", 64'h7FFF_FFFF_FFFF_FF80, 200);
 +    drain();
 +
