@@ -1,7 +1,69 @@
 Integration notes
 =================
 
-Cowes-SER is delivered as a hard block for the transmit offload chip, one instance per transmit engine. You receive, for the base revision and for the page-boundary revision, the GDS, the netlist, the extracted parasitics, Liberty timing models at each corner, a LEF abstract, the SDC of each mode and the pin order. This page gives what you need to place and connect the block.
+Cowes-SER is delivered as a hard block for the transmit offload chip, one instance per transmit engine. It is one flat level in ASAP7 of about 90,000 cells after synthesis (109,678 once laid out in run 08) and 18 SRAM macros, with a core clock of 1.0 GHz and a register ring clock of 100 MHz. Two revisions share one outline, one pin order and one clock tree. The base revision writes every reference as one descriptor, and the page-boundary revision ``cowes_ser_eco`` splits references at 4 KB boundaries. You choose the revision by the IOMMU of your platform.
+
+Figures come from run 08, the last recorded sign-off run of the base revision (commit ``5c06de1``), unless a row names another run. The page-boundary revision has no layout run yet.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the base revision to ``build/cowes_ser/views/``, and ``make views-eco`` those of the page-boundary revision to ``build/cowes_ser/views_eco/``. Both are written from the routed database of their revision and stop if it is missing. The files and the cell have the same names in both revisions, and a chip holds one revision only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Use
+   * - ``cowes_ser.gds``
+     - The merged layout. The SRAM macros are empty cells, because the PDK ships no GDS for them.
+     - Merge into the chip's GDS
+   * - ``cowes_ser.lef``
+     - Abstract with the pins and with every layer that the block uses blocked over the whole die
+     - Floorplan and routing of the chip. Route no signal over the block.
+   * - ``cowes_ser_ss.lib``, ``cowes_ser_tt.lib``, ``cowes_ser_ff.lib``
+     - Timing models of the ``func`` mode at SS (0.63 V, 100 C), TT and FF
+     - Timing of the chip with the block as one cell
+   * - ``cowes_ser.v``
+     - Netlist without fill, tap and decap cells
+     - Simulation, equivalence and flat timing
+   * - ``cowes_ser_lvs.v``
+     - Netlist with the physical cells and the supply connections
+     - LVS of the chip
+   * - ``cowes_ser.spef``
+     - Parasitics extracted with the PDK's extraction rules
+     - Flat timing, at every corner
+   * - ``cowes_ser_func.sdc``, ``cowes_ser_shift.sdc``
+     - Constraints of each mode, with every port budget counted from a register whose clock arrives at the tree's mean
+     - Flat timing, and the budgets that your side of each port must meet
+   * - ``cowes_ser_pins.tsv``
+     - Pin order (see Pin order)
+     - Pin placement of the peers
+
+The PDK's extraction rules hold one model, and one SPEF serves every corner, as it does in the flow. For a flat run, link ``cowes_ser.v`` in your netlist and read the SPEF with ``read_spef -path`` on the instance.
+
+Each Liberty model is written in a session that loads only its own corner, because with several corners loaded the fast model took the slow clock-to-output. The models are written from the ``func`` constraints without ``set_driving_cell``, because a driving cell on the clock port is counted into every arc, which adds about 25 ps on this PDK and makes hold at the top read better than it is. The models carry the block's clock tree and no source latency. Time the ``shift`` mode with the netlist, the SPEF and ``cowes_ser_shift.sdc``.
+
+For simulation of the netlists, use the SRAM models in ``tb/models/``. The PDK ships no model of ``fakeram7_64x256``, and its models of the other three OR each write into the stored word.
+
+Some figures rest on the SRAM views and are estimates. Each macro has one Liberty view, at typical (``tt_1.0_25.0``, 0.7 V, 25 C), which the flow and sign-off read at SS, TT and FF alike. The constraints derate the macros' delays by 10% to cover this. The macros also have only a LEF abstract, with no GDS and no transistor netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Why it is an estimate
+   * - Setup and hold slack inside the block at SS and FF
+     - SRAM reads and the SRAM inputs' setup and hold come from the typical view, derated by 10%.
+   * - Power on the sustained workload
+     - The macros' power comes from their typical view.
+   * - Static IR drop
+     - The macros are counted at a stated 1.2 mW for each ``fakeram_256x128`` and 0.8 mW for each other macro.
+   * - LVS and DRC
+     - The macros are black boxes, checked only at their pins.
+
+The port arcs of the timing models pass through no macro, because every port is registered inside the block.
 
 Clocks and resets
 -----------------
@@ -12,50 +74,129 @@ Clocks and resets
    * - Port
      - What to connect
    * - ``core_clk``
-     - The 1.0 GHz clock of the DDR5-8000 controller. Balance the fabric router port and the DMA engine to the block's insertion delay, at most 350 ps, because the port budgets count from the mean clock arrival at the block's registers.
+     - The 1.0 GHz clock of the DDR5-8000 controller. Balance the fabric router port and the DMA engine to the block's insertion delay, because the port budgets count from the mean clock arrival at the block's registers.
    * - ``ring_clk``
      - The 100 MHz register ring clock, asynchronous to ``core_clk``.
    * - ``core_rst_n``
-     - The reset of the core domain. It must also be the ARESETn of the fabric router port on ``m_axi_*``, of the DMA engine's port on ``s_axi_*`` and of its descriptor input, so that they drop their outstanding transfers with the block. Hold it low for at least 100 ns.
+     - The reset of the core domain, active low. It must also be the ARESETn of the fabric router port on ``m_axi_*``, of the DMA engine's port on ``s_axi_*`` and of its descriptor input, so that they drop their outstanding transfers with the block.
    * - ``ring_rst_n``
-     - The reset of the ring node. Hold it low for at least 100 ns.
+     - The reset of the ring node, active low.
 
-Either reset may assert at any time. The block closes its handshake outputs on its own clock edge, so the scheduler, the router, the DMA engine and the next ring node see no asynchronous edge. The scheduler does not need to reset with the block.
+The ``core_clk`` tree is fed from the west edge at mid-height and reaches 26,826 registers and 18 SRAM clock pins. Its insertion delay must stay at or below 350 ps at every corner, and the SRAM clock pins are taken from the tree about 40 ps ahead of the registers that write them.
 
-In scan shift, drive both clock ports from the 100 MHz tester clock and hold ``scan_en`` high. In functional mode ``scan_en`` must be low.
+.. list-table:: Largest insertion delay of ``core_clk`` to any sink, run 08
+   :header-rows: 1
 
-Port timing
------------
+   * - SS
+     - TT
+     - FF
+     - Limit
+   * - 339.1 ps
+     - 265.4 ps
+     - 227.4 ps
+     - 350 ps
+
+Sign-off reports a clock latency of 313.1 ps at SS, a skew of 47.4 ps and a clock pin slew of 26.8 ps (run 08). The mean arrival at the registers is 313.1 ps at SS, 244.0 ps at TT and 206.5 ps at FF for ``core_clk``, and 141.9, 108.2 and 89.5 ps for ``ring_clk`` (run 08). The view SDCs name a register clocked at that mean as the reference of every port budget, and the Liberty models include the tree in their arcs, so you can check the balance at each corner with either.
+
+The insertion delay of ``ring_clk`` is not measured. Its ports have budgets of 5 ns.
+
+Either reset may assert at any time, and each must stay low for at least 100 ns, alone or together with the other. Both clocks must run while a reset is low, because each reset is synchronized into both domains and the logic resets synchronously. The 100 ns covers the two synchronizers of the other domain (20 ns at 100 MHz), the port closing and the reset pipeline.
+
+From the third rising edge of its domain's clock after a reset falls, the domain's handshake outputs are low (``req_ready``, ``m_axi_arvalid``, ``m_axi_rready``, ``s_axi_arready``, ``s_axi_rvalid`` and ``desc_valid`` in the core, ``ring_out_valid`` in the ring). They change only on clock edges. The scheduler, the router, the DMA engine and the next ring node therefore see no asynchronous edge. The logic resets one cycle later. The scheduler does not need to reset with the block.
+
+After a reset rises, the ports open on the edges below. Edge 1 is the first rising edge of the domain's clock after the release. A peer may hold a transfer valid from edge 1.
+
+.. list-table:: First transfers after a reset
+   :header-rows: 1
+
+   * - Port
+     - Closed up to and including
+     - First transfer
+   * - ``req_valid``, ``req_ready``
+     - ``core_clk`` edge 4
+     - ``core_clk`` edge 5
+   * - ``s_axi_arvalid``, ``s_axi_arready``
+     - ``core_clk`` edge 4
+     - ``core_clk`` edge 5, answered with SLVERR because no beat is held
+   * - ``m_axi_rready``
+     - ``core_clk`` edge 4
+     - ``core_clk`` edge 5
+   * - ``desc_valid``, ``m_axi_arvalid``
+     - ``core_clk`` edge 4
+     - From ``core_clk`` edge 5. The root struct read of a request held from edge 1 is offered at edge 8.
+   * - ``ring_in_valid``
+     - ``ring_clk`` edge 3, flits arriving then are dropped
+     - ``ring_clk`` edge 4, and ``ring_out_valid`` is low up to and including edge 4
+   * - Ring writes to this node after a core reset alone
+     - The second ``ring_clk`` edge after ``core_clk`` edge 3
+     - ``ring_clk`` edge 3 when ``core_clk`` edge 3 comes before ``ring_clk`` edge 1, otherwise edge 4
+
+These edges are exact in simulation. In silicon a synchronizer can take one cycle more to pass the release, and each edge can then come one cycle later. Interface (Clocks and resets) gives what each reset clears.
+
+Ports and timing
+----------------
+
+The 1,635 signal pins stand on three edges, M5 on the north and south edges and M4 on the west edge. Every port is registered inside the block, and each handshake output comes from a flop through one gate.
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
      - Edge
+     - Pins
      - Outside delay, in and out
-     - Driver and load
+     - Left inside
    * - ``m_axi_*``
      - north
+     - 591
      - 400 ps
-     - ``BUFx2_ASAP7_75t_R``, 5 fF
-   * - ``s_axi_*``, ``desc_*``
+     - 570 ps
+   * - ``s_axi_*``
      - south
+     - 553
      - 450 ps
-     - ``BUFx2_ASAP7_75t_R``, 5 fF
+     - 520 ps
+   * - ``desc_*``
+     - south
+     - 130
+     - 450 ps
+     - 520 ps
    * - ``req_*``
      - west
+     - 130
      - 550 ps
-     - ``BUFx2_ASAP7_75t_R``, 5 fF in, 10 fF out
+     - 420 ps
    * - ``ring_in_*``, ``ring_out_*``
      - west
+     - 194
      - 5 ns of ``ring_clk``
-     - ``BUFx2_ASAP7_75t_R``, 5 fF
-   * - clocks, resets, ``scan_*``
+     - 4.97 ns
+   * - ``core_clk``, ``ring_clk``, ``core_rst_n``, ``ring_rst_n``
      - west
-     - resets asynchronous; scan in ``shift`` only
-     - ``BUFx2_ASAP7_75t_R``, 5 fF
+     - 4
+     - Resets asynchronous, bounded to 1 ns from the pin to their synchronizers
+     -
+   * - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - west
+     - 33
+     - See Scan
+     -
 
-Every port is registered inside the block, and each handshake output comes from a flop through one gate.
+The outside delays are maximum delays against the mean clock arrival at the block's registers, and the inside share is what is left of the 1,000 ps period after 30 ps of setup uncertainty. The minimum delay of every port is 0 ps against the same arrival. The block meets its hold with inputs that change at the mean arrival, and its outputs change no earlier than that arrival. Your wires and your registers' own hold are on your side of that point. Every input is timed as driven by ``BUFx2_ASAP7_75t_R``, and every output as loaded with 5 fF, except ``req_ready``, which crosses the die and is loaded with 10 fF.
+
+.. list-table:: Timing of the block, run 08
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, worst of both modes at SS, TT and FF
+     - +46.7 ps (``func`` at SS)
+   * - Hold slack, at SS and FF with 8 ps of uncertainty
+     - +0.8 ps at FF, +9.0 ps at SS (``func`` and ``shift``)
+   * - Port skew (clock arrival at the port registers against the mean)
+     - 28.0 ps
+
+Leave at least 6 ps of hold slack at the top on every path into and out of the block. On this PDK, flat timing of a block inside a larger design has read hold 4 to 6 ps worse than the block timed alone. The block's own hold slack at FF is +0.8 ps (run 08). A flat run of the chip can therefore show hold misses inside the block that its own sign-off does not. Cowes-SER has not been timed flat inside a chip.
 
 Register ring
 -------------
@@ -65,9 +206,45 @@ The node passes flits with one ``ring_clk`` cycle of delay and takes those whose
 Power
 -----
 
-The block has one supply, VDD, and one ground, VSS, both reached on the M9 straps of its mesh. M8 and M9 carry only power; signals stay on M1 to M7. The static drop in the block is held to 3% of the supply with the chip's grid modelled as feed points on the M9 straps, 50 um apart on each rail in rows centred on the block, with each VSS point 25 um east of a VDD point (``signoff/cowes_ser_feed.toml``). Your grid must reach the block at least that densely. At a coarser pitch the drop rises, and the share of the 3% between chip and block must be agreed.
+The block has one supply, VDD, and one ground, VSS. Both are reached on the M9 straps of its mesh, which are the block's supply pins. M8 and M9 carry only power, and signals stay on M7 and below. The M9 straps are 1.8 um wide, one of each rail every 10 um, running north to south over the whole core. The M8 straps below them run east to west on the same pitch.
 
-The M9 straps are 1.8 um wide, one of each rail every 10 um, running north to south over the whole core. The M8 straps below them run east to west on the same pitch.
+The static drop in the block is held to 3% of the supply on each rail, with the chip's grid modelled as feed points on the M9 straps (``signoff/cowes_ser_feed.toml``). The points stand 50 um apart in rows centred on the block, and each VSS point is 25 um east of a VDD point. Coordinates are from the die's south-west corner.
+
+.. list-table:: Feed points
+   :header-rows: 1
+
+   * - Rail
+     - x (um)
+     - y (um)
+     - Points
+   * - VDD
+     - 9.16 to 309.16, every 50
+     - 15.02 to 215.02, every 50
+     - 35
+   * - VSS
+     - 34.16 to 334.16, every 50
+     - 15.02 to 215.02, every 50
+     - 35
+
+Your grid must reach the block at least that densely. At a coarser pitch the drop rises. The 3% is the block's own share. In a hierarchy the drops of the levels add, and the drop of your grid down to these points comes on top of the block's. Agree the share of each level before you size your grid.
+
+.. list-table:: Power results
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Power on the sustained workload (``+test=workload``, ``func`` mode)
+     - 110.1 mW
+     - 08
+   * - Static drop on VDD at the feed points above (limit 3%)
+     - 2.47% (17.3 mV)
+     - 08
+   * - Static drop on VSS at the feed points above (limit 3%)
+     - 1.74%
+     - 08
+
+Both power and drop are estimates (see Hand-off views).
 
 Pin order
 ---------
@@ -92,4 +269,99 @@ The pin order is kept in ``flow/pin_order.tsv``, which ``python3 scripts/pin_ord
    * - ``position_um``
      - Centre of the pin along the edge, in um from the die's south-west corner, on a routing track of its layer
 
-``m_axi_rdata`` runs in bit order across the north edge, and ``s_axi_rdata`` across the south edge under the staging buffer, so the router port and the DMA engine should order their pins the same way.
+On the west edge the pins run from south to north in four groups: scan, then the ring, then the clocks and resets at mid-height, then ``req_*``. ``m_axi_rdata`` runs in bit order across the north edge, and ``s_axi_rdata`` across the south edge under the staging buffer, with ``desc_*`` east of it beside the descriptor banks. The router port and the DMA engine should order their pins the same way.
+
+Scan
+----
+
+The block has 16 scan chains of ``SDFHx1`` flops, stitched by location after placement. The four flops of the two reset synchronizers are left out of the chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Ports
+     - Clock
+     - Flops a chain
+   * - 0 to 14
+     - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``core_clk``
+     - 1,788 or 1,789
+   * - 15
+     - ``scan_in[15]``, ``scan_out[15]``
+     - ``ring_clk``
+     - 738
+
+The lengths are those of the plan, from 27,562 scan flops. The layout's chain report gives the length of each chain, and in run 08 every chain of the routed netlist shifted through with the lengths of its report.
+
+In the ``shift`` mode, drive both clock ports from one 100 MHz tester clock and hold ``scan_en`` high. The clock gates take ``scan_en`` on their SE input, so every gated clock runs while it is high. Drop ``scan_en`` for the capture cycle. In functional mode ``scan_en`` must be low. The shift run held both resets low.
+
+Every ``SDFHx1`` has only an inverted output, and each flop's QN drives the next flop's scan input. A chain therefore gives at ``scan_out`` the bit that entered at ``scan_in`` exactly its length in cycles earlier, complemented when its length is odd. The chains of 1,789 flops invert, and those of 1,788 and 738 flops do not.
+
+A pattern shifts for 1,789 cycles of 10 ns and captures in one more cycle with ``scan_en`` low. It takes 17.9 us, because the unload of one pattern overlaps the load of the next. In ``shift`` the scan ports are budgeted 4 ns in and out of the 10 ns cycle, against the mean clock arrival. In ``func`` the ports of chains 0 to 14 are budgeted 500 ps of ``core_clk``, and the ports of chain 15 get 5 ns of ``ring_clk``.
+
+Page-boundary revision
+----------------------
+
+``cowes_ser_eco`` is a functional change on the routed base. Only the descriptor builder changes in the RTL, and the layout changes only around it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Page-boundary revision
+   * - Ports, pin order, outline, macros, clock tree
+     - As above
+     - Unchanged
+   * - A reference that crosses 4 KB boundaries
+     - One descriptor
+     - One descriptor for each page, ``n + 1`` for ``n`` boundaries, in address order with no other descriptor of the object between them (Interface, Page-boundary revision)
+   * - Descriptors per kcycle
+     - 1,000
+     - 1,000
+   * - References per kcycle when every descriptor carries one
+     - 1,000
+     - ``1,000 / (1 + mean n)``, for example 500 when each crosses one boundary
+   * - Builder time for a reference
+     - One cycle
+     - ``n + 1`` cycles, or up to ``2(n + 1)`` while its bank is read, with every queue waiting behind it
+   * - Layout
+     - The routed design of run 08
+     - At most 400 cells added or moved around the builder, the spare gates first, with the new flops on the nearest clock leaves and scan chains
+   * - Views
+     - ``build/cowes_ser/views/``
+     - ``build/cowes_ser/views_eco/``, with the same file and cell names
+
+The rates are those that Interface specifies, and no run record has measured them yet. On a workload of crossing references the inline beat and field rates fall with the reference rate, because the aligner and the walker stall once the builder's entries and the staging buffer fill. The revision's new state resets with ``core_rst_n``, and the reset sequence above holds for both revisions. Its new flops join the nearest scan chains, and its chain lengths and shift time will come from its own chain report.
+
+The revision's timing, insertion delay, power, drop and chain lengths are not measured yet. Its own layout and sign-off runs will give them.
+
+What was not checked
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - State
+   * - DRC
+     - ASAP7 has no sign-off deck. The flow's KLayout deck ran on 168 of 840 windows of 10 um (run 08) and counts as errors only the rules that stock ASAP7 blocks do not break. ASAP7 has no antenna rules.
+   * - LVS
+     - The check holds each cell's layout to its library and traces the metal to every pin. It extracts no device, and the SRAM macros are black boxes.
+   * - SRAM macros
+     - Typical-only Liberty, LEF abstract, no GDS. Every figure that they enter is an estimate.
+   * - Flat timing
+     - Not run. The block has been timed alone.
+   * - Views
+     - Sign-off does not compare the Liberty models with the layout, and no run record covers ``make views`` yet.
+   * - ``ring_clk`` insertion delay
+     - Not measured
+   * - Scan
+     - Shift is simulated through every chain of the routed netlist. Capture, test patterns and fault coverage are not. Neither SDC times ``scan_en`` itself, because each holds it constant.
+   * - Power and drop
+     - Static drop only. Dynamic drop, current density and glitch power are not analysed.
+   * - Function
+     - Checked in simulation against the reference model, with the bench's limits listed in Verification (Known weaknesses). There is no silicon.
+   * - Page-boundary revision
+     - Not laid out or signed off. On the base layout the builder's reference stage keeps 454.9 ps and its write select 207.5 ps of setup slack at SS against the 300 ps and 150 ps reserved for the change (run 08).
