@@ -12,7 +12,7 @@ include tools/flow.mk
 # Layout in the stock flow, with this project's settings and hooks
 RESULTS := $(abspath $(BUILD))/results/asap7/$(DESIGN)/base
 REPORTS := $(abspath $(BUILD))/reports/asap7/$(DESIGN)/base
-FLOW_FILES := flow/config.mk flow/pin_order.tsv $(filter-out flow/global_route.tcl flow/picture.tcl flow/views.tcl,$(wildcard flow/*.tcl)) \
+FLOW_FILES := flow/config.mk flow/pin_order.tsv $(filter-out flow/global_route.tcl flow/picture.tcl flow/views.tcl flow/eco.tcl,$(wildcard flow/*.tcl)) \
   $(wildcard constraints/*.sdc)
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(BUILD)) \

@@ -38,3 +38,62 @@ eco-bench: eco-source
 	@echo "eco-bench: sign-off checks design,bench,coverage of $(ECO_CONFIG)"
 	cd $(ECO_SOURCE) && bash $(CURDIR)/scripts/signoff_step.sh $(ECO_BENCH_OUT).log "$(ECO_ACCEPT)" \
 	  run $(ECO_CONFIG) --only design,bench,coverage -j $(ECO_THREADS) --out $(ECO_BENCH_OUT)
+
+# Synthesis of the patched copy, with the base's synthesis script
+.PHONY: eco-synth eco-patch eco-layout
+
+ECO_NETLIST = $(BUILD_ECO)/synth/$(DESIGN).v
+
+eco-synth: eco-source
+	@echo "eco-synth: synthesizing $(ECO_SOURCE)/rtl"
+	$(MAKE) --no-print-directory synth BUILD=$(BUILD_ECO) RTL_FILES="$(sort $(wildcard $(ECO_SOURCE)/rtl/*.sv))"
+	test -s $(ECO_NETLIST)
+
+# Edits for the routed base, from the two synthesized netlists. The scan
+# settings come from the flow settings, so that new flops match the base's.
+ECO_RESULTS = $(abspath $(BUILD))/results/asap7/$(DESIGN)/eco
+ECO_REPORTS = $(abspath $(BUILD))/reports/asap7/$(DESIGN)/eco
+ECO_PATCH = $(ECO_RESULTS)/eco_patch.tcl
+ECO_FINAL = $(BUILD_ECO)/final
+ECO_CELL_LIMIT ?= 400
+eco_setting = $(shell sed -n 's/^\(export \)\?$(1) = //p' flow/config.mk)
+ECO_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO_LEFS = $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(call eco_setting,MACRO_NAMES),$(LEF_DIR)/$(macro).lef)
+ECO_LIBERTY = $(foreach vt,RVT LVT SLVT, \
+  $(ECO_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(ECO_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(ECO_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(ECO_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+
+eco-patch:
+	@test -s $(SYNTH_NETLIST) || { echo "eco-patch: no base netlist $(SYNTH_NETLIST)"; exit 1; }
+	@test -s $(RESULTS)/6_final.def || { echo "eco-patch: no routed base $(RESULTS)/6_final.def"; exit 1; }
+	@test -s $(ECO_NETLIST) || { echo "eco-patch: no netlist $(ECO_NETLIST), run make eco-synth"; exit 1; }
+	@mkdir -p $(ECO_RESULTS)
+	rm -f $(ECO_PATCH)
+	python3 scripts/eco_patch.py --base $(SYNTH_NETLIST) --revised $(ECO_NETLIST) \
+	  --def $(RESULTS)/6_final.def --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) \
+	  --scan-flop $(call eco_setting,COWES_SCAN_FLOP) --plain-flops '$(call eco_setting,COWES_PLAIN_FLOPS)' \
+	  --scan-exclude '$(call eco_setting,COWES_SCAN_EXCLUDE)' --limit $(ECO_CELL_LIMIT) --tcl $(ECO_PATCH)
+	test -s $(ECO_PATCH)
+
+# The stage reads the base's final database and writes the revision's under
+# the variant eco. Fillers are cleared this far (um) around each new cell,
+# and hold misses that repair leaves get up to this many buffers.
+ECO_STAGE_SETTINGS = COWES_ECO_PATCH=$(ECO_PATCH) COWES_ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) \
+  COWES_ECO_FILL_WINDOW=2 COWES_ECO_SPARE_REACH=15 COWES_ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R COWES_ECO_HOLD_MENDS=40
+
+eco-layout: eco-patch
+	@test -s $(RESULTS)/6_final.odb || { echo "eco-layout: no routed base $(RESULTS)/6_final.odb"; exit 1; }
+	rm -f $(ECO_RESULTS)/6_* $(ECO_REPORTS)/eco.txt
+	$(BACKEND) $(ECO_TOOLS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_eco $(ECO_STAGE_SETTINGS)
+	test -s $(ECO_RESULTS)/6_final.def && test -s $(ECO_REPORTS)/eco.txt
+	$(ORFS) FLOW_VARIANT=eco do-gds
+	test -s $(ECO_RESULTS)/6_final.gds
+	@mkdir -p $(ECO_FINAL)
+	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL)/$(DESIGN).def
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/$(DESIGN).gds
+	@echo "eco-layout: $(ECO_FINAL)/$(DESIGN).def and .gds written, report in $(ECO_REPORTS)/eco.txt"
+
+include tools/eco.mk
