@@ -150,7 +150,8 @@ clean:
 # Whole sign-off of the base revision from a clean checkout, with the
 # project's own checks of the targets that the command does not measure.
 # Every step runs even after a failure, and the run is recorded.
-SIGNOFF_STEPS := final check-final check-feed scan-shift xcheck signoff-run signoff-rates
+SIGNOFF_STEPS := final check-final check-feed scan-shift xcheck views signoff-run signoff-rates \
+  eco-synth eco-layout eco-frozen equiv-eco views-eco signoff-eco-run
 
 signoff:
 	@passed=0; failed=0; \
@@ -165,6 +166,10 @@ signoff:
 	  echo "signoff: $$step $$result in $$(($$(date +%s) - start)) s"; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
+	for log in $(SIGNOFF_OUT)/cowes_ser.log $(SIGNOFF_OUT)/cowes_ser_eco.log; do \
+	  verdict=$$(grep -h "^SIGNOFF " $$log 2>/dev/null | tail -1); \
+	  echo "signoff: $$(basename $$log .log): $${verdict:-no verdict, the run did not take place}"; \
+	done; \
 	[ $$failed -eq 0 ]
 
 signoff-run: $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).gds
@@ -174,3 +179,19 @@ signoff-run: $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).gds
 
 signoff-rates:
 	$(MAKE) --no-print-directory rates RATES_REPORT=$(SIGNOFF_OUT)/cowes_ser/report.json
+
+# Whole sign-off of the page-boundary revision. It runs in the patched copy,
+# whose build folder links to the base's and the revision's builds, with the
+# frozen table written from the ECO stage's report.
+ECO_LINKS = $(abspath $(BUILD_ECO))_links
+
+signoff-eco-run:
+	@test -s $(BUILD_ECO)/final/$(DESIGN).def || { echo "signoff: no routed revision in $(BUILD_ECO)/final"; exit 1; }
+	@echo "signoff: every check of $(ECO_CONFIG)"
+	mkdir -p $(ECO_LINKS)
+	ln -sfn $(abspath $(BUILD)) $(ECO_LINKS)/$(DESIGN)
+	ln -sfn $(abspath $(BUILD_ECO)) $(ECO_LINKS)/$(DESIGN)_eco
+	rm -rf $(ECO_SOURCE)/build && ln -sfn $(ECO_LINKS) $(ECO_SOURCE)/build
+	cp signoff/*.toml $(ECO_SOURCE)/signoff/
+	cd $(ECO_SOURCE) && bash $(CURDIR)/scripts/signoff_step.sh $(abspath $(SIGNOFF_OUT))/cowes_ser_eco.log "PASS OPEN" \
+	  run $(ECO_CONFIG) --out $(abspath $(SIGNOFF_OUT))/cowes_ser_eco

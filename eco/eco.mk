@@ -1,7 +1,7 @@
 # Page-boundary revision
 
 BUILD_ECO ?= build/cowes_ser_eco
-ECO_SOURCE = $(abspath $(BUILD_ECO))/source
+ECO_SOURCE = $(abspath $(BUILD_ECO))_source
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_CONFIG := signoff/cowes_ser_eco.toml
 ECO_BENCH_OUT = $(abspath $(BUILD_ECO))/signoff/eco_bench
@@ -95,5 +95,15 @@ eco-layout: eco-patch
 	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL)/$(DESIGN).def
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/$(DESIGN).gds
 	@echo "eco-layout: $(ECO_FINAL)/$(DESIGN).def and .gds written, report in $(ECO_REPORTS)/eco.txt"
+
+# Frozen table of the revision's sign-off, from the stage's report. A report
+# with neither new flops nor removed cells must be rejected.
+.PHONY: eco-frozen
+eco-frozen:
+	@test -s $(ECO_REPORTS)/eco.txt || { echo "eco-frozen: no report $(ECO_REPORTS)/eco.txt, run make eco-layout"; exit 1; }
+	python3 scripts/eco_frozen.py --report $(ECO_REPORTS)/eco.txt --output signoff/cowes_ser_eco_frozen.toml
+	@echo "eco-frozen: an empty report must fail"
+	@python3 scripts/eco_frozen.py --report /dev/null --output $(abspath $(BUILD_ECO))/frozen_bad.toml; \
+	  status=$$?; if [ $$status -ne 1 ]; then echo "eco-frozen: the empty report gave $$status, not 1"; exit 1; fi
 
 include tools/eco.mk
