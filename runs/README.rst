@@ -87,3 +87,12 @@ Each row is one run of the flow. Slacks are at the slow corner with 5% OCV and 3
      - 36 (adjusted capacity)
      - 0
      - 18,677
+   * - 09
+     - ``07ef83e``
+     - ECO trial, sign-off (FAIL)
+     - +21.2 (flow)
+     - 0
+     - +3.0 (FF, flow)
+     - 
+     - 0
+     - 

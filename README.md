@@ -45,13 +45,25 @@ Open:
 
 - The global route ends 36 tracks over the adjusted capacity, in the columns of the M5 straps, whose stacks take horizontal tracks. Wider strap pitches left 2 to 26 tracks but raised the static drop above 3% (run 08). Detailed routing ends clean.
 - The hold slack at FF is +0.8 ps at sign-off, 1.9 ps under the flow's own final figure.
-- The page-boundary revision has no layout yet (see Page-boundary revision).
+- The page-boundary revision is not signed off (see Page-boundary revision). Release 1.0 is not declared.
 
 The block has one level, so flat timing across a hierarchy and a shared IR-drop budget between levels do not apply. The DRC deck runs on windows that the sign-off command draws (168 of 840 in run 08).
 
 ## Page-boundary revision
 
-The revision `cowes_ser_eco` splits each gather reference at 4 KB page boundaries (doc/interface.rst, Page-boundary revision). Its RTL and testbench changes are patches in `eco/`, which `make eco-source` applies to a copy, and `make eco-bench` runs the design, bench and coverage checks of `signoff/cowes_ser_eco.toml` on it. It has not yet been made on the routed base database, so it has no layout, views or sign-off run. Its plan and review findings are in doc/plan.rst and doc/design_review.rst.
+The revision `cowes_ser_eco` splits each gather reference at 4 KB page boundaries (doc/interface.rst, Page-boundary revision). Its RTL and testbench changes are patches in `eco/`, which `make eco-source` applies to a copy. On the changed RTL the design, bench and coverage checks pass, and the mutant check catches 29 of 30 and 20 of 20 in control logic. **The revision is not signed off.** The ECO stage (`make eco-layout`) stops on the frozen base, because the change needs 1,259 new cells before repair against the 400 that may be added or moved. A trial with the limit raised (run 09) routed clean but is not equal to its RTL. The targets of both revisions, with the trial's figures:
+
+| Target | Limit | Base (run 08) | Revision, trial (run 09) |
+|---|---|---|---|
+| Cells added or moved on the routed base | at most 400 | | 1,925 (missed) |
+| Equivalence with the changed RTL | proved | | 145 bank data registers differ (missed) |
+| Builder's reference stage and write select at SS | reserves of 300 and 150 ps on the base | 454.9, 207.5 ps | 71.9, 82.0 ps |
+| Setup, hold (flow's routed report) | positive at SS, and at SS and FF | +37.9 ps, +2.7 ps at FF | +21.2 ps, +3.0 ps at FF |
+| Macros, pins, pin order, outline, clock tree, placement | unchanged | | unchanged but the named new flops and removed gates |
+| Router violations | none | none | none |
+| Slew | Liberty and SDC limits | met | 101 scan enable pins of the new flops over (missed) |
+
+The sign-off command on the trial gives SIGNOFF FAIL: equivalence, gate simulation, slew and clock slew of the new flops, the cell goal, the fault (whose command needs the Makefile in the patched copy) and the record fail, while setup and hold, DRC, LVS, routing, the drop, frozen, the bench, coverage and mutants pass (run 09). The ECO stage's patch generator must reuse fewer restructured nets, buffer the new flops' scan enable and clock, and the change must shrink to about a third before the revision can be signed off. Release 1.0 is not declared.
 
 ## Using the repository
 
