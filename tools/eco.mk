@@ -53,3 +53,14 @@ equiv-eco:
 	@cd "$$(realpath $(EQUIV_ECO_DIR))" && rm -rf bad && mkdir bad && $(EQCHECK) --config bad.yaml; \
 	  status=$$?; if [ $$status -ne 1 ]; then echo "equiv-eco: the bad case gave $$status, not 1"; exit 1; fi
 	@echo "equiv-eco: the bad case was found unequal"
+
+# Synthesis of the change alone, in its wrapper, with the design's rules
+ECO_DELTA_SOURCES = $(ECO_WORK)/$(ECO_MODULE)_layout.sv eco/$(ECO_MODULE).sv $(ECO_SOURCE)/rtl/cowes_page_split.sv
+
+eco-delta: eco-anchors
+	@mkdir -p $(ECO_WORK)/synth
+	ASAP7_USE_VT="$(SYNTH_VT)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	  $(GATESYN) tools/eco_synth.tcl $(ECO_WORK)/synth eco/$(ECO_MODULE).sdc $(NUM_CORES) $(ECO_MODULE)_layout \
+	  $(ECO_DELTA_SOURCES) > $(ECO_WORK)/synth/synth.log 2>&1 || { tail -20 $(ECO_WORK)/synth/synth.log; exit 1; }
+	@grep -E "FLOW-040" $(ECO_WORK)/synth/synth.log || true
+	test -s $(ECO_WORK)/synth/$(ECO_MODULE)_layout.v
