@@ -194,4 +194,4 @@ signoff-eco-run:
 	rm -rf $(ECO_SOURCE)/build && ln -sfn $(ECO_LINKS) $(ECO_SOURCE)/build
 	cp signoff/*.toml $(ECO_SOURCE)/signoff/
 	cd $(ECO_SOURCE) && bash $(CURDIR)/scripts/signoff_step.sh $(abspath $(SIGNOFF_OUT))/cowes_ser_eco.log "PASS OPEN" \
-	  run $(ECO_CONFIG) --out $(abspath $(SIGNOFF_OUT))/cowes_ser_eco
+	  run $(ECO_CONFIG) --record --out $(abspath $(SIGNOFF_OUT))/cowes_ser_eco

@@ -8,8 +8,9 @@ ECO_BENCH_OUT = $(abspath $(BUILD_ECO))/signoff/eco_bench
 ECO_THREADS ?= 2
 
 # The design check also reads the specification and the flow settings that
-# the design file names, so doc/ and flow/ are copied with the sources.
-ECO_COPY := rtl tb model constraints signoff tests doc flow design.json
+# the design file names, and the fault run calls make in the copy, so doc/,
+# flow/ and the Makefile with its includes are copied with the sources.
+ECO_COPY := rtl tb model constraints signoff tests doc flow design.json Makefile tools scripts eco
 
 # With --only the best verdict is PARTIAL, which the command gives only when
 # every check that ran has passed.
@@ -49,13 +50,18 @@ eco-synth: eco-source
 	$(MAKE) --no-print-directory synth BUILD=$(BUILD_ECO) RTL_FILES="$(sort $(wildcard $(ECO_SOURCE)/rtl/*.sv))"
 	test -s $(ECO_NETLIST)
 
-# Edits for the routed base, from the two synthesized netlists. The scan
-# settings come from the flow settings, so that new flops match the base's.
+# Edits for the routed base. The change is the hand-written module of the
+# patch in a wrapper of its own, synthesized alone. Its ports are placed on
+# the base nets that simulate as the RTL signals of eco/anchors.tsv, so no
+# net of the base is taken by name.
 ECO_RESULTS = $(abspath $(BUILD))/results/asap7/$(DESIGN)/eco
 ECO_REPORTS = $(abspath $(BUILD))/reports/asap7/$(DESIGN)/eco
 ECO_PATCH = $(ECO_RESULTS)/eco_patch.tcl
 ECO_FINAL = $(BUILD_ECO)/final
 ECO_CELL_LIMIT ?= 400
+ECO_WORK = $(abspath $(BUILD_ECO))/delta
+ECO_MODULE = cowes_page_split_eco
+ECO_BASE_REF = $(BUILD)/equiv/in/ref.v
 eco_setting = $(shell sed -n 's/^\(export \)\?$(1) = //p' flow/config.mk)
 ECO_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ECO_LEFS = $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -65,24 +71,44 @@ ECO_LIBERTY = $(foreach vt,RVT LVT SLVT, \
   $(ECO_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
   $(ECO_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
   $(ECO_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+ECO_MACRO_LIBERTY = $(foreach macro,$(call eco_setting,MACRO_NAMES),$(ECO_LIB_DIR)/$(macro).lib)
 
-eco-patch:
-	@test -s $(SYNTH_NETLIST) || { echo "eco-patch: no base netlist $(SYNTH_NETLIST)"; exit 1; }
-	@test -s $(RESULTS)/6_final.def || { echo "eco-patch: no routed base $(RESULTS)/6_final.def"; exit 1; }
+.PHONY: eco-anchors eco-delta
+
+# Bit-level copy of the base's reference netlist, which keeps the RTL's
+# names, for the simulation that places the ports
+$(ECO_WORK)/ref_bits.json: $(ECO_BASE_REF)
+	@mkdir -p $(ECO_WORK)
+	printf '%s\n' 'read_liberty -lib $(ECO_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(ECO_MACRO_LIBERTY)' \
+	  'read_verilog -icells $(abspath $(ECO_BASE_REF))' 'hierarchy -top $(DESIGN)' 'flatten' 'techmap' 'opt_clean' \
+	  'write_json $@' > $(ECO_WORK)/ref_bits.ys
+	yosys -q -l $(ECO_WORK)/ref_bits.log $(ECO_WORK)/ref_bits.ys
+	test -s $@
+
+eco-anchors: eco-source $(ECO_WORK)/ref_bits.json
+	@test -s $(RESULTS)/6_final.def || { echo "eco-anchors: no routed base $(RESULTS)/6_final.def"; exit 1; }
+	python3 scripts/eco_patch.py anchors --reference $(ECO_WORK)/ref_bits.json --top $(DESIGN) \
+	  --ladder $(BUILD)/synth/stages/ladder.txt --def $(RESULTS)/6_final.def --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) \
+	  --anchors eco/anchors.tsv --module $(ECO_MODULE) --instance u_$(ECO_MODULE) --center u_emitter.u_builder. \
+	  --table $(ECO_WORK)/anchors.json --wrapper $(ECO_WORK)/$(ECO_MODULE)_layout.sv
+
+eco-patch: eco-delta
 	@test -s $(ECO_NETLIST) || { echo "eco-patch: no netlist $(ECO_NETLIST), run make eco-synth"; exit 1; }
 	@mkdir -p $(ECO_RESULTS)
 	rm -f $(ECO_PATCH)
-	python3 scripts/eco_patch.py --base $(SYNTH_NETLIST) --revised $(ECO_NETLIST) \
-	  --def $(RESULTS)/6_final.def --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) \
-	  --scan-flop $(call eco_setting,COWES_SCAN_FLOP) --plain-flops '$(call eco_setting,COWES_PLAIN_FLOPS)' \
-	  --scan-exclude '$(call eco_setting,COWES_SCAN_EXCLUDE)' --limit $(ECO_CELL_LIMIT) --tcl $(ECO_PATCH)
+	python3 scripts/eco_patch.py patch --table $(ECO_WORK)/anchors.json \
+	  --netlist $(ECO_WORK)/synth/$(ECO_MODULE)_layout.v --module $(ECO_MODULE)_layout \
+	  --ladder $(ECO_WORK)/synth/stages/ladder.txt --revised-ladder $(BUILD_ECO)/synth/stages/ladder.txt \
+	  --from-prefix u_$(ECO_MODULE). --to-prefix u_emitter.u_builder. --lef $(ECO_LEFS) \
+	  --scan-flop $(call eco_setting,COWES_SCAN_FLOP) --tcl $(ECO_PATCH)
 	test -s $(ECO_PATCH)
 
 # The stage reads the base's final database and writes the revision's under
 # the variant eco. Fillers are cleared this far (um) around each new cell,
 # and hold misses that repair leaves get up to this many buffers.
 ECO_STAGE_SETTINGS = COWES_ECO_PATCH=$(ECO_PATCH) COWES_ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) \
-  COWES_ECO_FILL_WINDOW=2 COWES_ECO_SPARE_REACH=15 COWES_ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R COWES_ECO_HOLD_MENDS=40
+  COWES_ECO_FILL_WINDOW=2 COWES_ECO_SPARE_REACH=30 COWES_ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R COWES_ECO_HOLD_MENDS=40 \
+  COWES_ECO_LEAF_FLOPS=2 COWES_ECO_SCAN_ENABLE_FANOUT=12 COWES_ECO_SCAN_ENABLE_BUFFER=BUFx4f_ASAP7_75t_R
 
 eco-layout: eco-patch
 	@test -s $(RESULTS)/6_final.odb || { echo "eco-layout: no routed base $(RESULTS)/6_final.odb"; exit 1; }

@@ -210,12 +210,8 @@ foreach inst [$block getInsts] {
   dict lappend fillers "[expr {$x / $window}] [expr {$y / $window}]" $inst
 }
 set cleared 0
-foreach inst $movable {
-  lassign [dict get $guess [$inst getName]] x y
-  set x [expr {round($x)}]
-  set y [expr {round($y)}]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
+proc clear_fill {x y} {
+  global fillers window cleared
   for {set column [expr {$x / $window - 1}]} {$column <= $x / $window + 1} {incr column} {
     for {set row [expr {$y / $window - 1}]} {$row <= $y / $window + 1} {incr row} {
       if {![dict exists $fillers "$column $row"]} continue
@@ -226,6 +222,14 @@ foreach inst $movable {
       dict unset fillers "$column $row"
     }
   }
+}
+foreach inst $movable {
+  lassign [dict get $guess [$inst getName]] x y
+  set x [expr {round($x)}]
+  set y [expr {round($y)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  clear_fill $x $y
 }
 note "fill: $cleared filler cells taken out around the new cells"
 
@@ -305,8 +309,9 @@ dict for {name leaf} $leaves {
   if {![dict exists $limits $root] || $loads > [dict get $limits $root]} { dict set limits $root $loads }
 }
 
-# Each new flop goes on one of the three nearest leaves of its clock with
-# room, the one that has taken the fewest new flops
+# Each new flop goes on the nearest leaf of its clock that has room and has
+# taken fewer than COWES_ECO_LEAF_FLOPS new flops. Leaves with more new
+# flops broke the clock pin slew limit.
 set taken [dict create]
 set flop_leaf [dict create]
 foreach entry $new_flops {
@@ -316,16 +321,12 @@ foreach entry $new_flops {
   dict for {name leaf} $leaves {
     lassign $leaf root leaf_place loads
     if {$root ne $clock || $loads >= [dict get $limits $root]} continue
+    if {[dict exists $taken $name] && [dict get $taken $name] >= $::env(COWES_ECO_LEAF_FLOPS)} continue
     lappend near [list [distance $place $leaf_place] $name]
   }
   if {![llength $near]} { error "eco: no leaf of $clock with room for [$inst getName]" }
-  set best ""
-  foreach candidate [lrange [lsort -integer -index 0 $near] 0 2] {
-    set name [lindex $candidate 1]
-    set count [expr {[dict exists $taken $name] ? [dict get $taken $name] : 0}]
-    if {$best eq "" || $count < [lindex $best 1]} { set best [list $name $count] }
-  }
-  set name [lindex $best 0]
+  set best [lindex [lsort -integer -index 0 $near] 0 1]
+  set name $best
   attach [$inst findITerm CLK] [$block findNet $name]
   dict incr taken $name
   dict set leaves $name [lreplace [dict get $leaves $name] 2 2 [expr {[lindex [dict get $leaves $name] 2] + 1}]]
@@ -449,7 +450,7 @@ foreach entry $waiting {
 
 # Stitch each new flop in ahead of the nearest flop of its chain, and join
 # its scan enable to that flop's
-set scan_enable_fallback ""
+set scan_enable_of [dict create]
 foreach entry $scan_new {
   set inst [lindex $entry 0]
   set chain [dict get $flop_chain [$inst getName]]
@@ -464,10 +465,42 @@ foreach entry $scan_new {
   detach $next_si
   attach [$inst findITerm SI] $previous
   attach $next_si $output
-  attach [$inst findITerm SE] [[$next findITerm SE] getNet]
-  lappend eco_old_nets $previous $output [[$next findITerm SE] getNet]
+  lappend eco_old_nets $previous $output
+  set enable [[$next findITerm SE] getNet]
+  if {$enable eq "NULL"} { set enable [dict get $scan_enable_of [$next getName]] }
+  dict set scan_enable_of [$inst getName] $enable
   set chains [lreplace $chains $chain $chain [linsert [lindex $chains $chain] [lsearch -exact [lindex $chains $chain] $next] $inst]]
 }
+
+# Drive the new flops' scan enable from buffers of their own, a few flops
+# each, fed from the enable of the nearest chain flop. Joined straight to
+# the chains' enable nets, they broke its slew limit.
+set scan_enable_buffers {}
+set waiting [lsort -command {apply {{a b} {expr {[lindex [center $a] 0] - [lindex [center $b] 0]}}}} \
+  [lmap entry $scan_new {lindex $entry 0}]]
+set group_size $::env(COWES_ECO_SCAN_ENABLE_FANOUT)
+for {set first 0} {$first < [llength $waiting]} {incr first $group_size} {
+  set group [lrange $waiting $first [expr {$first + $group_size - 1}]]
+  set points [lmap inst $group {center $inst}]
+  set x [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points])}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points])}]
+  set index [llength $scan_enable_buffers]
+  set buffer [odb::dbInst_create $block [$db findMaster $::env(COWES_ECO_SCAN_ENABLE_BUFFER)] eco_scan_enable_$index]
+  set net [odb::dbNet_create $block eco_scan_enable_$index]
+  set source [dict get $scan_enable_of [[lindex $group 0] getName]]
+  attach [$buffer findITerm A] $source
+  [$buffer findITerm Y] connect $net
+  foreach inst $group {
+    attach [$inst findITerm SE] $net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  clear_fill $x $y
+  lappend eco_old_nets $source
+  lappend scan_enable_buffers $buffer
+}
+note "scan: [llength $scan_enable_buffers] scan enable buffers for [llength $waiting] new flops"
+legalize_new $before
 
 # Write the chains as they stand now
 set chains [trace_chains]

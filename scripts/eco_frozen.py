@@ -52,8 +52,10 @@ def main():
         handle.write('start = "build/cowes_ser/final/cowes_ser.def"\n')
         handle.write('keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]\n')
         handle.write(f"except = [\n  {quoted}\n]\n")
-        handle.write('reason = "macro placement, pins, outline and the clock tree are frozen; the new flops join existing clock leaves, '
-                     'and the cells listed by name are base gates that the changed logic no longer uses and the stage removed"\n')
+        reason = "macro placement, pins, outline and the clock tree are frozen; the new flops join existing clock leaves"
+        if removed:
+            reason += ", and the cells listed by name are base gates that the changed logic no longer uses and the stage removed"
+        handle.write(f'reason = "{reason}"\n')
     return 0
 
 

@@ -3,17 +3,17 @@
 
 import argparse
 import gzip
+import json
 import random
-import fnmatch
 import re
 import sys
 from collections import defaultdict
 
 CELL_FAMILY = re.compile(r"^(.*?)x[0-9p]+f?_ASAP7_75t_(?:R|L|SL|SRAM)$")
-SYMMETRIC = re.compile(r"^(AND|OR|NAND|NOR|XOR|XNOR|MAJ|MAJI)\d*$|^(FA|HA)$")
-AND_OR = re.compile(r"^(AO|OA|AOI|OAI)\d+$")
-SEQUENTIAL = ("DFF", "SDF", "ICG", "DHL", "DLL", "DFFHQN", "DFFLQ", "ASYNC")
-CLOCK_PINS = {"CLK", "clk"}
+BUFFERS = ("BUF", "HB1", "HB2", "HB3", "HB4")
+INVERTERS = ("INV", "CKINV")
+WIDTH = 256
+MASK = (1 << WIDTH) - 1
 
 
 class PatchError(Exception):
@@ -25,13 +25,12 @@ def family(master):
     return match.group(1) if match else master
 
 
-def register_key(name):
-    name = name.replace("\\[", "[").replace("\\]", "]")
-    return re.sub(r"\$_[A-Z0-9_]+_$", "", name)
+def plain(name):
+    return name.replace("\\[", "[").replace("\\]", "]").replace("\\.", ".").lstrip("\\")
 
 
-def def_name(name):
-    return name.replace("[", "\\[").replace("]", "\\]")
+def leaf_value(label):
+    return random.Random(label).getrandbits(WIDTH)
 
 
 def tcl_word(text):
@@ -154,91 +153,19 @@ def compile_function(text):
     return compile(expression, text, "eval")
 
 
-# Synthesized netlist
-class Netlist:
-    def __init__(self, path, outputs, blocks):
-        self.cells = {}
-        self.ports = {}
-        self.driver = {}
-        self.loads = defaultdict(list)
-        with open(path) as source:
-            text = re.sub(r"/\*.*?\*/", "", source.read(), flags=re.S)
-        text = re.sub(r"//[^\n]*", "", text)
-        body = text[text.index(");") + 2:]
-        for statement in body.split(";"):
-            statement = statement.strip()
-            if not statement or statement == "endmodule":
-                continue
-            head = statement.split(None, 1)[0]
-            if head in ("input", "output", "inout"):
-                self.declare(head, statement)
-            elif head in ("wire", "endmodule"):
-                continue
-            elif head == "assign":
-                raise PatchError(f"{path}: assign statements are not read: {statement[:80]}")
-            else:
-                self.instance(statement, outputs, blocks, path)
-        for name, direction in self.ports.items():
-            if direction == "input":
-                self.driver[name] = ("port", name)
-            else:
-                self.loads[name].append(("port", name))
-
-    def declare(self, kind, statement):
-        match = re.match(r"(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*(.*)", statement, re.S)
-        names = [word.strip() for word in match.group(4).split(",")]
-        for name in names:
-            if match.group(2) is None:
-                self.ports[name] = kind
-            else:
-                high, low = int(match.group(2)), int(match.group(3))
-                for bit in range(min(high, low), max(high, low) + 1):
-                    self.ports[f"{name}[{bit}]"] = kind
-
-    def instance(self, statement, outputs, blocks, path):
-        match = re.match(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", statement, re.S)
-        if not match:
-            raise PatchError(f"{path}: cannot read {statement[:80]}")
-        master, name, body = match.group(1), match.group(2).lstrip("\\"), match.group(3)
-        pins = {}
-        for pin, value in re.findall(r"\.(\w+)\s*\(((?:[^()]|\\\S+)*?)\)\s*(?:,|$)", body, re.S):
-            value = value.strip()
-            if not value:
-                continue
-            if value.startswith("{"):
-                bits = [word.strip() for word in value.strip("{} \n").split(",")]
-                for index, bit in enumerate(reversed(bits)):
-                    pins[f"{pin}[{index}]"] = self.net_name(bit)
-            else:
-                pins[pin] = self.net_name(value)
-        if "'" in "".join(pins.values()):
-            raise PatchError(f"{path}: constant on a pin of {name}")
-        self.cells[name] = (master, pins)
-        for pin, net in pins.items():
-            base_pin = pin.split("[")[0]
-            if base_pin in outputs[master] or pin in outputs[master]:
-                self.driver[net] = (name, pin)
-            else:
-                self.loads[net].append((name, pin))
-
-    @staticmethod
-    def net_name(text):
-        text = text.strip()
-        if text.startswith("\\"):
-            return text[1:].strip()
-        return re.sub(r"\s+", "", text)
-
 
 # Routed database, from its DEF
 class Routed:
     def __init__(self, path):
         self.master = {}
-        self.net_of = {}
+        self.place = {}
         self.pins_of = defaultdict(list)
         self.port_net = {}
         self.port_dir = {}
         section = None
         current = None
+        reading = False
+        component = None
         with open(path) as source:
             for line in source:
                 words = line.split()
@@ -250,18 +177,24 @@ class Routed:
                 if words[0] == "END" and len(words) > 1 and words[1] == section:
                     section = None
                     continue
-                if section == "COMPONENTS" and words[0] == "-":
-                    self.master[words[1]] = words[2]
+                if section == "COMPONENTS":
+                    if words[0] == "-":
+                        component = plain(words[1])
+                        self.master[component] = words[2]
+                    for status in ("PLACED", "FIXED"):
+                        if status in words and component:
+                            at = words.index(status)
+                            self.place[component] = (int(words[at + 2]), int(words[at + 3]))
                 elif section == "PINS":
                     if words[0] == "-":
-                        pin_name = words[1]
+                        pin_name = plain(words[1])
                         if "NET" in words:
-                            self.port_net[pin_name] = words[words.index("NET") + 1]
+                            self.port_net[pin_name] = plain(words[words.index("NET") + 1])
                     if "DIRECTION" in words:
                         self.port_dir[pin_name] = words[words.index("DIRECTION") + 1].lower()
                 elif section == "NETS":
                     if words[0] == "-":
-                        current = words[1]
+                        current = plain(words[1])
                         reading = True
                         words = words[2:]
                     if current is None or not reading:
@@ -269,12 +202,8 @@ class Routed:
                     index = 0
                     while index < len(words):
                         if words[index] == "(" and index + 3 < len(words) and words[index + 3] == ")":
-                            inst, pin = words[index + 1], words[index + 2]
-                            if inst != "PIN":
-                                self.net_of[(inst, pin)] = current
-                                self.pins_of[current].append((inst, pin))
-                            else:
-                                self.pins_of[current].append(("PIN", pin))
+                            inst, pin = plain(words[index + 1]), plain(words[index + 2])
+                            self.pins_of[current].append((inst, pin))
                             index += 4
                         elif words[index] in ("+", ";"):
                             reading = False
@@ -283,939 +212,569 @@ class Routed:
                             index += 1
 
 
-# Netlist view of the routed database, for simulation
-class Graph:
-    def __init__(self, cells, ports, port_net, outputs):
-        self.cells = cells
-        self.ports = ports
-        self.port_net = port_net
+# Registers of a synthesized netlist: source name to instance, pin and polarity
+def read_ladder(path):
+    registers = {}
+    with open(path) as ladder:
+        for line in ladder:
+            if line.startswith("#") or line.startswith("stage\t"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) < 5:
+                continue
+            source, fate, inst, pin, polarity = fields[:5]
+            registers[source] = (fate, inst, pin, polarity)
+    return registers
+
+
+# Bit-level netlist of the base RTL, with its names
+class Reference:
+    def __init__(self, path, top):
+        with open(path) as source:
+            module = json.load(source)["modules"][top]
+        self.cells = module["cells"]
+        self.names = defaultdict(list)
+        self.bits = {}
+        for name, entry in module["netnames"].items():
+            bits = entry["bits"]
+            offset = entry.get("offset", 0)
+            upto = entry.get("upto", 0)
+            for index, bit in enumerate(bits):
+                if len(bits) == 1:
+                    label = name
+                else:
+                    label = f"{name}[{offset + (len(bits) - 1 - index if upto else index)}]"
+                self.bits[label] = bit
+                self.names[bit].append(label)
+        self.ports = {}
+        for name, entry in module["ports"].items():
+            for index, bit in enumerate(entry["bits"]):
+                label = name if len(entry["bits"]) == 1 else f"{name}[{index}]"
+                self.ports[label] = (entry["direction"], bit)
+        self.driver = {}
+        for name, cell in self.cells.items():
+            directions = cell.get("port_directions", {})
+            for pin, bits in cell["connections"].items():
+                kind = cell["type"]
+                output = pin in ("Y", "Q") if kind.startswith("$_") else directions.get(pin) == "output"
+                if output:
+                    for index, bit in enumerate(bits):
+                        self.driver[bit] = (name, pin, index)
+
+    def simulate(self, registers):
+        values = {}
+        for label, (direction, bit) in self.ports.items():
+            if direction == "input":
+                values[bit] = leaf_value(f"port:{label}")
+        stored = 0
+        for name, cell in self.cells.items():
+            kind = cell["type"]
+            if kind == "$_DFF_P_":
+                bit = cell["connections"]["Q"][0]
+                source = next((label for label in self.names[bit] if label in registers), None)
+                if source is None:
+                    values[bit] = leaf_value(f"unmatched:{name}")
+                else:
+                    values[bit] = leaf_value(f"register:{source}")
+                    stored += 1
+            elif not kind.startswith("$_"):
+                directions = cell.get("port_directions", {})
+                for pin, bits in cell["connections"].items():
+                    if directions.get(pin) != "output":
+                        continue
+                    for index, bit in enumerate(bits):
+                        label = pin if len(bits) == 1 else f"{pin}[{index}]"
+                        values[bit] = leaf_value(f"macro:{name}:{label}")
+        for bit in list(self.driver):
+            self.evaluate(bit, values)
+        self.values = values
+        self.d_values = {}
+        for name, cell in self.cells.items():
+            if cell["type"] != "$_DFF_P_":
+                continue
+            bit = cell["connections"]["Q"][0]
+            source = next((label for label in self.names[bit] if label in registers), None)
+            if source is not None:
+                data = cell["connections"]["D"][0]
+                self.evaluate(data, values)
+                self.d_values[source] = values[data]
+        return stored
+
+    def evaluate(self, top, values):
+        stack = [top]
+        while stack:
+            bit = stack[-1]
+            if bit in values:
+                stack.pop()
+                continue
+            if bit in ("0", "x", "z"):
+                values[bit] = 0
+                stack.pop()
+                continue
+            if bit == "1":
+                values[bit] = MASK
+                stack.pop()
+                continue
+            if bit not in self.driver:
+                values[bit] = leaf_value(f"undriven:{bit}")
+                stack.pop()
+                continue
+            name, pin, index = self.driver[bit]
+            cell = self.cells[name]
+            inputs = {key: bits[0] for key, bits in cell["connections"].items() if key not in ("Y", "Q")}
+            missing = [value for value in inputs.values() if value not in values]
+            if missing:
+                stack.extend(missing)
+                continue
+            value = {key: values[item] for key, item in inputs.items()}
+            kind = cell["type"]
+            if kind == "$_AND_":
+                result = value["A"] & value["B"]
+            elif kind == "$_OR_":
+                result = value["A"] | value["B"]
+            elif kind == "$_XOR_":
+                result = value["A"] ^ value["B"]
+            elif kind == "$_NOT_":
+                result = MASK ^ value["A"]
+            elif kind == "$_MUX_":
+                result = (value["A"] & (MASK ^ value["S"])) | (value["B"] & value["S"])
+            else:
+                raise PatchError(f"reference cell {name} of type {kind} cannot be evaluated")
+            values[bit] = result
+            stack.pop()
+
+
+# Routed netlist, evaluated cell by cell from the Liberty functions
+class Layout:
+    def __init__(self, routed, outputs, functions, blocks):
+        self.routed = routed
+        self.outputs = outputs
+        self.functions = functions
+        self.blocks = blocks
+        self.cells = {inst: {} for inst in routed.master}
         self.driver = {}
         self.loads = defaultdict(list)
-        for inst, (master, pins) in cells.items():
-            for pin, net in pins.items():
-                if pin in outputs[master]:
+        for net, pins in routed.pins_of.items():
+            for inst, pin in pins:
+                if inst == "PIN":
+                    continue
+                self.cells[inst][pin] = net
+                master = routed.master[inst]
+                if pin in outputs[master] or pin.split("[")[0] in outputs[master]:
                     self.driver[net] = (inst, pin)
                 else:
                     self.loads[net].append((inst, pin))
-        for name, direction in ports.items():
-            net = port_net.get(name)
-            if net is None:
-                continue
-            if direction == "input":
-                self.driver[net] = ("port", name)
-            else:
-                self.loads[net].append(("port", name))
-
-    @classmethod
-    def from_routed(cls, routed, outputs):
-        cells = {inst: (master, {}) for inst, master in routed.master.items()}
-        for net, pins in routed.pins_of.items():
-            for inst, pin in pins:
-                if inst != "PIN":
-                    cells[inst][1][pin] = net
-        return cls(cells, dict(routed.port_dir), routed.port_net, outputs)
-
-
-class Patch:
-    def __init__(self, base, revised, routed, outputs, inputs, blocks, functions, args):
-        self.base = base
-        self.revised = revised
-        self.routed = routed
-        self.outputs = outputs
-        self.inputs = inputs
-        self.blocks = blocks
-        self.args = args
-        self.table = {}
-        self.entries = []
-        self.keys = {id(base): {}, id(revised): {}}
-        self.order = {id(base): [], id(revised): []}
-        self.functions = functions
+        for name, direction in routed.port_dir.items():
+            net = routed.port_net.get(name)
+            if net is not None and direction == "input":
+                self.driver[net] = ("PIN", name)
         self.compiled = {}
-        self.densities = [1, 1, 2, -2, 5, -5, 3, -3, 1, 2, -2, 4, -4, 1]
+
+    def sequential(self, master):
+        return master in self.blocks or family(master).startswith(("DFF", "SDF", "ICG", "DHL", "DLL", "ASYNC"))
+
+    def simulate(self, registers):
+        by_instance = {inst: (source, pin, polarity) for source, (fate, inst, pin, polarity) in registers.items()
+                       if fate == "kept"}
+        values = {}
+        stored = 0
+        for net, (inst, pin) in self.driver.items():
+            if inst == "PIN":
+                values[net] = leaf_value(f"port:{pin}")
+                continue
+            master = self.routed.master[inst]
+            if master in self.blocks:
+                values[net] = leaf_value(f"macro:{inst}:{pin}")
+            elif self.sequential(master):
+                if inst in by_instance and by_instance[inst][1] == pin:
+                    source, kept_pin, polarity = by_instance[inst]
+                    value = leaf_value(f"register:{source}")
+                    values[net] = MASK ^ value if polarity == "inverted" else value
+                    stored += 1
+                else:
+                    values[net] = leaf_value(f"routed:{inst}:{pin}")
+        for net in list(self.driver):
+            self.evaluate(net, values)
+        self.values = values
+        return stored
+
+    def evaluate(self, top, values):
+        stack = [top]
+        while stack:
+            net = stack[-1]
+            if net in values:
+                stack.pop()
+                continue
+            if net not in self.driver:
+                values[net] = leaf_value(f"undriven:{net}")
+                stack.pop()
+                continue
+            inst, pin = self.driver[net]
+            master = self.routed.master[inst]
+            kind = family(master)
+            if kind == "TIELO":
+                values[net] = 0
+                stack.pop()
+                continue
+            if kind == "TIEHI":
+                values[net] = MASK
+                stack.pop()
+                continue
+            pins = self.cells[inst]
+            inputs = {name: value for name, value in pins.items()
+                      if name not in self.outputs[master] and name.split("[")[0] not in self.outputs[master]}
+            missing = [value for value in inputs.values() if value not in values]
+            if missing:
+                if len(stack) > 2_000_000:
+                    raise PatchError(f"combinational loop through {net}")
+                stack.extend(missing)
+                continue
+            code = self.compiled.get((master, pin))
+            if code is None:
+                text = self.functions.get(master, {}).get(pin)
+                if text is None:
+                    raise PatchError(f"no function for {master} pin {pin}")
+                code = self.compiled[(master, pin)] = compile_function(text)
+            values[net] = eval(code, {"MASK": MASK, "pins": {name: values[value] for name, value in inputs.items()}})
+            stack.pop()
+
+    def is_repeater(self, inst):
+        return family(self.routed.master.get(inst, "")).startswith(BUFFERS + INVERTERS)
+
+    def repeater_input(self, net):
+        inst, pin = self.driver.get(net, ("PIN", ""))
+        if inst == "PIN" or not self.is_repeater(inst):
+            return None
+        return self.cells[inst].get("A")
+
+
+# Ports of the hand-written change and the base nets they stand for
+def read_anchors(path):
+    anchors = []
+    with open(path) as table:
+        for line in table:
+            line = line.split("#", 1)[0].strip()
+            if not line:
+                continue
+            port, direction, kind, anchor, width, offset = line.split()
+            anchors.append((port, direction, kind, anchor, int(width), int(offset)))
+    return anchors
+
+
+def port_label(port, bit):
+    return f"{port}_{bit}"
+
+
+class Anchors:
+    def __init__(self, reference, layout, registers, args):
+        self.reference = reference
+        self.layout = layout
+        self.registers = registers
+        self.args = args
+        self.by_value = defaultdict(list)
+        for net, value in layout.values.items():
+            self.by_value[value].append(net)
+        places = [place for inst, place in layout.routed.place.items() if inst.startswith(args.center)]
+        if not places:
+            raise PatchError(f"no placed cell matches {args.center}")
+        self.center = (sum(x for x, y in places) / len(places), sum(y for x, y in places) / len(places))
+
+    def distance(self, net):
+        inst, pin = self.layout.driver.get(net, ("PIN", ""))
+        x, y = self.layout.routed.place.get(inst, (0, 0))
+        return abs(x - self.center[0]) + abs(y - self.center[1])
+
+    def register_bits(self, anchor):
+        bits = {}
+        for source, (fate, inst, pin, polarity) in self.registers.items():
+            if source == anchor:
+                bits[0] = source
+            elif source.startswith(anchor + "[") and source.endswith("]"):
+                index = source[len(anchor) + 1:-1]
+                if index.isdigit():
+                    bits[int(index)] = source
+        if not bits:
+            raise PatchError(f"no register {anchor} in the base")
+        return bits
+
+    def net_bits(self, anchor):
+        bits = {}
+        for label, bit in self.reference.bits.items():
+            if label == anchor:
+                bits[0] = bit
+            elif label.startswith(anchor + "[") and label.endswith("]") and label[len(anchor) + 1:-1].isdigit():
+                bits[int(label[len(anchor) + 1:-1])] = bit
+        if not bits:
+            raise PatchError(f"no net {anchor} in the base RTL")
+        return bits
+
+    def matches(self, value):
+        same = [(net, False) for net in self.by_value.get(value, [])]
+        complement = [(net, True) for net in self.by_value.get(MASK ^ value, [])]
+        return same + complement
+
+    def resolve(self, anchors):
+        replaced = {anchor for port, direction, kind, anchor, width, offset in anchors if direction == "output"}
+        table = []
+        for port, direction, kind, anchor, width, offset in anchors:
+            if kind == "clock":
+                table.append({"port": port, "bit": None, "direction": direction, "kind": kind, "anchor": anchor})
+                continue
+            if kind in ("q", "d"):
+                for bit, source in sorted(self.register_bits(anchor).items())[:width]:
+                    fate, inst, pin, polarity = self.registers[source]
+                    if fate != "kept":
+                        raise PatchError(f"register {source} was {fate} by synthesis")
+                    ref_bit = self.reference.bits.get(source)
+                    if kind == "q":
+                        net = self.layout.cells[inst][pin]
+                        inverted = polarity == "inverted"
+                        expected = self.reference.values.get(ref_bit)
+                    else:
+                        net = self.layout.cells[inst]["D"]
+                        inverted = polarity != "inverted"
+                        expected = self.reference.d_values.get(source)
+                    value = self.layout.values[net]
+                    if expected is None or value != (MASK ^ expected if inverted else expected):
+                        raise PatchError(f"{kind} of {source} on {net} does not simulate as the RTL")
+                    table.append({"port": port, "bit": offset + bit, "direction": direction, "kind": kind,
+                                  "anchor": source, "net": net, "inverted": inverted, "inst": inst})
+                continue
+            for bit, ref_bit in sorted(self.net_bits(anchor).items())[:width]:
+                value = self.reference.values[ref_bit]
+                entry = {"port": port, "bit": offset + bit, "direction": direction, "kind": kind,
+                         "anchor": f"{anchor}[{bit}]"}
+                if value in (0, MASK):
+                    entry["constant"] = int(value == MASK)
+                    table.append(entry)
+                    continue
+                found = self.matches(value)
+                if not found:
+                    raise PatchError(f"no routed net simulates as {anchor}[{bit}]")
+                names = {net for net, inverted in found}
+                roots = [(net, inverted) for net, inverted in found if self.layout.repeater_input(net) not in names]
+                if anchor in replaced:
+                    if len(roots) != 1:
+                        raise PatchError(f"{anchor}[{bit}] has {len(roots)} root nets: {roots[:4]}")
+                    net, inverted = roots[0]
+                else:
+                    net, inverted = min(found, key=lambda item: self.distance(item[0]))
+                entry.update({"net": net, "inverted": inverted, "copies": len(found)})
+                table.append(entry)
+        return table
+
+
+def write_wrapper(path, module, instance, table, ports):
+    lines = [f"// ECO wrapper of {module}, with the base's polarity at each port", ""]
+    declared = []
+    body = []
+    widths = defaultdict(int)
+    for entry in table:
+        if entry["bit"] is not None:
+            widths[entry["port"]] = max(widths[entry["port"]], entry["bit"] + 1)
+    for entry in table:
+        port = entry["port"]
+        if entry["kind"] == "clock":
+            declared.append(f"input wire {port}")
+            continue
+        bit = entry["bit"]
+        label = port_label(port, bit)
+        if "constant" in entry:
+            if entry["direction"] == "input":
+                body.append(f"  assign {port}_value[{bit}] = 1'b{entry['constant']};")
+            continue
+        invert = "~" if entry["inverted"] else ""
+        if entry["direction"] == "input":
+            declared.append(f"input wire {label}")
+            body.append(f"  assign {port}_value[{bit}] = {invert}{label};")
+        else:
+            declared.append(f"output wire {label}")
+            body.append(f"  assign {label} = {invert}{port}_value[{bit}];")
+    lines.append(f"module {module}_layout (")
+    lines.append(",\n".join(f"  {item}" for item in declared))
+    lines.append(");")
+    lines.append("")
+    for port, width in sorted(widths.items()):
+        lines.append(f"  wire [{width - 1}:0] {port}_value;")
+    lines.append("")
+    lines.extend(body)
+    lines.append("")
+    lines.append(f"  {module} {instance} (")
+    connections = []
+    for port in ports:
+        if port in widths:
+            connections.append(f"    .{port} ({port}_value)")
+        else:
+            connections.append(f"    .{port} ({port})")
+    lines.append(",\n".join(connections))
+    lines.append("  );")
+    lines.append("")
+    lines.append("endmodule")
+    with open(path, "w") as out:
+        out.write("\n".join(lines) + "\n")
+
+
+# Synthesized change, one module of library cells
+class Delta:
+    def __init__(self, path, module, outputs):
+        with open(path) as source:
+            text = re.sub(r"/\*.*?\*/", "", source.read(), flags=re.S)
+        text = re.sub(r"//[^\n]*", "", text)
+        start = re.search(rf"\bmodule\s+{re.escape(module)}\b", text)
+        if not start:
+            raise PatchError(f"{path}: no module {module}")
+        text = text[start.start():]
+        text = text[:text.index("endmodule")]
+        body = text[text.index(");") + 2:]
+        self.ports = {}
+        self.cells = {}
+        self.alias = {}
+        for statement in body.split(";"):
+            statement = statement.strip()
+            if not statement:
+                continue
+            head = statement.split(None, 1)[0]
+            if head in ("input", "output"):
+                for name in re.sub(r"^\w+\s*(\[[^\]]*\])?", "", statement).split(","):
+                    self.ports[self.net(name)] = head
+            elif head == "wire":
+                continue
+            elif head == "assign":
+                left, right = statement[len("assign"):].split("=", 1)
+                self.alias[self.net(left)] = self.net(right)
+            else:
+                match = re.match(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", statement, re.S)
+                if not match:
+                    raise PatchError(f"{path}: cannot read {statement[:80]}")
+                master, name, text = match.group(1), match.group(2).lstrip("\\"), match.group(3)
+                pins = {pin: self.net(value) for pin, value in re.findall(r"\.(\w+)\s*\(([^()]*)\)", text)}
+                self.cells[name] = (master, pins)
+        self.driver = {}
+        self.loads = defaultdict(list)
+        for name, (master, pins) in self.cells.items():
+            for pin, net in pins.items():
+                if pin in outputs[master]:
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads[net].append((name, pin))
+
+    @staticmethod
+    def net(text):
+        text = text.strip()
+        if text.startswith("\\"):
+            return text[1:].strip()
+        text = re.sub(r"\s+", "", text)
+        if re.fullmatch(r"1'[bh]0", text):
+            return "const0"
+        if re.fullmatch(r"1'[bh]1", text):
+            return "const1"
+        return text
+
+    def source(self, net):
+        seen = set()
+        while net in self.alias and net not in seen:
+            seen.add(net)
+            net = self.alias[net]
+        return net
+
+
+class Edits:
+    def __init__(self, args, table, delta, outputs):
+        self.args = args
+        self.delta = delta
+        self.outputs = outputs
+        self.port = {}
+        for entry in table:
+            if entry["kind"] == "clock":
+                self.clock = entry["anchor"]
+                self.clock_port = entry["port"]
+            elif "net" in entry:
+                self.port[port_label(entry["port"], entry["bit"])] = entry
         self.cells = []
         self.nets = []
         self.connections = []
-        self.reconnected = []
-        self.created_of = {}
-        self.realized = {}
-        self.new_registers = {}
-        self.reused = set()
-        self.new_loads = defaultdict(int)
-        self.inverted = {}
+        self.moves = []
+        self.ties = []
+        self.names = {}
+        self.skipped = 0
 
-    # Kinds of cells
-    def sequential(self, master):
-        return master in self.blocks or family(master).startswith(SEQUENTIAL)
+    def tidy(self, text):
+        return re.sub(r"[^A-Za-z0-9_]", "_", text)
 
-    def buffer(self, master):
-        return family(master) in ("BUF", "HB1", "HB2", "HB3", "HB4")
+    # The net of the layout that a net of the change stands for
+    def target(self, net):
+        net = self.delta.source(net)
+        if net in ("const0", "const1"):
+            return ("tie", net)
+        if net in self.port and self.delta.ports.get(net) == "input":
+            return ("base", self.port[net]["net"])
+        if net not in self.names:
+            self.names[net] = f"{self.args.prefix}n_{self.tidy(net)}"
+            self.nets.append(self.names[net])
+        return ("new", self.names[net])
 
-    # Structural key of a net, shared by both netlists
-    def intern(self, entry):
-        if entry not in self.table:
-            self.table[entry] = len(self.entries)
-            self.entries.append(entry)
-        return self.table[entry]
+    # A buffer that only repeats a port or a constant is left out
+    def repeats(self, name):
+        master, pins = self.delta.cells[name]
+        if family(master) != "BUF":
+            return False
+        source = self.delta.source(pins["A"])
+        return source in ("const0", "const1") or self.delta.ports.get(source) == "input" or \
+            (self.delta.driver.get(source, ("", ""))[0] in self.delta.cells and
+             family(self.delta.cells[self.delta.driver[source][0]][0]) in ("TIELO", "TIEHI"))
 
-    def key(self, netlist, net):
-        keys = self.keys[id(netlist)]
-        if net in keys:
-            return keys[net]
-        order = self.order[id(netlist)]
-        stack = [net]
-        while stack:
-            current = stack[-1]
-            if current in keys:
-                stack.pop()
-                continue
-            keys[current] = self.settle(netlist, current, keys, stack)
-            if keys[current] is None:
-                del keys[current]
-            else:
-                order.append(current)
-                stack.pop()
-        return keys[net]
-
-    def settle(self, netlist, net, keys, stack):
-        driver = netlist.driver.get(net)
-        if driver is None:
-            return self.intern(("undriven", id(netlist), net))
-        inst, pin = driver
-        if inst == "port":
-            return self.intern(("port", pin))
-        master, pins = netlist.cells[inst]
-        if self.sequential(master):
-            return self.intern(("register", register_key(inst), pin))
-        kind = family(master)
-        if kind in ("TIELO", "TIEHI"):
-            return self.intern(("constant", kind))
-        inputs = {name: value for name, value in pins.items() if name not in self.outputs[master]}
-        missing = [value for value in inputs.values() if value not in keys]
-        if missing:
-            if len(stack) > 1_000_000:
-                raise PatchError(f"combinational loop through {net}")
-            stack.extend(missing)
-            return None
-        if self.buffer(master):
-            return keys[inputs["A"]]
-        key = self.intern(self.canonical(kind, pin, {name: keys[value] for name, value in inputs.items()}))
-        entry = self.table_entry(key)
-        if kind == "INV" and entry:
-            inner = self.table_entry(entry[2][0])
-            if inner and inner[0] == "INV":
-                return inner[2][0]
-        return key
-
-    def table_entry(self, key):
-        entry = self.entries[key]
-        return entry if entry[0] not in ("port", "register", "constant", "undriven") else None
-
-    @staticmethod
-    def canonical(kind, out_pin, inputs):
-        if SYMMETRIC.match(kind) or len(inputs) == 1:
-            return (kind, out_pin, tuple(sorted(inputs.values())))
-        if AND_OR.match(kind):
-            groups = defaultdict(list)
-            for name, value in inputs.items():
-                groups[name[0]].append(value)
-            ordered = sorted(tuple(sorted(values)) for values in groups.values())
-            ordered.sort(key=lambda values: (len(values), values))
-            return (kind, out_pin, tuple(ordered))
-        return (kind, out_pin, tuple(sorted(inputs.items())))
-
-
-    # Random values at the leaves, the same for a leaf of either netlist.
-    # Each word of 64 patterns has its own density of ones, so that wide
-    # compares and all-ones decodes also toggle.
-    def leaf_value(self, entry):
-        source = random.Random(repr(entry))
-        value = 0
-        for index, depth in enumerate(self.densities):
-            word = source.getrandbits(64)
-            for _ in range(abs(depth) - 1):
-                word &= source.getrandbits(64)
-            if depth < 0:
-                word ^= (1 << 64) - 1
-            value |= word << (64 * index)
-        return value
-
-    def gate_value(self, master, pin, inputs, mask):
-        code = self.compiled.get((master, pin))
-        if code is None:
-            text = self.functions.get(master, {}).get(pin)
-            if text is None:
-                raise PatchError(f"no function for {master} pin {pin}")
-            code = self.compiled[(master, pin)] = compile_function(text)
-        return eval(code, {"MASK": mask, "pins": inputs})
-
-    def simulate(self, netlist):
-        mask = (1 << (64 * len(self.densities))) - 1
-        values = {}
-        for net in self.order[id(netlist)]:
-            entry = self.entries[self.key(netlist, net)]
-            driver = netlist.driver.get(net)
-            if entry[0] in ("port", "register", "undriven"):
-                values[net] = self.leaf_value(entry[:1] + entry[-2:] if entry[0] == "register" else entry)
-            elif entry[0] == "constant":
-                values[net] = 0 if entry[1] == "TIELO" else mask
-            else:
-                inst, pin = driver
-                master, pins = netlist.cells[inst]
-                inputs = {name: values[value] for name, value in pins.items() if name not in self.outputs[master]}
-                values[net] = self.gate_value(master, pin, inputs, mask)
-        return values
-
-    # Proof of one pair by all patterns of the nets that bound the two cones
-    def prove(self, net, partner):
-        cut = {}
-        cones = []
-        for netlist, top, known in ((self.revised, net, self.cls.get),
-                                    (self.base, partner, lambda name: self.key(self.base, name)
-                                     if self.key(self.base, name) in self.proven else None)):
-            order = []
-            seen = set()
-            stack = [(top, False)]
-            while stack:
-                current, expanded = stack.pop()
-                if expanded:
-                    order.append(current)
-                    continue
-                if current in seen:
-                    continue
-                seen.add(current)
-                entry = self.entries[self.key(netlist, current)]
-                label = known(current) if current != top else None
-                if label is None and entry[0] in ("port", "register", "undriven", "constant"):
-                    label = self.key(netlist, current)
-                if label is not None:
-                    cut.setdefault(label, len(cut))
-                    order.append((current, label))
-                    continue
-                inst, pin = netlist.driver[current]
-                master, pins = netlist.cells[inst]
-                stack.append((current, True))
-                for name, value in pins.items():
-                    if name not in self.outputs[master]:
-                        stack.append((value, False))
-                if len(seen) > self.args.proof_cells or len(cut) > self.args.proof_inputs:
-                    return False
-            cones.append((netlist, order))
-        width = 1 << len(cut)
-        mask = (1 << width) - 1
-        patterns = {}
-        for label, index in cut.items():
-            block = ((1 << (1 << index)) - 1) << (1 << index)
-            period = 1 << (index + 1)
-            patterns[label] = block * (mask // ((1 << period) - 1)) & mask
-        results = []
-        for netlist, order in cones:
-            values = {}
-            for item in order:
-                if isinstance(item, tuple):
-                    values[item[0]] = patterns[item[1]]
-                    continue
-                inst, pin = netlist.driver[item]
-                master, pins = netlist.cells[inst]
-                inputs = {name: values[value] for name, value in pins.items() if name not in self.outputs[master]}
-                values[item] = self.gate_value(master, pin, inputs, mask)
-            results.append(values[order[-1] if not isinstance(order[-1], tuple) else order[-1][0]])
-        return results[0] == results[1]
-
-    # Classes of the revised nets: the key of a base net proven equal
-    def prepare(self):
-        self.graph = Graph.from_routed(self.routed, self.outputs)
-        self.keys[id(self.graph)] = {}
-        self.order[id(self.graph)] = []
-        for netlist in (self.base, self.revised, self.graph):
-            for net in list(netlist.driver):
-                self.key(netlist, net)
-        print("eco_patch: simulating both netlists and the routed database", flush=True)
-        self.values = (self.simulate(self.base), self.simulate(self.revised))
-        self.routed_values = self.simulate(self.graph)
-
-    def classify(self):
-        base_keys = {self.key(self.base, net) for net in self.base.driver}
-        base_values, revised_values = self.values
-        by_value = defaultdict(list)
-        for net in self.order[id(self.base)]:
-            by_value[base_values[net]].append(net)
-        self.cls = {}
-        self.proven = set()
-        for net in self.order[id(self.revised)]:
-            key = self.key(self.revised, net)
-            if key in base_keys:
-                self.cls[net] = key
-                self.proven.add(key)
-        tried = proved = 0
-        for net in self.order[id(self.revised)]:
-            if net in self.cls or self.entries[self.key(self.revised, net)][0] in ("port", "register", "undriven", "constant"):
-                continue
-            candidates = by_value.get(revised_values[net], [])
-            candidates = sorted(candidates[:64], key=lambda name: self.key(self.base, name) not in self.available)
-            for partner in candidates[:self.args.proof_tries]:
-                tried += 1
-                if self.prove(net, partner):
-                    proved += 1
-                    self.cls[net] = self.key(self.base, partner)
-                    self.proven.add(self.cls[net])
-                    break
-        print(f"eco_patch: {len(self.cls)} revised nets matched, {proved} of them by proof in {tried} tries", flush=True)
-
-    def label(self, net):
-        if net in self.cls:
-            return ("class", self.cls[net])
-        return ("key", self.key(self.revised, net))
-
-    # Base nets that the routed database still has, by key
-    def index_base(self):
-        self.available = {}
-        for net, driver in self.base.driver.items():
-            key = self.key(self.base, net)
-            if key in self.available:
-                continue
-            routed = self.routed_net(driver, key)
-            if routed and self.routed_values.get(routed) == self.values[0][net]:
-                self.available[key] = routed
-
-    def routed_net(self, driver, key):
-        inst, pin = driver
-        if inst == "port":
-            return self.routed.port_net.get(pin)
-        master, pins = self.base.cells[inst]
-        if self.buffer(master):
-            return None
-        name = def_name(inst)
-        routed_master = self.routed.master.get(name)
-        if routed_master is None or family(routed_master) != family(master):
-            if self.sequential(master) and routed_master is not None:
-                return self.routed.net_of.get((name, pin))
-            return None
-        return self.routed.net_of.get((name, pin))
-
-    # Endpoints whose function differs
-    def endpoints(self, netlist):
-        found = {}
-        for inst, (master, pins) in netlist.cells.items():
-            if not self.sequential(master):
-                continue
-            for pin, net in pins.items():
-                if pin in self.outputs[master] or pin in CLOCK_PINS:
-                    continue
-                found[(register_key(inst), pin)] = (inst, net)
-        for name, direction in netlist.ports.items():
-            if direction == "output":
-                found[("port", name)] = ("port", name)
-        return found
-
-    def compare(self):
-        base_points = self.endpoints(self.base)
-        revised_points = self.endpoints(self.revised)
-        base_registers = {register_key(inst): inst for inst, (master, _) in self.base.cells.items()
-                          if self.sequential(master)}
-        revised_registers = {register_key(inst): inst for inst, (master, _) in self.revised.cells.items()
-                             if self.sequential(master)}
-        self.base_registers = base_registers
-        self.removed_registers = sorted(base_registers[key] for key in base_registers.keys() - revised_registers.keys())
-        self.added_registers = sorted(revised_registers[key] for key in revised_registers.keys() - base_registers.keys())
-        self.changed = []
-        for point, (inst, net) in sorted(revised_points.items()):
-            if inst == "port":
-                if point in base_points and (self.cls.get(net) == self.key(self.base, point[1])
-                                             or self.values[0][point[1]] == self.values[1][net]):
-                    continue
-                self.changed.append((point, inst, net))
-                continue
-            if point[0] not in base_registers:
-                continue
-            if point not in base_points:
-                raise PatchError(f"pin {point[1]} of {inst} is new on an old register")
-            base_inst, base_net = base_points[point]
-            if self.key(self.base, base_net) != self.cls.get(net):
-                self.changed.append((point, inst, net))
-        for key in base_registers.keys() & revised_registers.keys():
-            base_inst, revised_inst = base_registers[key], revised_registers[key]
-            for pin in CLOCK_PINS:
-                old = self.base.cells[base_inst][1].get(pin)
-                new = self.revised.cells[revised_inst][1].get(pin)
-                if old and new and self.clock_root(self.base, old) != self.clock_root(self.revised, new):
-                    raise PatchError(f"the clock of {base_inst} changes, which the patch does not handle")
-
-    def clock_root(self, netlist, net):
-        for depth in range(64):
-            driver = netlist.driver.get(net)
-            if driver is None:
-                raise PatchError(f"clock net {net} has no driver")
-            inst, pin = driver
-            if inst == "port":
-                return pin
-            master, pins = netlist.cells[inst]
-            if family(master).startswith("ICG"):
-                return def_name(inst)
-            if not (self.buffer(master) or family(master) == "INV"):
-                raise PatchError(f"clock net {net} is driven by {master} {inst}")
-            net = pins["A"]
-        raise PatchError(f"clock net {net} is too deep")
-
-    # New logic for the changed endpoints
-    def realize(self, net):
-        stack = [net]
-        while stack:
-            current = stack[-1]
-            key = self.label(current)
-            if key in self.realized:
-                stack.pop()
-                continue
-            if key[0] == "class" and key[1] in self.available:
-                self.realized[key] = ("old", self.available[key[1]])
-                self.reused.add(self.available[key[1]])
-                stack.pop()
-                continue
-            driver = self.revised.driver.get(current)
-            if driver is None:
-                raise PatchError(f"revised net {current} has no driver")
-            inst, pin = driver
-            if inst == "port":
-                raise PatchError(f"port {pin} has no net in the routed database")
-            master, pins = self.revised.cells[inst]
-            if self.sequential(master):
-                if register_key(inst) in self.new_registers:
-                    self.realized[key] = ("new", self.new_register_net(inst, pin))
-                    stack.pop()
-                    continue
-                raise PatchError(f"pin {pin} of {inst} is not in the routed database")
-            inputs = [value for name, value in pins.items() if name not in self.outputs[master]]
-            if self.buffer(master):
-                source = self.label(inputs[0])
-                if source in self.realized:
-                    self.realized[key] = self.realized[source]
-                    stack.pop()
-                else:
-                    stack.append(inputs[0])
-                continue
-            waiting = [value for value in inputs if self.label(value) not in self.realized]
-            if waiting:
-                stack.extend(waiting)
-                continue
-            stack.pop()
-            self.realized[key] = ("new", self.create_cell(inst, master, pins, pin))
-        return self.realized[self.label(net)]
-
-    def create_cell(self, inst, master, pins, out_pin):
-        if inst not in self.created_of:
-            name = f"{self.args.prefix}{len(self.cells) + 1}"
-            self.created_of[inst] = (name, {})
-            self.cells.append((name, master, "logic", ""))
-            for pin, value in sorted(pins.items()):
-                if pin in self.outputs[master]:
-                    continue
-                self.connections.append((name, pin, self.realized[self.label(value)]))
-        name, out_nets = self.created_of[inst]
-        if out_pin not in out_nets:
-            net = f"{name}_{out_pin.lower()}"
-            out_nets[out_pin] = net
-            self.nets.append(net)
-            self.connections.append((name, out_pin, ("new", net)))
-        return out_nets[out_pin]
-
-    def inverter(self, source):
-        if source not in self.inverted:
-            name = f"{self.args.prefix}{len(self.cells) + 1}"
-            self.cells.append((name, self.args.inverter, "logic", ""))
-            net = f"{name}_y"
-            self.nets.append(net)
-            self.connections.append((name, "A", source))
-            self.connections.append((name, "Y", ("new", net)))
-            self.inverted[source] = ("new", net)
-        return self.inverted[source]
-
-    def new_register_net(self, inst, pin):
-        name, out_nets = self.new_registers[register_key(inst)]
-        if pin not in out_nets:
-            net = f"{self.args.prefix}{len(self.nets) + 1}_{register_key(inst).split('.')[-1]}"
-            net = re.sub(r"[^A-Za-z0-9_]", "_", net)
-            out_nets[pin] = net
-            self.nets.append(net)
-            self.connections.append((name, pin, ("new", net)))
-        return out_nets[pin]
-
-    def build(self):
-        for inst in self.added_registers:
-            master, pins = self.revised.cells[inst]
-            if master in self.blocks or family(master).startswith("ICG"):
-                raise PatchError(f"{inst} ({master}) is new, and only new flops are handled")
-            scan = (fnmatch.fnmatch(master, self.args.plain_flops)
-                    and not fnmatch.fnmatch(inst, self.args.scan_exclude))
-            name = def_name(inst)
-            if name in self.routed.master:
-                raise PatchError(f"new register {inst} is already in the routed database")
-            clock = self.clock_root(self.revised, pins["CLK"])
-            self.cells.append((name, self.args.scan_flop if scan else master, "scan" if scan else "register", clock))
-            self.new_registers[register_key(inst)] = (name, {})
-        for inst in self.added_registers:
-            master, pins = self.revised.cells[inst]
-            for pin, net in sorted(pins.items()):
-                if pin in self.outputs[master] or pin in CLOCK_PINS:
-                    continue
-                self.connections.append((def_name(inst), pin, self.realize(net)))
-        for point, inst, net in self.changed:
-            if inst == "port":
-                self.reconnect_port(point[1], self.realize(net))
-        self.host = self.graph
-        self.host_values = self.routed_values
-        host_registers = {register_key(inst): inst for inst, (master, _) in self.host.cells.items()
-                          if self.sequential(master)}
-        substitutes, unresolved = self.substitute()
-        for routed_net, (revised_net, inverted) in sorted(substitutes.items()):
-            target = self.realize(revised_net)
-            if inverted:
-                target = self.inverter(target)
-            for load, pin in self.routed.pins_of[routed_net]:
-                if load == "PIN":
-                    raise PatchError(f"net {routed_net} that changes function drives a port")
-                if pin in self.outputs[self.routed.master[load]]:
-                    continue
-                self.reconnected.append((load, pin, routed_net, target))
-        for point in unresolved:
-            net = self.revised.cells[self.revised_registers[point[0]]][1][point[1]]
-            routed_inst = host_registers[point[0]]
-            old = self.routed.net_of.get((routed_inst, point[1]))
-            self.reconnected.append((routed_inst, point[1], old, self.realize(net)))
-        for _, _, target in self.connections:
-            if target[0] == "old":
-                self.new_loads[target[1]] += 1
-        for _, _, _, target in self.reconnected:
-            if target[0] == "old":
-                self.new_loads[target[1]] += 1
-
-
-    # Walk both netlists down from a changed endpoint while their gates
-    # correspond, so that the change lands on the pins nearest the new logic
-    def skip_buffers(self, netlist, net):
-        for _ in range(64):
-            driver = netlist.driver.get(net)
-            if driver is None or driver[0] == "port":
-                return net
-            master, pins = netlist.cells[driver[0]]
-            if not self.buffer(master):
-                return net
-            net = pins["A"]
+    def value_of(self, net):
+        net = self.delta.source(net)
+        driver = self.delta.driver.get(net)
+        while driver and self.repeats(driver[0]):
+            net = self.delta.source(self.delta.cells[driver[0]][1]["A"])
+            driver = self.delta.driver.get(net)
+        if driver and family(self.delta.cells[driver[0]][0]) in ("TIELO", "TIEHI"):
+            return "const0" if family(self.delta.cells[driver[0]][0]) == "TIELO" else "const1"
         return net
 
-    def routed_driver(self, net):
-        for inst, pin in self.routed.pins_of.get(net, []):
-            if inst != "PIN" and pin in self.outputs.get(self.routed.master.get(inst, ""), ()):
-                return inst, pin
-        return None
-
-    def routed_source(self, net):
-        for _ in range(64):
-            driver = self.routed_driver(net)
-            if driver is None:
-                ports = [pin for inst, pin in self.routed.pins_of.get(net, []) if inst == "PIN"]
-                return ("PIN", ports[0]) if ports else None
-            if not self.buffer(self.routed.master[driver[0]]):
-                return driver
-            net = self.routed.net_of.get((driver[0], "A"))
-        return None
-
-    def base_source(self, net):
-        net = self.skip_buffers(self.base, net)
-        driver = self.base.driver.get(net)
-        if driver is None:
-            return None
-        if driver[0] == "port":
-            return ("PIN", driver[1])
-        return (def_name(driver[0]), driver[1])
-
-    def routed_loads(self, inst):
-        loads = set()
-        master = self.routed.master[inst]
-        stack = [self.routed.net_of.get((inst, pin)) for pin in self.outputs[master]]
-        while stack:
-            net = stack.pop()
-            if net is None:
+    def build(self, registers, revised):
+        flops = 0
+        for name, (master, pins) in sorted(self.delta.cells.items()):
+            kind = family(master)
+            if kind in ("TIELO", "TIEHI") or self.repeats(name):
+                self.skipped += 1
                 continue
-            for load, pin in self.routed.pins_of.get(net, []):
-                if load == "PIN":
-                    loads.add(("PIN", pin))
-                elif pin in self.outputs.get(self.routed.master.get(load, ""), ()):
-                    continue
-                elif self.buffer(self.routed.master[load]):
-                    stack.append(self.routed.net_of.get((load, "Y")))
-                elif self.inverter_pair(load):
-                    stack.extend(self.inverter_pair(load))
+            if kind.startswith("DFF"):
+                source = next((source for source, (fate, inst, pin, polarity) in registers.items()
+                               if inst == name), None)
+                if source is None or not source.startswith(self.args.from_prefix):
+                    raise PatchError(f"flop {name} of the change has no register name")
+                revised_source = self.args.to_prefix + source[len(self.args.from_prefix):]
+                if revised_source not in revised or revised[revised_source][0] != "kept":
+                    raise PatchError(f"register {revised_source} is not kept in the revision's synthesis")
+                if revised[revised_source][3] != registers[source][3]:
+                    raise PatchError(f"register {revised_source} has another polarity in the revision")
+                cell = revised[revised_source][1]
+                self.cells.append((cell, self.args.scan_flop, "scan", self.clock))
+                flops += 1
+                for pin in ("D", "QN"):
+                    self.connections.append((cell, pin, self.target(self.value_of(pins[pin])
+                                                                    if pin == "D" else pins[pin])))
+                continue
+            cell = f"{self.args.prefix}{len(self.cells) + 1}"
+            self.cells.append((cell, master, "logic", ""))
+            for pin, net in sorted(pins.items()):
+                if pin in self.outputs[master]:
+                    self.connections.append((cell, pin, self.target(net)))
                 else:
-                    loads.add((load, pin))
-        return loads
-
-    # Outputs of the second inverters of a pair that repair put in a net
-    def inverter_pair(self, inst):
-        if not family(self.routed.master[inst]).startswith(("INV", "CKINV")):
-            return []
-        middle = self.routed.net_of.get((inst, "Y"))
-        seconds = [load for load, pin in self.routed.pins_of.get(middle, []) if load != inst]
-        if not seconds or any(load == "PIN" or not family(self.routed.master[load]).startswith(("INV", "CKINV"))
-                              for load in seconds):
-            return []
-        return [self.routed.net_of.get((load, "Y")) for load in seconds]
-
-    def routed_pin(self, gate, master, pin, base_net):
-        source = self.base_source(base_net)
-        group = [name for name in self.inputs[master] if name[0] == pin[0]] if AND_OR.match(family(master)) \
-            else sorted(self.inputs[master]) if SYMMETRIC.match(family(master)) else [pin]
-        for name in [pin] + [name for name in group if name != pin]:
-            net = self.routed.net_of.get((gate, name))
-            if net and self.routed_source(net) == source:
-                return name
-        return None
-
-    def descend(self, revised_net, base_net, depth):
-        base_values, revised_values = self.values
-        revised_net = self.skip_buffers(self.revised, revised_net)
-        base_net = self.skip_buffers(self.base, base_net)
-        if base_values[base_net] == revised_values[revised_net]:
-            return [], []
-        revised_driver = self.revised.driver.get(revised_net)
-        base_driver = self.base.driver.get(base_net)
-        if depth > self.args.depth or not revised_driver or not base_driver or "port" in (revised_driver[0], base_driver[0]):
-            return None
-        revised_master, revised_pins = self.revised.cells[revised_driver[0]]
-        base_master, base_pins = self.base.cells[base_driver[0]]
-        gate = def_name(base_driver[0])
-        if (self.sequential(revised_master) or self.sequential(base_master)
-                or family(revised_master) != family(base_master) or revised_driver[1] != base_driver[1]
-                or family(self.routed.master.get(gate, "")) != family(base_master)):
-            return None
-        if len([pin for pin in self.outputs[base_master]]) != 1:
-            return None
-        pairs = self.pair_inputs(revised_master, revised_pins, base_pins)
-        moves, gates = [], [gate]
-        for pin, revised_input, base_input in pairs:
-            if base_values[self.skip_buffers(self.base, base_input)] == revised_values[self.skip_buffers(self.revised, revised_input)]:
+                    self.connections.append((cell, pin, self.target(self.value_of(net))))
+        for port, direction in sorted(self.delta.ports.items()):
+            if direction != "output" or port not in self.port:
                 continue
-            below = self.descend(revised_input, base_input, depth + 1)
-            if below is None:
-                routed = self.routed_pin(gate, base_master, pin, base_input)
-                if routed is None:
-                    return None
-                moves.append((gate, routed, revised_input))
-            else:
-                moves += below[0]
-                gates += below[1]
-        return moves, gates
-
-    def pair_inputs(self, master, revised_pins, base_pins):
-        base_values, revised_values = self.values
-        inputs = sorted(pin for pin in revised_pins if pin not in self.outputs[master])
-        kind = family(master)
-        if not (SYMMETRIC.match(kind) or AND_OR.match(kind)):
-            return [(pin, revised_pins[pin], base_pins[pin]) for pin in inputs]
-        pairs = []
-        free = set(inputs)
-        for pin in inputs:
-            value = revised_values[self.skip_buffers(self.revised, revised_pins[pin])]
-            for other in sorted(free):
-                if (SYMMETRIC.match(kind) or other[0] == pin[0]) and \
-                        base_values[self.skip_buffers(self.base, base_pins[other])] == value:
-                    pairs.append((other, revised_pins[pin], base_pins[other]))
-                    free.discard(other)
-                    break
-            else:
-                pairs.append((None, revised_pins[pin], None))
-        leftover = sorted(free)
-        result = []
-        for other, revised_input, base_input in pairs:
-            if other is None:
-                other = next((name for name in leftover if SYMMETRIC.match(kind) or name[0] == revised_input and False), None)
-                other = leftover.pop(0) if other is None else other
-                base_input = base_pins[other]
-            result.append((other, revised_input, base_input))
-        return result
-
-    # Base nets whose loads can take a revised net instead. A net qualifies
-    # when every endpoint it reaches changes, and the endpoint then matches
-    # the revision on every simulated pattern.
-    def base_endpoints(self, net):
-        if net in self.reach:
-            return self.reach[net]
-        found = set()
-        seen = {net}
-        stack = [net]
-        while stack and len(found) <= self.args.reach:
-            current = stack.pop()
-            for inst, pin in self.host.loads.get(current, []):
-                if inst == "port":
-                    found.add(("port", pin))
-                    continue
-                master, pins = self.host.cells[inst]
-                if self.sequential(master):
-                    found.add((register_key(inst), pin))
-                    continue
-                for name in self.outputs[master]:
-                    if name in pins and pins[name] not in seen:
-                        seen.add(pins[name])
-                        stack.append(pins[name])
-        self.reach[net] = found if len(found) <= self.args.reach else None
-        return self.reach[net]
-
-    # Loads of a base net through its buffers. Repair may have cloned or
-    # rebuilt the driver, and then some of them hang on other nets.
-    def base_loads(self, net):
-        loads = set()
-        stack = [net]
-        while stack:
-            current = stack.pop()
-            for inst, pin in self.host.loads.get(current, []):
-                if inst == "port":
-                    loads.add(("PIN", pin))
-                    continue
-                master, pins = self.host.cells[inst]
-                if self.buffer(master):
-                    stack.extend(pins[name] for name in self.outputs[master] if name in pins)
-                else:
-                    loads.add((def_name(inst), pin))
-        return loads
-
-    def cone(self, netlist, net, limit):
-        found = []
-        seen = {net}
-        queue = [net]
-        while queue and len(found) < limit:
-            current = queue.pop(0)
-            found.append(current)
-            driver = netlist.driver.get(current)
-            if not driver or driver[0] == "port":
+            entry = self.port[port]
+            value = self.value_of(port)
+            if value in self.port and self.port[value]["net"] == entry["net"] and \
+                    self.port[value]["inverted"] == entry["inverted"] and self.delta.ports.get(value) == "input":
                 continue
-            master, pins = netlist.cells[driver[0]]
-            if self.sequential(master):
-                continue
-            for name, value in pins.items():
-                if name not in self.outputs[master] and value not in seen:
-                    seen.add(value)
-                    queue.append(value)
-        return found
+            self.moves.append((entry, self.target(value)))
+        return flops
 
-    def evaluate(self, cone, overrides):
-        values = self.host_values
-        mask = (1 << (64 * len(self.densities))) - 1
-        local = dict(overrides)
-        for net in sorted(cone, key=self.position.__getitem__):
-            if net in overrides:
-                continue
-            driver = self.host.driver.get(net)
-            if not driver or driver[0] == "port":
-                continue
-            master, pins = self.host.cells[driver[0]]
-            if self.sequential(master) or family(master) in ("TIELO", "TIEHI"):
-                continue
-            inputs = {name: value for name, value in pins.items() if name not in self.outputs[master]}
-            if not any(value in local for value in inputs.values()):
-                continue
-            local[net] = self.gate_value(master, driver[1],
-                                         {name: local.get(value, values[value]) for name, value in inputs.items()}, mask)
-        return local
-
-    def substitute(self):
-        base_values, revised_values = self.host_values, self.values[1]
-        mask = (1 << (64 * len(self.densities))) - 1
-        self.reach = {}
-        self.position = {net: index for index, net in enumerate(self.order[id(self.host)])}
-        base_points = self.endpoints(self.host)
-        revised_points = self.endpoints(self.revised)
-        self.revised_registers = {register_key(inst): inst for inst, (master, _) in self.revised.cells.items()
-                                  if self.sequential(master)}
-        changed = sorted(point for point, (inst, net) in revised_points.items()
-                         if inst != "port" and point in base_points
-                         and base_values[base_points[point][1]] != revised_values[net])
-        changed_set = set(changed)
-        by_value = defaultdict(list)
-        for net in self.order[id(self.revised)]:
-            by_value[revised_values[net]].append(net)
-        print(f"eco_patch: {len(changed)} endpoints differ in simulation", flush=True)
-        substitutes = {}
-        overrides = {}
-        unresolved = []
-        for point in changed:
-            base_net = base_points[point][1]
-            revised_net = revised_points[point][1]
-            target = revised_values[revised_net]
-            cone = self.cone(self.host, base_net, self.args.cone)
-            if overrides and self.evaluate(cone, {net: value for net, value in overrides.items() if net in cone}).get(
-                    base_net, base_values[base_net]) == target:
-                continue
-            candidates = []
-            for net in cone:
-                driver = self.host.driver.get(net)
-                if not driver or driver[0] == "port" or net in substitutes:
-                    continue
-                master = self.host.cells[driver[0]][0]
-                if self.sequential(master) or self.buffer(master):
-                    continue
-                reach = self.base_endpoints(net)
-                if reach is None:
-                    continue
-                candidates.append((-len(reach & changed_set), len(reach - changed_set), self.position[net], net))
-            revised_cone = None
-            found = None
-            for _, _, _, net in sorted(candidates)[:self.args.candidates]:
-                fixed = {name: value for name, value in overrides.items() if name in cone}
-                low = self.evaluate(cone, {**fixed, net: 0}).get(base_net, base_values[base_net])
-                high = self.evaluate(cone, {**fixed, net: mask}).get(base_net, base_values[base_net])
-                care = low ^ high
-                if (low ^ target) & ~care & mask:
-                    continue
-                wanted = ~(high ^ target) & care & mask
-                for inverted in (False, True):
-                    if inverted:
-                        wanted ^= care
-                    if care == mask:
-                        matches = by_value.get(wanted, [])
-                    else:
-                        if revised_cone is None:
-                            revised_cone = self.cone(self.revised, revised_net, self.args.cone)
-                        matches = [name for name in revised_cone if not (revised_values[name] ^ wanted) & care]
-                    matches = sorted(matches, key=lambda name: self.label(name)[0] != "class")
-                    for match in matches[:4]:
-                        value = revised_values[match] ^ (mask if inverted else 0)
-                        if self.harmless(net, value, overrides, changed_set, base_points, revised_points):
-                            found = (net, (match, inverted), value)
-                            break
-                    if found:
-                        break
-                if found:
-                    break
-            if found is None:
-                unresolved.append(point)
-                continue
-            match, inverted = found[1]
-            source = self.skip_buffers(self.revised, match)
-            driver = self.revised.driver.get(source)
-            if inverted and driver and driver[0] != "port" and family(self.revised.cells[driver[0]][0]) == "INV":
-                match, inverted = self.revised.cells[driver[0]][1]["A"], False
-            substitutes[found[0]] = (match, inverted)
-            overrides[found[0]] = found[2]
-        print(f"eco_patch: {len(substitutes)} base nets take new logic, {len(unresolved)} endpoints rebuilt", flush=True)
-        return substitutes, unresolved
-
-    # Check the endpoints that a replaced net reaches beyond the one it was
-    # chosen for
-    def harmless(self, net, value, overrides, changed_set, base_points, revised_points):
-        revised_values = self.values[1]
-        for point in self.base_endpoints(net):
-            if point[0] == "port" or point not in base_points or point not in revised_points:
-                return False
-            base_net = base_points[point][1]
-            cone = self.cone(self.host, base_net, self.args.cone)
-            if net not in cone:
-                return False
-            fixed = {name: other for name, other in overrides.items() if name in cone}
-            fixed[net] = value
-            result = self.evaluate(cone, fixed).get(base_net, self.host_values[base_net])
-            if result != revised_values[revised_points[point][1]] and point not in changed_set:
-                return False
-        return True
-
-    def base_name(self, key):
-        if key not in self.base_registers:
-            raise PatchError(f"no register {key} in the base netlist")
-        return self.base_registers[key]
-
-    def reconnect_port(self, port, target):
-        net = self.routed.port_net.get(port)
-        drivers = [(inst, pin) for inst, pin in self.routed.pins_of.get(net, [])
-                   if inst != "PIN" and pin in self.outputs[self.routed.master[inst]]]
-        if len(drivers) != 1 or family(self.routed.master[drivers[0][0]]) != "BUF":
-            raise PatchError(f"output {port} is not driven by one port buffer in the routed database")
-        buffer = drivers[0][0]
-        old = self.routed.net_of.get((buffer, "A"))
-        self.reconnected.append((buffer, "A", old, target))
-
-    # Cells of the routed database that drive nothing once the pins move
-    def sweep(self):
-        loads = defaultdict(set)
-        drivers = defaultdict(list)
-        for net, pins in self.routed.pins_of.items():
-            for inst, pin in pins:
-                if inst == "PIN":
-                    loads[net].add(("PIN", pin))
-                elif pin in self.outputs.get(self.routed.master.get(inst, ""), ()):
-                    drivers[net].append(inst)
-                else:
-                    loads[net].add((inst, pin))
-        removed_pins = {(inst, pin) for inst, pin, _, _ in self.reconnected}
-        for inst in self.removed_registers:
-            name = def_name(inst)
-            for (cell, pin), net in list(self.routed.net_of.items()):
-                if cell == name:
-                    removed_pins.add((cell, pin))
-        self.dead = [def_name(inst) for inst in self.removed_registers]
-        queue = []
-        for inst, pin in removed_pins:
-            net = self.routed.net_of.get((inst, pin))
-            if net:
-                loads[net].discard((inst, pin))
-                queue.append(net)
-        dead = set(self.dead)
-        while queue:
-            net = queue.pop()
-            if loads[net] or self.new_loads.get(net):
-                continue
-            for inst in drivers.get(net, []):
-                master = self.routed.master[inst]
-                if inst in dead or self.sequential(master) or fnmatch.fnmatch(inst, self.args.keep):
-                    continue
-                if family(master).startswith(("TAP", "FILL", "DECAP", "TIE")):
-                    continue
-                outs = [self.routed.net_of.get((inst, pin)) for pin in self.outputs[master]]
-                if any(out and (loads[out] or self.new_loads.get(out)) for out in outs):
-                    continue
-                dead.add(inst)
-                self.dead.append(inst)
-                for pin in self.inputs[master]:
-                    source = self.routed.net_of.get((inst, pin))
-                    if source:
-                        loads[source].discard((inst, pin))
-                        queue.append(source)
-
-    # Simulate the routed database with every edit and compare each endpoint
-    # with the revision
-    def verify_routed(self):
-        cells = {inst: (master, dict(pins)) for inst, (master, pins) in self.graph.cells.items()}
-        for name, master, kind, clock in self.cells:
-            cells[name] = (master, {})
-        for name, pin, target in self.connections:
-            cells[name][1][pin] = target[1]
-        for inst, pin, old, target in self.reconnected:
-            cells[inst][1][pin] = target[1]
-        for inst in self.dead:
-            del cells[inst]
-        edited = Graph(cells, self.graph.ports, self.graph.port_net, self.outputs)
-        self.keys[id(edited)] = {}
-        self.order[id(edited)] = []
-        for net in list(edited.driver):
-            self.key(edited, net)
-        values = self.simulate(edited)
-        revised_values = self.values[1]
-        registers = {register_key(inst): inst for inst, (master, _) in cells.items() if self.sequential(master)}
-        wrong = []
-        for point, (inst, net) in self.endpoints(self.revised).items():
-            if inst == "port":
-                if fnmatch.fnmatch(point[1], self.args.free_ports):
-                    continue
-                routed_net = self.graph.port_net.get(point[1])
-            else:
-                routed_inst = registers.get(point[0])
-                if routed_inst is None:
-                    raise PatchError(f"register {point[0]} is not in the edited database")
-                routed_net = cells[routed_inst][1].get(point[1])
-            if routed_net is None or values.get(routed_net) != revised_values[net]:
-                wrong.append(f"{point[0]}/{point[1]}")
-        if wrong:
-            raise PatchError(f"{len(wrong)} endpoints of the edited database differ from the revision "
-                             f"in simulation, such as {wrong[:4]}")
-        print(f"eco_patch: every endpoint of the edited routed database matches the revision in simulation", flush=True)
-
-    # Tcl of odb commands
     def write(self, path):
         logic = sum(1 for cell in self.cells if cell[2] == "logic")
         flops = len(self.cells) - logic
@@ -1231,100 +790,131 @@ class Patch:
                     tcl.write(f"lappend eco_cells {create}\n")
                 else:
                     tcl.write(f"lappend eco_registers [list {create} {kind} {tcl_word(clock)}]\n")
+            ties = {"const0": "TIELOx1_ASAP7_75t_R", "const1": "TIEHIx1_ASAP7_75t_R"}
+            used = sorted({target[1] for *rest, target in self.connections if target[0] == "tie"} |
+                          {target[1] for entry, target in self.moves if target[0] == "tie"})
+            for value in used:
+                tcl.write(f"lappend eco_cells [odb::dbInst_create $block [$db findMaster {ties[value]}] "
+                          f"{self.args.prefix}{value}]\n")
             tcl.write("\n# Create the nets\n")
-            for net in self.nets:
+            for net in self.nets + [f"{self.args.prefix}{value}" for value in used]:
                 tcl.write(f"lappend eco_nets [odb::dbNet_create $block {tcl_word(net)}]\n")
+            for value in used:
+                pin = "L" if value == "const0" else "H"
+                tcl.write(f"[[$block findInst {self.args.prefix}{value}] findITerm {pin}] connect "
+                          f"[$block findNet {self.args.prefix}{value}]\n")
+
+            def net_of(target):
+                return f"{self.args.prefix}{target[1]}" if target[0] == "tie" else target[1]
+
+            tcl.write("\n# Move the changed loads to their new drivers\n")
+            for entry, target in self.moves:
+                destination = tcl_word(net_of(target))
+                if entry["kind"] == "d":
+                    tcl.write(f"set iterm [[$block findInst {tcl_word(entry['inst'])}] findITerm D]\n")
+                    tcl.write(f"lappend eco_old_nets [$iterm getNet]\n")
+                    tcl.write(f"detach $iterm\nattach $iterm [$block findNet {destination}]\n")
+                    tcl.write("lappend eco_reconnected $iterm\n")
+                    continue
+                tcl.write(f"set net [$block findNet {tcl_word(entry['net'])}]\n")
+                tcl.write("lappend eco_old_nets $net\n")
+                tcl.write("foreach iterm [$net getITerms] {\n")
+                tcl.write("  if {[$iterm isOutputSignal]} continue\n")
+                tcl.write(f"  detach $iterm\n  attach $iterm [$block findNet {destination}]\n")
+                tcl.write("  lappend eco_reconnected $iterm\n}\n")
             tcl.write("\n# Connect the new cells\n")
             for name, pin, target in self.connections:
-                tcl.write(f"[[$block findInst {tcl_word(name)}] findITerm {pin}] connect [$block findNet {tcl_word(target[1])}]\n")
-            tcl.write("\n# Move the changed pins to their new nets\n")
-            for inst, pin, old, target in self.reconnected:
-                tcl.write(f"set inst [$block findInst {tcl_word(inst)}]\n")
-                tcl.write("set held [$inst isDoNotTouch]\n$inst setDoNotTouch 0\n")
-                tcl.write(f"set iterm [$inst findITerm {pin}]\n")
-                if old:
-                    tcl.write(f"lappend eco_old_nets [$iterm getNet]\n$iterm disconnect\n")
-                tcl.write(f"$iterm connect [$block findNet {tcl_word(target[1])}]\n")
-                tcl.write("$inst setDoNotTouch $held\n")
-                tcl.write("lappend eco_reconnected $iterm\n")
-            tcl.write("\n# Remove the cells that drive nothing now\n")
-            for inst in self.dead:
-                tcl.write(f"set inst [$block findInst {tcl_word(inst)}]\n")
-                tcl.write("$inst setDoNotTouch 0\n")
-                tcl.write("foreach iterm [$inst getITerms] { if {[$iterm getNet] ne \"NULL\"} { lappend eco_old_nets [$iterm getNet] } }\n")
-                tcl.write(f"lappend eco_removed [list {tcl_word(inst)} [[$inst getMaster] getName]]\n")
-                tcl.write("odb::dbInst_destroy $inst\n")
-            tcl.write("\n# Nets reused by the new logic\n")
-            tcl.write(f"set eco_reused_nets {{{' '.join(tcl_word(net) for net in sorted(self.reused))}}}\n")
+                tcl.write(f"attach [[$block findInst {tcl_word(name)}] findITerm {pin}] "
+                          f"[$block findNet {tcl_word(net_of(target))}]\n")
             tcl.write(f"puts \"eco_patch: {logic} logic cells, {flops} flops, {len(self.nets)} nets, "
-                      f"{len(self.reconnected)} pins moved, {len(self.dead)} cells removed\"\n")
+                      f"{len(self.moves)} base nets changed\"\n")
         return logic, flops
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Write the ECO edits of a routed database as odb commands.")
-    parser.add_argument("--base", required=True, help="synthesized netlist of the base revision")
-    parser.add_argument("--revised", required=True, help="synthesized netlist of the revision")
-    parser.add_argument("--def", dest="routed", required=True, help="DEF of the routed base database")
-    parser.add_argument("--lef", nargs="+", required=True, help="LEF of the cells and macros")
-    parser.add_argument("--liberty", nargs="+", required=True, help="Liberty of the cells")
-    parser.add_argument("--proof-inputs", type=int, default=14, help="most cut nets in the proof of a pair")
-    parser.add_argument("--proof-cells", type=int, default=300, help="most cells in the proof of a pair")
-    parser.add_argument("--proof-tries", type=int, default=6, help="candidates tried for each net")
-    parser.add_argument("--cone", type=int, default=400, help="most nets searched in the cone of an endpoint")
-    parser.add_argument("--candidates", type=int, default=60, help="most base nets tried for an endpoint")
-    parser.add_argument("--reach", type=int, default=4000, help="most endpoints that a replaced net may reach")
-    parser.add_argument("--tcl", required=True, help="Tcl file of edits to write")
-    parser.add_argument("--scan-flop", required=True, help="scan flop that new plain flops become")
-    parser.add_argument("--plain-flops", required=True, help="pattern of the flops that have a scan twin")
-    parser.add_argument("--scan-exclude", required=True, help="pattern of the flops left out of scan")
-    parser.add_argument("--free-ports", default="scan_out*", help="pattern of the outputs that the layout drives")
-    parser.add_argument("--keep", default="spare_*", help="pattern of the cells never removed")
-    parser.add_argument("--inverter", default="INVx1_ASAP7_75t_L", help="inverter for a net that takes the complement")
-    parser.add_argument("--prefix", default="eco_", help="start of the names of new cells and nets")
-    parser.add_argument("--limit", type=int, default=400, help="most new cells")
-    args = parser.parse_args()
-
-    try:
-        print("eco_patch: reading the libraries", flush=True)
-        outputs, inputs, blocks = read_lef(args.lef)
-        print(f"eco_patch: reading {args.base}", flush=True)
-        base = Netlist(args.base, outputs, blocks)
-        print(f"eco_patch: reading {args.revised}", flush=True)
-        revised = Netlist(args.revised, outputs, blocks)
-        print(f"eco_patch: reading {args.routed}", flush=True)
-        routed = Routed(args.routed)
-        for netlist in (base, revised):
-            unknown = {master for master, _ in netlist.cells.values() if master not in outputs}
-            if unknown:
-                raise PatchError(f"no LEF for {sorted(unknown)[:3]}")
-        print("eco_patch: reading the cell functions", flush=True)
-        functions = read_liberty(args.liberty)
-        patch = Patch(base, revised, routed, outputs, inputs, blocks, functions, args)
-        patch.prepare()
-        patch.index_base()
-        patch.classify()
-        patch.compare()
-        print(f"eco_patch: {len(patch.added_registers)} new registers, {len(patch.removed_registers)} removed, "
-              f"{len(patch.changed)} changed endpoints", flush=True)
-        for point, inst, _ in patch.changed:
-            print(f"eco_patch: changed {inst if inst != 'port' else 'port'} {point[1]}")
-        patch.build()
-        patch.sweep()
-        patch.verify_routed()
-        logic, flops = patch.write(args.tcl)
-    except PatchError as error:
-        print(f"eco_patch: error: {error}", file=sys.stderr)
-        return 1
-    print(f"eco_patch: {logic} new logic cells, {flops} new flops, {len(patch.nets)} new nets, "
-          f"{len(patch.reused)} base nets reused, {len(patch.reconnected)} pins moved, "
-          f"{len(patch.dead)} cells removed")
-    print(f"eco_patch: edits in {args.tcl}")
+def patch_main(args):
+    with open(args.table) as source:
+        table = json.load(source)
+    outputs, inputs, blocks = read_lef(args.lef)
+    delta = Delta(args.netlist, args.module, outputs)
+    edits = Edits(args, table, delta, outputs)
+    flops = edits.build(read_ladder(args.ladder), read_ladder(args.revised_ladder))
+    logic, flops = edits.write(args.tcl)
+    print(f"eco_patch: {logic} logic cells and {flops} flops to add, {edits.skipped} buffers and ties "
+          f"of the synthesis left out, {len(edits.moves)} base nets changed")
     if logic + flops > args.limit:
-        print(f"eco_patch: error: {logic + flops} new cells, over the limit of {args.limit}", file=sys.stderr)
-        return 1
-    return 0
+        print(f"eco_patch: {logic + flops} new cells before spare gates take their share, "
+              f"against the stage's limit of {args.limit}")
+
+
+def anchors_main(args):
+    anchors = read_anchors(args.anchors)
+    registers = read_ladder(args.ladder)
+    outputs, inputs, blocks = read_lef(args.lef)
+    functions = read_liberty(args.liberty)
+    print(f"eco_patch: reading {args.reference}", flush=True)
+    reference = Reference(args.reference, args.top)
+    stored = reference.simulate(registers)
+    print(f"eco_patch: base RTL simulated, {stored} register bits matched by name", flush=True)
+    print(f"eco_patch: reading {args.routed}", flush=True)
+    layout = Layout(Routed(args.routed), outputs, functions, blocks)
+    stored = layout.simulate(registers)
+    print(f"eco_patch: routed base simulated, {stored} flops matched by name", flush=True)
+    table = Anchors(reference, layout, registers, args).resolve(anchors)
+    for entry in table:
+        if entry["kind"] == "clock":
+            continue
+        where = f"constant {entry['constant']}" if "constant" in entry else \
+            f"{'~' if entry['inverted'] else ''}{entry['net']}"
+        print(f"eco_patch: {entry['direction']:6s} {port_label(entry['port'], entry['bit']):24s} {entry['anchor']:48s} {where}")
+    ports = []
+    for port, direction, kind, anchor, width, offset in anchors:
+        if port not in ports:
+            ports.append(port)
+    with open(args.table, "w") as out:
+        json.dump(table, out, indent=1)
+    write_wrapper(args.wrapper, args.module, args.instance, table, ports)
+    print(f"eco_patch: {len(table)} port bits placed on the routed base, wrapper in {args.wrapper}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Place a hand-written change on the nets of a routed database.")
+    commands = parser.add_subparsers(dest="command", required=True)
+    place = commands.add_parser("anchors", help="find the base nets of the change's ports")
+    place.add_argument("--reference", required=True, help="bit-level netlist of the base RTL, as JSON")
+    place.add_argument("--top", default="cowes_ser")
+    place.add_argument("--ladder", required=True, help="register table of the base synthesis")
+    place.add_argument("--def", dest="routed", required=True, help="DEF of the routed base")
+    place.add_argument("--lef", nargs="+", required=True)
+    place.add_argument("--liberty", nargs="+", required=True)
+    place.add_argument("--anchors", required=True, help="ports of the change and the base nets they stand for")
+    place.add_argument("--module", required=True, help="hand-written module of the change")
+    place.add_argument("--instance", required=True, help="its instance in the wrapper")
+    place.add_argument("--center", required=True, help="start of the names of the cells the change sits among")
+    place.add_argument("--table", required=True, help="JSON table of the port bits to write")
+    place.add_argument("--wrapper", required=True, help="wrapper to write for synthesis")
+    patch = commands.add_parser("patch", help="write the odb edits from the synthesized change")
+    patch.add_argument("--table", required=True)
+    patch.add_argument("--netlist", required=True, help="synthesized wrapper")
+    patch.add_argument("--module", required=True, help="top of the synthesized wrapper")
+    patch.add_argument("--ladder", required=True, help="register table of the wrapper's synthesis")
+    patch.add_argument("--revised-ladder", required=True, help="register table of the revision's synthesis")
+    patch.add_argument("--from-prefix", required=True, help="start of the wrapper's register names")
+    patch.add_argument("--to-prefix", required=True, help="start of the same registers in the revision")
+    patch.add_argument("--lef", nargs="+", required=True)
+    patch.add_argument("--scan-flop", required=True)
+    patch.add_argument("--prefix", default="eco_")
+    patch.add_argument("--limit", type=int, default=400)
+    patch.add_argument("--tcl", required=True)
+    args = parser.parse_args()
+    try:
+        if args.command == "anchors":
+            anchors_main(args)
+        else:
+            patch_main(args)
+    except PatchError as error:
+        print(f"eco_patch: {error}", file=sys.stderr)
+        sys.exit(1)
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    main()
