@@ -151,7 +151,7 @@ clean:
 # project's own checks of the targets that the command does not measure.
 # Every step runs even after a failure, and the run is recorded.
 SIGNOFF_STEPS := final check-final check-feed scan-shift xcheck views signoff-run signoff-rates \
-  eco-synth eco-layout eco-frozen equiv-eco views-eco signoff-eco-run
+  eco-synth eco-layout eco-frozen check-final-eco scan-shift-eco equiv-eco views-eco signoff-eco-run
 
 signoff:
 	@passed=0; failed=0; \

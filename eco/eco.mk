@@ -133,3 +133,15 @@ eco-frozen:
 	  status=$$?; if [ $$status -ne 1 ]; then echo "eco-frozen: the empty report gave $$status, not 1"; exit 1; fi
 
 include tools/eco.mk
+
+# The project's own checks on the revision: the final check of the DEF and
+# the scan shift through every chain of the routed netlist
+.PHONY: check-final-eco scan-shift-eco
+
+check-final-eco:
+	@test -s $(ECO_FINAL)/$(DESIGN).def || { echo "check-final-eco: no routed revision in $(ECO_FINAL)"; exit 1; }
+	$(CHECK_FINAL) $(ECO_FINAL)/$(DESIGN).def
+
+scan-shift-eco:
+	$(MAKE) --no-print-directory scan-shift SCAN_DIR=$(abspath $(BUILD_ECO))/scan_shift \
+	  SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_CHAINS=$(ECO_REPORTS)/scan_chains.txt

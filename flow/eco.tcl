@@ -486,7 +486,7 @@ for {set first 0} {$first < [llength $waiting]} {incr first $group_size} {
   set y [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points])}]
   set index [llength $scan_enable_buffers]
   set buffer [odb::dbInst_create $block [$db findMaster $::env(COWES_ECO_SCAN_ENABLE_BUFFER)] eco_scan_enable_$index]
-  set net [odb::dbNet_create $block eco_scan_enable_$index]
+  set net [odb::dbNet_create $block eco_scan_enable_net_$index]
   set source [dict get $scan_enable_of [[lindex $group 0] getName]]
   attach [$buffer findITerm A] $source
   [$buffer findITerm Y] connect $net
@@ -608,7 +608,7 @@ set mended 0
 foreach {pin slack} [cowes_hold_endpoints fast 0 -to $endpoints] {
   if {$mended >= $::env(COWES_ECO_HOLD_MENDS)} break
   insert_buffer -buffer_cell $::env(COWES_ECO_HOLD_BUFFER) -load_pins [get_pins $pin] \
-    -buffer_name eco_hold -net_name eco_hold
+    -buffer_name eco_hold_buffer -net_name eco_hold_net
   incr mended
 }
 unlock_base $statuses

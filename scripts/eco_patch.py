@@ -795,13 +795,13 @@ class Edits:
                           {target[1] for entry, target in self.moves if target[0] == "tie"})
             for value in used:
                 tcl.write(f"lappend eco_cells [odb::dbInst_create $block [$db findMaster {ties[value]}] "
-                          f"{self.args.prefix}{value}]\n")
+                          f"{self.args.prefix}tie_{value}]\n")
             tcl.write("\n# Create the nets\n")
             for net in self.nets + [f"{self.args.prefix}{value}" for value in used]:
                 tcl.write(f"lappend eco_nets [odb::dbNet_create $block {tcl_word(net)}]\n")
             for value in used:
                 pin = "L" if value == "const0" else "H"
-                tcl.write(f"[[$block findInst {self.args.prefix}{value}] findITerm {pin}] connect "
+                tcl.write(f"[[$block findInst {self.args.prefix}tie_{value}] findITerm {pin}] connect "
                           f"[$block findNet {self.args.prefix}{value}]\n")
 
             def net_of(target):
