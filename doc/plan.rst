@@ -317,13 +317,13 @@ A head entry whose reference is valid, at address ``A`` with length ``L`` (``L``
 
 Every piece keeps the entry's queue and status. The head is released to its bank once per piece, each time only when the bank has room, and the entry is freed with the last piece, so a full bank stalls the split between pieces and never drops or reorders one. An entry without a reference, or with a zero-length one, is not crossing and passes as before. A reference that starts on a boundary has ``A[11:0] = 0``, and one that ends on a boundary has ``S[11:0] = 0``, so neither gets an empty piece.
 
-The split is pipelined so that no add sits on the pop. Piece 0 is decided by the 13-bit test alone. While piece 0 is written, ``n`` and the last piece's length are computed from ``S`` and registered (21 and 13 flops), and from then on a registered flag says whether the next piece is the last (``k + 1 = n``). The pop and the bank push, on the write select, then see only flops and one gate more than the base. The page add ``A[63:12] + k`` (a 21-bit add with a 31-bit carry) is the only new logic on the reference stage, from the entry registers through the head select to the bank write buffers. On the base layout that stage keeps 449 ps and the select 286 ps at SS at global route, so the estimate is that the page add leaves the reference stage more than 150 ps and the select more than 250 ps. The revision's own layout run gives the figures.
-
-The new state is the piece counter, the registered ``n`` and last length, the last-piece flag and a split flag, 57 flops, all reset with the core. With the 13-bit test, the sum, the counter increment, the comparison and the page add, the count is about 350 cells by a count of one adder cell a bit, and more if synthesis maps the adds for speed. A trial synthesis of the changed builder gives the count before the change is made on the layout, against the 400 cells that the change may add or move. The new flops are spread over the two or three clock leaves nearest the builder's entries, within each leaf's fanout limit, and join the nearest scan chain, where the chain balance allows one flop more per chain.
-
 A reference that crosses ``n`` boundaries holds the builder's head for at least ``n + 1`` cycles. When its bank is being read at the same time, the single-port macro takes a write only in cycles without a read, so the split can take up to ``2(n + 1)`` cycles. The other queues' descriptors wait behind the head, and once the builder's entries and the staging buffer fill, the aligner and the walker stall too, so the inline beat and field rates fall with the reference rate on a workload of crossing references. Interface gives the resulting rates.
 
-A first version left the page add behind the head select, so the write select lost about 235 ps and the reference stage about 400 ps in synthesis. The change now takes every add and comparison off the head select. The 13-bit boundary test, the first piece's length ``4096 - A[11:0]``, the last piece's length ``S[11:0]`` and a count target are computed once on the aligner's side of the entries, where the entry load path has over 600 ps of slack, and are stored with the entry, so piece 0 leaves the head select exactly as a plain descriptor does. After piece 0 a split flag holds the head and the later pieces come from registers. Page bits 20:0 count up in a 21-bit register, a 20-bit count loaded with ``L[31:12]`` steps down to the target (0, 1 or 2, for the carry out of ``A[11:0] + L[11:0]`` and an end on a boundary), and page bits 51:21 are the head's own bits, flipped up to their lowest zero once bits 20:0 have wrapped, which happens at most once for a reference of less than 4 GB. A 5-bit register keeps the position of that zero. The head select then reaches the bank write buffers through the base's select and one gate more.
+A first version left the page add behind the head select, so the write select lost about 235 ps and the reference stage about 400 ps in synthesis. A second version computed the boundary test, the first and last lengths and a count target on the aligner's side and stored them with each entry (101 flops). It grew the builder by 553 cells, and on the routed base its patch took 1,925 cells (Run 09).
 
-The change adds 101 flops, 17 in each entry on the entry's clock gate and 50 on the core clock, of which only the split flag is reset, because the others are loaded before they are read. In a trial synthesis of the whole design with the builder kept whole, the builder grows from 690 cells (375 flops) to 1,243 (476 flops), and the worst paths in the synthesized netlist at SS with ideal clocks lose 12.8 ps from the select registers to the bank write buffers (407.3 to 394.5 ps) and 92.0 ps from the reference registers (720.2 to 628.2 ps). The 553 added cells are more than the 400 that the change may add or move on the layout, so the spare gates must take part of the logic, and flops cannot go into them.
+The change is now a module of its own, ``cowes_page_split``, between the head select and the bank write. On the routed base the head select's buffer tree brings the bank write data to the select's output about 820 ps after the clock edge at SS, and the bank write buffers' own trees take about 230 ps after it, so only one gate can follow it. The module therefore reads the head's offset ``A[11:0]``, length ``L[12:0]`` and the test ``L[31:13] != 0`` straight from the three entries' registers, through a select of its own on the read pointer's registers. The boundary test, the first piece's length ``4096 - A[11:0]``, the end offset ``S[11:0]`` and the count target (0, 1 or 2) come from there, ahead of the base's data. Each field of the bank write then passes through one gate whose other inputs are ready: a clear of the span and the offset after piece 0, the page from a register, the page bits 51:21 flipped by a decode of registers, and the length from a small select.
+
+The state is 48 flops on the core clock: the split flag (reset with the core), the 21-bit page of the next piece, the carry out of page bit 20, the position of the lowest zero in page bits 51:21 (5 bits), and a 20-bit count loaded with ``L[31:12]`` that steps down to the target. Only the flag is reset, because the others are loaded before they are read. On the base layout the revision holds the head, its entry and the aligner's queue test while pieces remain, by one gate on the base's next read pointer, entry valid bits and queue test each. The new flops join the nearest leaves of the core clock, at most two a leaf, and the nearest scan chains, which stay within one flop of each other.
+
+Synthesized alone for area, the module and these gates take 530 cells (48 flops). With the port delays of the routed base, synthesis maps the adds for speed and the change takes 637 cells. Either is more than the 400 cells that the change may add or move, and the spare gates take only some 36 of them, because most of the change's cells are neither of the spare functions nor near a spare. The target is therefore missed, and Run 10 gives the figures.
 
