@@ -151,7 +151,7 @@ clean:
 # project's own checks of the targets that the command does not measure.
 # Every step runs even after a failure, and the run is recorded.
 SIGNOFF_STEPS := final check-final check-feed scan-shift xcheck views signoff-run signoff-rates \
-  eco-synth eco-layout eco-frozen check-final-eco scan-shift-eco equiv-eco views-eco signoff-eco-run
+  eco-synth eco-layout eco-netlist eco-frozen check-final-eco scan-shift-eco equiv-eco views-eco signoff-eco-run
 
 signoff:
 	@passed=0; failed=0; \
@@ -182,7 +182,8 @@ signoff-rates:
 
 # Whole sign-off of the page-boundary revision. It runs in the patched copy,
 # whose build folder links to the base's and the revision's builds, with the
-# frozen table written from the ECO stage's report.
+# frozen table written from the ECO stage's report. The figures that it
+# records in the copy are copied back to runs/signoff.csv.
 ECO_LINKS = $(abspath $(BUILD_ECO))_links
 
 signoff-eco-run:
@@ -194,4 +195,7 @@ signoff-eco-run:
 	rm -rf $(ECO_SOURCE)/build && ln -sfn $(ECO_LINKS) $(ECO_SOURCE)/build
 	cp signoff/*.toml $(ECO_SOURCE)/signoff/
 	cd $(ECO_SOURCE) && bash $(CURDIR)/scripts/signoff_step.sh $(abspath $(SIGNOFF_OUT))/cowes_ser_eco.log "PASS OPEN" \
-	  run $(ECO_CONFIG) --record --out $(abspath $(SIGNOFF_OUT))/cowes_ser_eco
+	  run $(ECO_CONFIG) --record --out $(abspath $(SIGNOFF_OUT))/cowes_ser_eco; status=$$?; \
+	  { grep -v "^cowes_ser_eco," runs/signoff.csv; grep "^cowes_ser_eco," $(ECO_SOURCE)/runs/signoff.csv; } > $(ECO_SOURCE)/record.csv && \
+	  mv $(ECO_SOURCE)/record.csv runs/signoff.csv && echo "signoff: the revision's recorded figures copied to runs/signoff.csv"; \
+	  exit $$status

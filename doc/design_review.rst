@@ -233,3 +233,8 @@ The plan of the page-boundary revision was reviewed in the same way, by a reader
      - The boundary test and the first and last lengths are computed before the entry, and the later pieces' page comes from a 21-bit counter and a flip of the high bits, so the select loses 12.8 ps in synthesis. Open on the count: the change adds 553 cells and 101 flops, over the 400 cells added or moved.
      - trial synthesis of the builder, revision's bench
 
+   * - E7
+     - Found on the routed base (run 10): the head select's buffer tree brings the bank write data about 820 ps after the clock at SS, so with the boundary test, the first length and the carry of the high page bits behind it the revision missed setup by 1,302 ps at placement. Storing the test and lengths with each entry instead took 101 flops, and the patch 1,925 cells (run 09).
+     - serious
+     - The split reads the head's offset and length from the entries' registers through its own select, so every field of the bank write passes one gate after the base's data. The position of the lowest zero in page bits 51:21 is registered, and the carry flips the high bits by a decode of registers. Open on the count: 868 cells added against 400.
+     - run 10, ECO stage report and sign-off

@@ -8,9 +8,10 @@ ECO_BENCH_OUT = $(abspath $(BUILD_ECO))/signoff/eco_bench
 ECO_THREADS ?= 2
 
 # The design check also reads the specification and the flow settings that
-# the design file names, and the fault run calls make in the copy, so doc/,
-# flow/ and the Makefile with its includes are copied with the sources.
-ECO_COPY := rtl tb model constraints signoff tests doc flow design.json Makefile tools scripts eco
+# the design file names, the fault run calls make in the copy, and the record
+# is kept in runs/, so doc/, flow/, runs/ and the Makefile with its includes
+# are copied with the sources.
+ECO_COPY := rtl tb model constraints signoff tests doc flow design.json Makefile tools scripts eco runs
 
 # With --only the best verdict is PARTIAL, which the command gives only when
 # every check that ran has passed.
@@ -103,12 +104,40 @@ eco-patch: eco-delta
 	  --scan-flop $(call eco_setting,COWES_SCAN_FLOP) --tcl $(ECO_PATCH)
 	test -s $(ECO_PATCH)
 
+# Netlist of the revision for sign-off's equivalence check: the base's
+# synthesized netlist with the same change, placed by the same simulation.
+# Its ports must keep the polarity that the routed base gave them, so that
+# one synthesis of the change serves both.
+ECO_REVISED_NETLIST = $(BUILD_ECO)/netlist/$(DESIGN).v
+
+.PHONY: eco-netlist
+eco-netlist: eco-delta
+	@test -s $(SYNTH_NETLIST) || { echo "eco-netlist: no base netlist $(SYNTH_NETLIST)"; exit 1; }
+	@mkdir -p $(dir $(ECO_REVISED_NETLIST))
+	rm -f $(ECO_REVISED_NETLIST)
+	python3 scripts/eco_patch.py anchors --reference $(ECO_WORK)/ref_bits.json --top $(DESIGN) \
+	  --ladder $(BUILD)/synth/stages/ladder.txt --def $(SYNTH_NETLIST) --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) \
+	  --anchors eco/anchors.tsv --module $(ECO_MODULE) --instance u_$(ECO_MODULE) --center u_emitter.u_builder. \
+	  --polarity-from $(ECO_WORK)/anchors.json --table $(ECO_WORK)/netlist_anchors.json \
+	  --wrapper $(ECO_WORK)/netlist_wrapper.sv
+	cmp $(ECO_WORK)/netlist_wrapper.sv $(ECO_WORK)/$(ECO_MODULE)_layout.sv
+	python3 scripts/eco_patch.py patch --table $(ECO_WORK)/netlist_anchors.json \
+	  --netlist $(ECO_WORK)/synth/$(ECO_MODULE)_layout.v --module $(ECO_MODULE)_layout \
+	  --ladder $(ECO_WORK)/synth/stages/ladder.txt --revised-ladder $(BUILD_ECO)/synth/stages/ladder.txt \
+	  --from-prefix u_$(ECO_MODULE). --to-prefix u_emitter.u_builder. --lef $(ECO_LEFS) \
+	  --scan-flop $(call eco_setting,COWES_SCAN_FLOP) --verilog-in $(SYNTH_NETLIST) --verilog-out $(ECO_REVISED_NETLIST)
+	test -s $(ECO_REVISED_NETLIST)
+
 # The stage reads the base's final database and writes the revision's under
 # the variant eco. Fillers are cleared this far (um) around each new cell,
-# and hold misses that repair leaves get up to this many buffers.
+# and hold misses that repair leaves get up to this many buffers. Repair
+# holds the edits' endpoints to a hold margin of 20 ps, above the base's 8,
+# because the scan paths between new flops lost up to 23 ps from placement
+# to sign-off.
 ECO_STAGE_SETTINGS = COWES_ECO_PATCH=$(ECO_PATCH) COWES_ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) \
   COWES_ECO_FILL_WINDOW=2 COWES_ECO_SPARE_REACH=30 COWES_ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R COWES_ECO_HOLD_MENDS=40 \
-  COWES_ECO_LEAF_FLOPS=2 COWES_ECO_SCAN_ENABLE_FANOUT=12 COWES_ECO_SCAN_ENABLE_BUFFER=BUFx4f_ASAP7_75t_R
+  COWES_ECO_LEAF_FLOPS=2 COWES_ECO_SCAN_ENABLE_FANOUT=12 COWES_ECO_SCAN_ENABLE_BUFFER=BUFx4f_ASAP7_75t_R \
+  COWES_ECO_HOLD_MARGIN=20
 
 eco-layout: eco-patch
 	@test -s $(RESULTS)/6_final.odb || { echo "eco-layout: no routed base $(RESULTS)/6_final.odb"; exit 1; }

@@ -601,7 +601,7 @@ report_checks -path_delay max -scenes slow -to $endpoints -fields {slew capacita
   > $::env(REPORTS_DIR)/eco_setup_placed.txt
 set statuses [lock_base $before]
 repair_timing -setup -skip_last_gasp -setup_margin 0 {*}$::env(COWES_ECO_REPAIR_ARGS)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(COWES_ECO_REPAIR_ARGS) {*}$::env(COWES_HOLD_REPAIR_ARGS)
+repair_timing -hold -hold_margin $::env(COWES_ECO_HOLD_MARGIN) {*}$::env(COWES_ECO_REPAIR_ARGS) {*}$::env(COWES_HOLD_REPAIR_ARGS)
 
 # Mend the hold misses that repair leaves with buffers at the pins
 set mended 0

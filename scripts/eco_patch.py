@@ -29,6 +29,10 @@ def plain(name):
     return name.replace("\\[", "[").replace("\\]", "]").replace("\\.", ".").lstrip("\\")
 
 
+def def_name(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
 def leaf_value(label):
     return random.Random(label).getrandbits(WIDTH)
 
@@ -210,6 +214,51 @@ class Routed:
                             break
                         else:
                             index += 1
+
+
+# Synthesized netlist in the shape of the routed database, for the same edits
+class Written:
+    def __init__(self, path):
+        self.master = {}
+        self.place = {}
+        self.pins_of = defaultdict(list)
+        self.port_net = {}
+        self.port_dir = {}
+        with open(path) as source:
+            self.text = source.read()
+        body = re.sub(r"//[^\n]*", "", self.text)
+        body = body[body.index(");") + 2:]
+        for statement in body.split(";"):
+            statement = statement.strip()
+            if not statement or statement.startswith("endmodule"):
+                continue
+            head = statement.split(None, 1)[0]
+            if head in ("input", "output", "inout"):
+                match = re.match(r"(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*(.*)", statement, re.S)
+                for name in [word.strip() for word in match.group(4).split(",")]:
+                    name = name.lstrip("\\").strip()
+                    if match.group(2) is None:
+                        bits = [name]
+                    else:
+                        high, low = int(match.group(2)), int(match.group(3))
+                        bits = [f"{name}[{bit}]" for bit in range(min(high, low), max(high, low) + 1)]
+                    for bit in bits:
+                        self.port_net[bit] = bit
+                        self.port_dir[bit] = head
+            elif head in ("wire", "assign", "module"):
+                if head == "assign":
+                    raise PatchError(f"{path}: assign statements are not read")
+                continue
+            else:
+                match = re.match(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", statement, re.S)
+                if not match:
+                    raise PatchError(f"{path}: cannot read {statement[:80]}")
+                master, name = match.group(1), match.group(2).lstrip("\\")
+                self.master[name] = master
+                for pin, value in re.findall(r"\.(\w+)\s*\(([^()]*)\)", match.group(3)):
+                    value = value.strip()
+                    if value:
+                        self.pins_of[Delta.net(value)].append((name, pin))
 
 
 # Registers of a synthesized netlist: source name to instance, pin and polarity
@@ -475,8 +524,9 @@ class Anchors:
         for net, value in layout.values.items():
             self.by_value[value].append(net)
         places = [place for inst, place in layout.routed.place.items() if inst.startswith(args.center)]
-        if not places:
+        if not places and layout.routed.place:
             raise PatchError(f"no placed cell matches {args.center}")
+        places = places or [(0, 0)]
         self.center = (sum(x for x, y in places) / len(places), sum(y for x, y in places) / len(places))
 
     def distance(self, net):
@@ -551,6 +601,11 @@ class Anchors:
                 found = self.matches(value)
                 if not found:
                     raise PatchError(f"no routed net simulates as {anchor}[{bit}]")
+                wanted = self.args.polarity.get((port, offset + bit)) if self.args.polarity else None
+                if wanted is not None:
+                    found = [item for item in found if item[1] == wanted]
+                    if not found:
+                        raise PatchError(f"no routed net simulates as {anchor}[{bit}] with the wanted polarity")
                 names = {net for net, inverted in found}
                 roots = [(net, inverted) for net, inverted in found if self.layout.repeater_input(net) not in names]
                 if anchor in replaced:
@@ -751,7 +806,9 @@ class Edits:
                 if revised[revised_source][3] != registers[source][3]:
                     raise PatchError(f"register {revised_source} has another polarity in the revision")
                 cell = revised[revised_source][1]
-                self.cells.append((cell, self.args.scan_flop, "scan", self.clock))
+                if not self.args.verilog_in:
+                    cell = def_name(cell)
+                self.cells.append((cell, master if self.args.verilog_in else self.args.scan_flop, "scan", self.clock))
                 flops += 1
                 for pin in ("D", "QN"):
                     self.connections.append((cell, pin, self.target(self.value_of(pins[pin])
@@ -831,6 +888,73 @@ class Edits:
         return logic, flops
 
 
+def verilog_name(name):
+    return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", name) else f"\\{name} "
+
+
+def write_verilog(self, source, destination, outputs):
+    with open(source) as handle:
+        text = handle.read()
+    base = Written(source)
+    end = text.rindex("endmodule")
+    head, tail = text[:end], text[end:]
+    statements = head.split(";")
+    index = {}
+    for number, statement in enumerate(statements):
+        match = re.match(r"\s*(\S+)\s+(\\\S+|\S+)\s*\(", statement)
+        if match and match.group(1) not in ("input", "output", "inout", "wire", "module"):
+            index[match.group(2).lstrip("\\")] = number
+
+    def net_of(target):
+        return f"{self.args.prefix}{target[1]}" if target[0] == "tie" else target[1]
+
+    def move(inst, pin, old, new):
+        number = index[inst]
+        pattern = re.compile(r"\.%s\s*\(\s*%s\s*\)" % (pin, re.escape(verilog_name(old).strip())))
+        statements[number], count = pattern.subn(f".{pin}({verilog_name(new)})", statements[number])
+        if count != 1:
+            raise PatchError(f"pin {inst}/{pin} is not on {old}")
+
+    moved = 0
+    for entry, target in self.moves:
+        new = net_of(target)
+        if entry["kind"] == "d":
+            move(entry["inst"], "D", entry["net"], new)
+            moved += 1
+            continue
+        for inst, pin in base.pins_of[entry["net"]]:
+            master = base.master[inst]
+            if pin in outputs[master]:
+                continue
+            move(inst, pin, entry["net"], new)
+            moved += 1
+    ties = {"const0": ("TIELOx1_ASAP7_75t_R", "L"), "const1": ("TIEHIx1_ASAP7_75t_R", "H")}
+    used = sorted({target[1] for *rest, target in self.connections if target[0] == "tie"} |
+                  {target[1] for entry, target in self.moves if target[0] == "tie"})
+    lines = ["", "  // Page-boundary ECO edits, written by scripts/eco_patch.py"]
+    for net in self.nets + [f"{self.args.prefix}{value}" for value in used]:
+        lines.append(f"  wire {verilog_name(net)};")
+    pins = defaultdict(list)
+    for name, pin, target in self.connections:
+        pins[name].append((pin, net_of(target)))
+    for name, master, kind, clock in self.cells:
+        if kind != "logic":
+            pins[name].append(("CLK", clock))
+        body = ", ".join(f".{pin}({verilog_name(net)})" for pin, net in pins[name])
+        lines.append(f"  {master} {verilog_name(name)} ({body});")
+    for value in used:
+        master, pin = ties[value]
+        lines.append(f"  {master} {self.args.prefix}tie_{value} (.{pin}({self.args.prefix}{value}));")
+    with open(destination, "w") as handle:
+        handle.write(";".join(statements) + "\n".join(lines) + "\n" + tail)
+    logic = sum(1 for cell in self.cells if cell[2] == "logic")
+    print(f"eco_patch: {moved} pins of the base netlist moved to the new logic")
+    return logic, len(self.cells) - logic
+
+
+Edits.write_verilog = write_verilog
+
+
 def patch_main(args):
     with open(args.table) as source:
         table = json.load(source)
@@ -838,7 +962,10 @@ def patch_main(args):
     delta = Delta(args.netlist, args.module, outputs)
     edits = Edits(args, table, delta, outputs)
     flops = edits.build(read_ladder(args.ladder), read_ladder(args.revised_ladder))
-    logic, flops = edits.write(args.tcl)
+    if args.verilog_in:
+        logic, flops = edits.write_verilog(args.verilog_in, args.verilog_out, outputs)
+    else:
+        logic, flops = edits.write(args.tcl)
     print(f"eco_patch: {logic} logic cells and {flops} flops to add, {edits.skipped} buffers and ties "
           f"of the synthesis left out, {len(edits.moves)} base nets changed")
     if logic + flops > args.limit:
@@ -849,6 +976,12 @@ def patch_main(args):
 def anchors_main(args):
     anchors = read_anchors(args.anchors)
     registers = read_ladder(args.ladder)
+    args.polarity = {}
+    if args.polarity_from:
+        with open(args.polarity_from) as source:
+            for entry in json.load(source):
+                if "inverted" in entry:
+                    args.polarity[(entry["port"], entry["bit"])] = entry["inverted"]
     outputs, inputs, blocks = read_lef(args.lef)
     functions = read_liberty(args.liberty)
     print(f"eco_patch: reading {args.reference}", flush=True)
@@ -856,7 +989,8 @@ def anchors_main(args):
     stored = reference.simulate(registers)
     print(f"eco_patch: base RTL simulated, {stored} register bits matched by name", flush=True)
     print(f"eco_patch: reading {args.routed}", flush=True)
-    layout = Layout(Routed(args.routed), outputs, functions, blocks)
+    base = Written(args.routed) if args.routed.endswith(".v") else Routed(args.routed)
+    layout = Layout(base, outputs, functions, blocks)
     stored = layout.simulate(registers)
     print(f"eco_patch: routed base simulated, {stored} flops matched by name", flush=True)
     table = Anchors(reference, layout, registers, args).resolve(anchors)
@@ -883,7 +1017,7 @@ def main():
     place.add_argument("--reference", required=True, help="bit-level netlist of the base RTL, as JSON")
     place.add_argument("--top", default="cowes_ser")
     place.add_argument("--ladder", required=True, help="register table of the base synthesis")
-    place.add_argument("--def", dest="routed", required=True, help="DEF of the routed base")
+    place.add_argument("--def", dest="routed", required=True, help="DEF of the routed base, or its synthesized netlist (.v)")
     place.add_argument("--lef", nargs="+", required=True)
     place.add_argument("--liberty", nargs="+", required=True)
     place.add_argument("--anchors", required=True, help="ports of the change and the base nets they stand for")
@@ -892,6 +1026,7 @@ def main():
     place.add_argument("--center", required=True, help="start of the names of the cells the change sits among")
     place.add_argument("--table", required=True, help="JSON table of the port bits to write")
     place.add_argument("--wrapper", required=True, help="wrapper to write for synthesis")
+    place.add_argument("--polarity-from", help="table whose polarity each port bit must keep")
     patch = commands.add_parser("patch", help="write the odb edits from the synthesized change")
     patch.add_argument("--table", required=True)
     patch.add_argument("--netlist", required=True, help="synthesized wrapper")
@@ -904,7 +1039,9 @@ def main():
     patch.add_argument("--scan-flop", required=True)
     patch.add_argument("--prefix", default="eco_")
     patch.add_argument("--limit", type=int, default=400)
-    patch.add_argument("--tcl", required=True)
+    patch.add_argument("--tcl", help="odb edits to write for the routed base")
+    patch.add_argument("--verilog-in", help="synthesized base netlist to edit instead")
+    patch.add_argument("--verilog-out", help="edited netlist to write")
     args = parser.parse_args()
     try:
         if args.command == "anchors":

@@ -4,7 +4,7 @@ include = ["signoff/cowes_ser_eco.limits.toml", "signoff/cowes_ser_feed.toml", "
 design = "design.json"
 
 [files]
-synth = "build/cowes_ser_eco/synth/cowes_ser.v"
+synth = "build/cowes_ser_eco/netlist/cowes_ser.v"
 def = "build/cowes_ser_eco/final/cowes_ser.def"
 gds = "build/cowes_ser_eco/final/cowes_ser.gds"
 
