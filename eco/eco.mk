@@ -174,3 +174,11 @@ check-final-eco:
 scan-shift-eco:
 	$(MAKE) --no-print-directory scan-shift SCAN_DIR=$(abspath $(BUILD_ECO))/scan_shift \
 	  SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_CHAINS=$(ECO_REPORTS)/scan_chains.txt
+
+# Picture of the routed revision
+.PHONY: eco-picture
+eco-picture:
+	@test -s $(ECO_FINAL)/$(DESIGN).def || { echo "eco-picture: no routed revision in $(ECO_FINAL)"; exit 1; }
+	rm -f $(ECO_REPORTS)/cowes_ser_eco_final.png
+	$(PICTURE) COWES_PICTURE_DEF=$(abspath $(ECO_FINAL))/$(DESIGN).def COWES_PICTURE_PNG=$(ECO_REPORTS)/cowes_ser_eco_final.png
+	test -s $(ECO_REPORTS)/cowes_ser_eco_final.png
