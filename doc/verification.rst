@@ -188,7 +188,7 @@ Two runs are added, listed as extra benches in ``signoff/cowes_ser_eco.toml`` be
      - One-beat objects of four byte fields by reference crossing 0, 0, 0, 0, then 1, 1, 1, 1, then 0, 2, 0, 1 boundaries
      - References per kcycle over 4,000 cycles within 2 of ``1,000 / (1 + mean n)``
 
-A split that carries out of page bit 20 in mid-split is among the ``page_split`` cases, because the revision takes the high page bits from the head and flips them once the 21-bit page counter wraps. With that flip broken in the RTL, the run fails. On the revision's RTL the mutant check catches 29 of 30 drawn mutants and 20 of 20 in control logic. The survivor holds the enable of one descriptor bank's SRAM at 1, and the output stage reads a bank's data only in the cycle after a read is taken, so the extra reads change nothing at the ports. It is listed below.
+A split that carries out of page bit 20 in mid-split is among the ``page_split`` cases, because the revision takes the high page bits from the head and flips them once the 21-bit page counter wraps. With that flip broken in the RTL, the run fails. On the revision's RTL of run 10 the mutant check catches 30 of 30 drawn mutants and 20 of 20 in control logic, with one more control mutant found equivalent. The design's own bench alone catches 96.7% and 100% of them, and the page-boundary runs the rest. A mutant that holds the enable of one descriptor bank's SRAM at 1 survived in an earlier draw, and the command now sets it aside by its rule for a RAM's idle pins. The output stage reads a bank's data only in the cycle after a read is taken, so the extra reads change nothing at the ports, and it is listed below.
 
 Known weaknesses
 ----------------
@@ -200,4 +200,4 @@ Known weaknesses
 * An object may match any register version from the last one known to be applied up to the newest taken before its request was accepted. A version counts as applied once the block has drained and 300 ns have passed.
 * The round-robin check skips the first four descriptors after the banks are released, because the output stage has already taken up to three from one bank.
 * References longer than 1 MB are compared by address and length only.
-* A descriptor bank's SRAM enable held at 1 survives as a mutant on the page-boundary revision's RTL. The extra reads are not visible at the ports, so no port check can catch it.
+* A descriptor bank's SRAM enable held at 1 survived as a mutant on the page-boundary revision's RTL, and is now set aside by the mutant check's rule. The extra reads are not visible at the ports, so no port check can catch it.

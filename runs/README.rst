@@ -96,3 +96,12 @@ Each row is one run of the flow. Slacks are at the slow corner with 5% OCV and 3
      - 
      - 0
      - 
+   * - 10
+     - ``4bf8a9d``
+     - ECO on the frozen base, sign-off (not complete)
+     - +25.5
+     - 0
+     - +1.2 (FF)
+     - 
+     - 0
+     - 
