@@ -98,4 +98,4 @@ Size, placement, structure, design, bench, grid, coverage, crossings, LVS, corne
 Not run or not finished
 -----------------------
 
-The clock, constraint, level, goal, fault and record checks of this run had not ended, so the revision's verdict and its row in ``runs/signoff.csv`` are not part of this record. The goal on the added and moved cells is expected to fail under its pending row. The base's sign-off in the same checkout was stopped by the machine's memory limit after 1,095 s, with 14 checks passed (bench, coverage, crossings, mutants, equivalence and macros among them), because three runs shared the machine. The base's DEF is byte for byte that of run 08, so run 08's verdict stands for it. The insertion delay of the revision was not measured again, ``signoff run --release`` was not run, and the inline beat and field rates on crossing references were not measured.
+The clock, constraint, level, goal, fault and record checks of this run had not ended, so the revision's verdict and its row in ``runs/signoff.csv`` are not part of this record. The goal on the added and moved cells is expected to fail under its pending row. The base's sign-off in the same checkout was stopped by the machine's memory limit after 1,095 s, with 11 checks passed (size, placement, design, structure, bench, grid, coverage, crossings, mutants, equivalence and macros), because three runs shared the machine. The base's DEF is byte for byte that of run 08, so run 08's verdict stands for it. The insertion delay of the revision was not measured again, ``signoff run --release`` was not run, and the inline beat and field rates on crossing references were not measured.

@@ -48,7 +48,7 @@ Open:
 - The page-boundary revision adds 883 cells against the 400 that the change may add or move (run 10). The change itself is 584 logic cells and 48 flops, and only 36 of them fit spare gates.
 - The global route of the base ends 36 tracks over the adjusted capacity, in the columns of the M5 straps, whose stacks take horizontal tracks. Wider strap pitches left 2 to 26 tracks but raised the static drop above 3% (run 08). Detailed routing ends clean.
 - The hold slack at FF is +0.8 ps at sign-off on the base, 1.9 ps under the flow's own final figure.
-- Release 1.0 is not declared, and `signoff run --release` was not run, because each revision has a listed miss and the revision's verdict of run 10 was not complete at this commit. The steps of `make signoff` were run for both levels from a clean checkout in run 10, in two parallel halves after `make final`, and not as one `make signoff` command. The base's sign-off run in that checkout was stopped by the machine's memory limit, with three runs sharing it, after its first 14 checks had passed. Its routed DEF is byte for byte that of run 08, whose verdict stands.
+- Release 1.0 is not declared, and `signoff run --release` was not run, because each revision has a listed miss and the revision's verdict of run 10 was not complete at this commit. The steps of `make signoff` were run for both levels from a clean checkout in run 10, in two parallel halves after `make final`, and not as one `make signoff` command. The base's sign-off run in that checkout was stopped by the machine's memory limit, with three runs sharing it, after 11 of its checks had passed. Its routed DEF is byte for byte that of run 08, whose verdict stands.
 - The revision's inline beat and field rates on workloads of crossing references are not measured, and its insertion delay is not measured again.
 
 The block has one level, so flat timing across a hierarchy and a shared IR-drop budget between levels do not apply. The DRC deck runs on windows that the sign-off command draws (168 of 840 in run 08).
