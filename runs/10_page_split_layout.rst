@@ -76,7 +76,15 @@ Project checks on the revision
 Sign-off of the revision
 ------------------------
 
-The sign-off command ran on the revision in the patched copy with ``--record``. When this record was written, these checks had passed and the clock, constraint, level, goal, fault and record checks were still running:
+The sign-off command ran on the revision in the patched copy with ``--record``. The run ended with:
+
+::
+
+   SIGNOFF FAIL cowes_ser_eco (not signed off): 26 passed; failed: clocks, faults; open: goals; not applicable: lock, antenna, rebuilt, levels, record
+   fail slew/func/TT: 73.075 ps (at most 60), u_emitter.u_builder.u_page_split.page_q[2]$_DFF_P_/CLK; 3 of 27614 pins over
+   error desc_valid_without_reset: the command fails without the fault: ... cannot find include file tb/cowes_tb_page_split.svh
+
+The checks that passed include:
 
 ::
 
@@ -95,7 +103,15 @@ The sign-off command ran on the revision in the patched copy with ``--record``. 
 
 Size, placement, structure, design, bench, grid, coverage, crossings, LVS, corners and macros passed too. The worst slacks at sign-off are +25.5 ps of setup at SS in ``func`` and +1.2 ps of hold at FF (+8.3 ps at SS), and the static drop is 2.48% on VDD and 1.74% on VSS. The mutant check catches 30 of 30 drawn mutants and 20 of 20 in control logic.
 
-Not run or not finished
------------------------
+Misses
+------
 
-The clock, constraint, level, goal, fault and record checks of this run had not ended, so the revision's verdict and its row in ``runs/signoff.csv`` are not part of this record. The goal on the added and moved cells is expected to fail under its pending row. The base's sign-off in the same checkout was stopped by the machine's memory limit after 1,095 s, with 11 checks passed (size, placement, design, structure, bench, grid, coverage, crossings, mutants, equivalence and macros), because three runs shared the machine. The base's DEF is byte for byte that of run 08, so run 08's verdict stands for it. The insertion delay of the revision was not measured again, ``signoff run --release`` was not run, and the inline beat and field rates on crossing references were not measured.
+- goals: 883 cells added against 400, open under its pending row.
+- clocks: three new flops sit on leaves whose buffers reach them through long wires, and their clock pins reach 73.1 ps of slew at TT. The row is in ``signoff/pending``. A leaf choice by projected slew, or a leaf buffer of its own for the far flops, is the next fix.
+- faults: the four-state run in the patched copy could not find the revision's bench include, because its file list gave no include folder. Commit ``e76eed7`` adds it, and ``make xcheck`` then passes in the copy and on the base. No sign-off run has checked the fix.
+
+The record check wrote the revision's 19 figures, now in ``runs/signoff.csv`` (setup +25.5 ps, hold +1.2 ps, 110.5 mW, 883 cells).
+
+Not run
+-------
+ The base's sign-off in the same checkout was stopped by the machine's memory limit after 1,095 s, with 11 checks passed (size, placement, design, structure, bench, grid, coverage, crossings, mutants, equivalence and macros), because three runs shared the machine. The base's DEF is byte for byte that of run 08, so run 08's verdict stands for it. The insertion delay of the revision was not measured again, ``signoff run --release`` was not run, and the inline beat and field rates on crossing references were not measured.

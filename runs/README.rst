@@ -98,7 +98,7 @@ Each row is one run of the flow. Slacks are at the slow corner with 5% OCV and 3
      - 
    * - 10
      - ``4bf8a9d``
-     - ECO on the frozen base, sign-off (not complete)
+     - ECO on the frozen base, sign-off (FAIL)
      - +25.5
      - 0
      - +1.2 (FF)

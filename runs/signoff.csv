@@ -17,3 +17,22 @@ cowes_ser,setup_slack_ns,0.046748
 cowes_ser,synth_cells,89694
 cowes_ser,timed_endpoints,116780
 cowes_ser,wire_length_um,1.40644e+06
+cowes_ser_eco,bench_first_descriptor_cycles,12
+cowes_ser_eco,bench_inline_beats_per_kcycle,1000
+cowes_ser_eco,bench_references_per_kcycle,1000
+cowes_ser_eco,bench_root_read_cycles,6
+cowes_ser_eco,bench_scalar_fields_per_kcycle,8000
+cowes_ser_eco,cell_area_um2,18772.8
+cowes_ser_eco,core_area_um2,76436.5
+cowes_ser_eco,die_area_um2,78893.1
+cowes_ser_eco,eco_cells,883
+cowes_ser_eco,excepted_endpoints,788
+cowes_ser_eco,exceptions,18
+cowes_ser_eco,hold_slack_ns,0.00124
+cowes_ser_eco,max_delays_ns,1
+cowes_ser_eco,period_ns,1
+cowes_ser_eco,power_mw,110.532
+cowes_ser_eco,setup_slack_ns,0.025457
+cowes_ser_eco,synth_cells,90326
+cowes_ser_eco,timed_endpoints,116972
+cowes_ser_eco,wire_length_um,1.42899e+06

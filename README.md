@@ -4,7 +4,7 @@ Cowes-SER is the zero-copy gather serializer of one transmit engine of an RPC of
 
 ![Routed design](runs/images/08_final.png)
 
-The block comes in two revisions from one frozen layout. The base revision gives **SIGNOFF PASS** (run 08, commit `5c06de1`). The page-boundary revision `cowes_ser_eco`, made on that routed database by a scripted ECO, gives no failed check (run 10, every check that had finished when this commit was made passed; the clock, constraint, level, goal, fault and record checks were still running) (run 10), with one target missed and listed in `signoff/pending`: it adds 883 cells against the 400 that the change may add or move. The base's one listed miss is the global route, 36 tracks over the adjusted capacity. Release 1.0 is not declared yet, because the revision's last sign-off checks had not finished when this commit was made.
+The block comes in two revisions from one frozen layout. The base revision gives **SIGNOFF PASS** (run 08, commit `5c06de1`). The page-boundary revision `cowes_ser_eco`, made on that routed database by a scripted ECO, gives SIGNOFF FAIL in run 10: 26 checks pass, the cell goal is open under its pending row, the clock check fails on the slew of 3 new flops' clock pins (73.1 ps at TT against 60 ps, now listed in `signoff/pending`), and the fault check failed because the four-state run could not find the revision's bench include, which commit `e76eed7` fixes and no sign-off run has checked yet (run 10), with one target missed and listed in `signoff/pending`: it adds 883 cells against the 400 that the change may add or move. The base's one listed miss is the global route, 36 tracks over the adjusted capacity. Release 1.0 is not declared, because the revision's clock slew and fault checks failed in run 10.
 
 The base revision is frozen at commit `5c06de1`: its scripts, settings and inputs stay unchanged, and `make final` rebuilds its routed DEF byte for byte (checked again in run 10). The RTL of the base is frozen at commit `783b708`.
 
@@ -28,7 +28,7 @@ Base figures come from run 08, the whole sign-off run of commit `5c06de1` from a
 | Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7 | unchanged, new nets on M2 to M7 |
 | Static IR drop | at most 3% per rail, fed at 50 um points on M9 | 2.47% VDD, 1.74% VSS (estimates, typical-only SRAM views) | 2.48% VDD, 1.74% VSS (estimates) |
 | DRC, router violations, LVS | no class of error beyond a stock block's, none | none on the 168 windows that the deck ran, none, pass | none on the 168 windows that the deck ran, none, pass |
-| Clock skew, clock slew, port skew | sign-off's limits | 47.4 ps, 26.8 ps, 28.0 ps | still running when this commit was made |
+| Clock skew, clock slew, port skew | sign-off's limits | 47.4 ps, 26.8 ps, 28.0 ps | 3 new flops' clock pins at 73.1 ps of slew at TT against 60 ps (missed), skew and port skew within limits |
 | Global route | no overflow before detailed routing | 36 tracks over the adjusted capacity (missed) | the base's routes, 1,381 nets routed again without violation |
 | SRAM pin access | every pin routed, no router violation | 4,776 signal pins routed, no violation | unchanged |
 | Builder slack kept for the page-boundary change | 300 ps reference stage, 150 ps write select, at SS | 454.9 ps, 207.5 ps (routed, flow's report) | 103.8 ps, 41.1 ps left after the change (flow's report) |
@@ -36,7 +36,7 @@ Base figures come from run 08, the whole sign-off run of commit `5c06de1` from a
 | Cells | planned size, corrected to the measured count | 89,694 after synthesis, 27,566 registers, 109,678 placed | 883 added (548 logic, 48 flops, 287 repair), 36 spare gates used |
 | Cells added or moved by the ECO | at most 400 | | 883 added, 0 moved (missed) |
 | Equivalence with the RTL | proved | proved | proved against the changed RTL, by sign-off and by `make equiv-eco` |
-| Power | sustained workload | 110.1 mW (estimate, typical-only SRAM views) | power check passed, figure not yet read |
+| Power | sustained workload | 110.1 mW (estimate, typical-only SRAM views) | 110.5 mW (estimate, typical-only SRAM views) |
 | Coverage, mutants | 90% of lines and branches | 99.9% and 99.2%, mutants 100% and 100% of control | 99.9% and 99.2%, mutants 30 of 30 and 20 of 20 of control |
 
 ## Status
@@ -45,10 +45,10 @@ Closed: the specification, the reference model, the full-size RTL with all 18 ma
 
 Open:
 
-- The page-boundary revision adds 883 cells against the 400 that the change may add or move (run 10). The change itself is 584 logic cells and 48 flops, and only 36 of them fit spare gates.
+- The page-boundary revision adds 883 cells against the 400 that the change may add or move (run 10), and 3 of its new flops' clock pins reach 73.1 ps of slew at TT against 60 ps. The fault check's failure is fixed in `e76eed7` and not yet run again. The change itself is 584 logic cells and 48 flops, and only 36 of them fit spare gates.
 - The global route of the base ends 36 tracks over the adjusted capacity, in the columns of the M5 straps, whose stacks take horizontal tracks. Wider strap pitches left 2 to 26 tracks but raised the static drop above 3% (run 08). Detailed routing ends clean.
 - The hold slack at FF is +0.8 ps at sign-off on the base, 1.9 ps under the flow's own final figure.
-- Release 1.0 is not declared, and `signoff run --release` was not run, because each revision has a listed miss and the revision's verdict of run 10 was not complete at this commit. The steps of `make signoff` were run for both levels from a clean checkout in run 10, in two parallel halves after `make final`, and not as one `make signoff` command. The base's sign-off run in that checkout was stopped by the machine's memory limit, with three runs sharing it, after 11 of its checks had passed. Its routed DEF is byte for byte that of run 08, whose verdict stands.
+- Release 1.0 is not declared, and `signoff run --release` was not run, because each revision has a listed miss and the revision failed two checks in run 10. The steps of `make signoff` were run for both levels from a clean checkout in run 10, in two parallel halves after `make final`, and not as one `make signoff` command. The base's sign-off run in that checkout was stopped by the machine's memory limit, with three runs sharing it, after 11 of its checks had passed. Its routed DEF is byte for byte that of run 08, whose verdict stands.
 - The revision's inline beat and field rates on workloads of crossing references are not measured, and its insertion delay is not measured again.
 
 The block has one level, so flat timing across a hierarchy and a shared IR-drop budget between levels do not apply. The DRC deck runs on windows that the sign-off command draws (168 of 840 in run 08).
