@@ -41,7 +41,7 @@ Base figures come from run 08, the whole sign-off run of commit `5c06de1` from a
 
 ## Status
 
-Closed: the specification, the reference model, the full-size RTL with all 18 macros, the testbench, the constraints of both modes, synthesis, scan insertion and stitching with chains ordered by clock arrival, clock trees, repair with the builder's reserves held, hold repaired only where it misses, routing, fill, GDS, the power grid and its IR drop at the chip's feed points, the whole sign-off run in both modes at SS, TT and FF, the project's own checks (scan shift through every chain, four-state reset run, insertion delay, SLVT share, utilization, pins, pin order and macro orientation, channels, feed points, rates), coverage and mutants in CI, the RTL freeze and the base revision's freeze. For the page-boundary revision: the changed RTL and bench, the ECO stage on the routed base, equivalence with the changed RTL, the hand-off views of both revisions (`make views`, `make views-eco`), the integration notes, and its sign-off.
+Closed: the specification, the reference model, the full-size RTL with all 18 macros, the testbench, the constraints of both modes, synthesis, scan insertion and stitching with chains ordered by clock arrival, clock trees, repair with the builder's reserves held, hold repaired only where it misses, routing, fill, GDS, the power grid and its IR drop at the chip's feed points, the whole sign-off run in both modes at SS, TT and FF, the project's own checks (scan shift through every chain, four-state reset run, insertion delay, SLVT share, utilization, pins, pin order and macro orientation, channels, feed points, rates), coverage and mutants in CI, the RTL freeze and the base revision's freeze. For the page-boundary revision: the changed RTL and bench, the ECO stage on the routed base, equivalence with the changed RTL, the hand-off views of both revisions (`make views`, `make views-eco`), the integration notes, and its whole sign-off run (run 10), which fails on two checks.
 
 Open:
 
