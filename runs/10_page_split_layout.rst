@@ -114,4 +114,4 @@ The record check wrote the revision's 19 figures, now in ``runs/signoff.csv`` (s
 
 Not run
 -------
- The base's sign-off in the same checkout was stopped by the machine's memory limit after 1,095 s, with 11 checks passed (size, placement, design, structure, bench, grid, coverage, crossings, mutants, equivalence and macros), because three runs shared the machine. The base's DEF is byte for byte that of run 08, so run 08's verdict stands for it. The insertion delay of the revision was not measured again, ``signoff run --release`` was not run, and the inline beat and field rates on crossing references were not measured.
+The base's sign-off in the same checkout was stopped by the machine's memory limit after 1,095 s, with 11 checks passed (size, placement, design, structure, bench, grid, coverage, crossings, mutants, equivalence and macros), because three runs shared the machine. The base's DEF is byte for byte that of run 08, so run 08's verdict stands for it. The insertion delay of the revision was not measured again, ``signoff run --release`` was not run, and the inline beat and field rates on crossing references were not measured.
