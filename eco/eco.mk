@@ -133,11 +133,14 @@ eco-netlist: eco-delta
 # and hold misses that repair leaves get up to this many buffers. Repair
 # holds the edits' endpoints to a hold margin of 20 ps, above the base's 8,
 # because the scan paths between new flops lost up to 23 ps from placement
-# to sign-off.
+# to sign-off. A spare gate serves a new cell within 10 um of its place:
+# spares 30 um off left long wires, which cost more repair buffers than
+# the spares saved. New flops sit within 4 um of a sink of their leaf, at
+# most 4 to a leaf.
 ECO_STAGE_SETTINGS = COWES_ECO_PATCH=$(ECO_PATCH) COWES_ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) \
-  COWES_ECO_FILL_WINDOW=2 COWES_ECO_SPARE_REACH=30 COWES_ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R COWES_ECO_HOLD_MENDS=40 \
-  COWES_ECO_LEAF_FLOPS=2 COWES_ECO_SCAN_ENABLE_FANOUT=12 COWES_ECO_SCAN_ENABLE_BUFFER=BUFx4f_ASAP7_75t_R \
-  COWES_ECO_HOLD_MARGIN=20
+  COWES_ECO_FILL_WINDOW=2 COWES_ECO_SPARE_REACH=10 COWES_ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R COWES_ECO_HOLD_MENDS=40 \
+  COWES_ECO_LEAF_FLOPS=4 COWES_ECO_CLOCK_REACH=4 COWES_ECO_SCAN_ENABLE_FANOUT=12 COWES_ECO_SCAN_ENABLE_BUFFER=BUFx4f_ASAP7_75t_R \
+  COWES_ECO_HOLD_MARGIN=20 COWES_ECO_GLOBAL_PLACE=1 COWES_ECO_IMPROVE_EFFORT=2
 
 eco-layout: eco-patch
 	@test -s $(RESULTS)/6_final.odb || { echo "eco-layout: no routed base $(RESULTS)/6_final.odb"; exit 1; }
@@ -167,8 +170,11 @@ include tools/eco.mk
 # the scan shift through every chain of the routed netlist
 .PHONY: check-final-eco scan-shift-eco
 
+# The stage times the revision at the slow and fast corners only, so its
+# insertion delay is checked at those two.
 check-final-eco:
 	@test -s $(ECO_FINAL)/$(DESIGN).def || { echo "check-final-eco: no routed revision in $(ECO_FINAL)"; exit 1; }
+	python3 scripts/check_insertion.py --config flow/config.mk --corners slow,fast --report $(ECO_REPORTS)/insertion_final.tsv
 	$(CHECK_FINAL) $(ECO_FINAL)/$(DESIGN).def
 
 scan-shift-eco:

@@ -266,8 +266,6 @@ proc legalize_new {before} {
   detailed_placement
   unlock_base $statuses
 }
-legalize_new $before
-note "placement: [llength [moved_cells $before]] cells of the base moved by the first legalization"
 
 # Clock leaves: nets from a clock buffer to flops, by the port or clock gate
 # that each traces back to
@@ -293,6 +291,7 @@ proc clock_port {root} {
 }
 
 set leaves [dict create]
+set leaf_sinks [dict create]
 foreach inst [$block getInsts] {
   set clock_pin [$inst findITerm CLK]
   if {$clock_pin eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} continue
@@ -302,6 +301,11 @@ foreach inst [$block getInsts] {
   if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
   set loads [expr {[llength [$net getITerms]] - 1}]
   dict set leaves [$net getName] [list [clock_root $net] [center [$driver getInst]] $loads]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { lappend sinks [center [$iterm getInst]] }
+  }
+  dict set leaf_sinks [$net getName] $sinks
 }
 set limits [dict create]
 dict for {name leaf} $leaves {
@@ -309,30 +313,78 @@ dict for {name leaf} $leaves {
   if {![dict exists $limits $root] || $loads > [dict get $limits $root]} { dict set limits $root $loads }
 }
 
-# Each new flop goes on the nearest leaf of its clock that has room and has
-# taken fewer than COWES_ECO_LEAF_FLOPS new flops. Leaves with more new
-# flops broke the clock pin slew limit.
+# Each new flop goes on the leaf of its clock with the nearest sink, among
+# the leaves that have fewer loads than the tree's largest leaf and have
+# taken fewer than COWES_ECO_LEAF_FLOPS new flops, and is moved to within
+# COWES_ECO_CLOCK_REACH of that sink. New pins far from their leaf's sinks
+# broke the clock pin slew limit. Most leaves lie behind clock gates, and
+# few of the free-running leaves of core_clk lie near the builder.
+set clock_reach [cowes::dbu $::env(COWES_ECO_CLOCK_REACH)]
 set taken [dict create]
 set flop_leaf [dict create]
+set flops_moved 0
+set farthest 0
 foreach entry $new_flops {
   lassign $entry inst kind clock
   set place [center $inst]
-  set near {}
+  set best ""
   dict for {name leaf} $leaves {
     lassign $leaf root leaf_place loads
     if {$root ne $clock || $loads >= [dict get $limits $root]} continue
     if {[dict exists $taken $name] && [dict get $taken $name] >= $::env(COWES_ECO_LEAF_FLOPS)} continue
-    lappend near [list [distance $place $leaf_place] $name]
+    foreach sink [dict get $leaf_sinks $name] {
+      set gap [distance $place $sink]
+      if {$best eq "" || $gap < [lindex $best 0]} { set best [list $gap $name $sink] }
+    }
   }
-  if {![llength $near]} { error "eco: no leaf of $clock with room for [$inst getName]" }
-  set best [lindex [lsort -integer -index 0 $near] 0 1]
-  set name $best
+  if {$best eq ""} { error "eco: no leaf of $clock with room for [$inst getName]" }
+  lassign $best gap name sink
+
+  # Move the flop toward the sink
+  if {$gap > $clock_reach} {
+    set fraction [expr {double($clock_reach) / $gap}]
+    set box [$inst getBBox]
+    set x [expr {round([lindex $sink 0] + ([lindex $place 0] - [lindex $sink 0]) * $fraction - [$box getDX] / 2)}]
+    set y [expr {round([lindex $sink 1] + ([lindex $place 1] - [lindex $sink 1]) * $fraction - [$box getDY] / 2)}]
+    $inst setLocation $x $y
+    clear_fill $x $y
+    incr flops_moved
+    set farthest [expr {max($farthest, $gap)}]
+  }
+
   attach [$inst findITerm CLK] [$block findNet $name]
   dict incr taken $name
   dict set leaves $name [lreplace [dict get $leaves $name] 2 2 [expr {[lindex [dict get $leaves $name] 2] + 1}]]
   dict set flop_leaf [$inst getName] $name
   lappend eco_old_nets [$block findNet $name]
 }
+note [format "clock: %d new flops on %d leaves, %d moved toward their leaf, by up to %.1f um" \
+  [llength $new_flops] [dict size $taken] $flops_moved [expr {max(0.0, [cowes::um $farthest] - $::env(COWES_ECO_CLOCK_REACH))}]]
+
+# Spread the new logic by the global placer, from its first places, with
+# every cell of the base and the new flops locked. Cells put at the middle
+# of their pins left long wires, which repair then buffered.
+if {$::env(COWES_ECO_GLOBAL_PLACE)} {
+  dict for {key members} $fillers {
+    foreach filler $members {
+      odb::dbInst_destroy $filler
+      incr cleared
+    }
+  }
+  set fillers [dict create]
+  note "fill: $cleared filler cells taken out in all"
+  set statuses [lock_base $before]
+  foreach inst $new_flop_insts {
+    $inst setPlacementStatus FIRM
+  }
+  global_placement -incremental -skip_io
+  foreach inst $new_flop_insts {
+    $inst setPlacementStatus PLACED
+  }
+  unlock_base $statuses
+}
+legalize_new $before
+note "placement: [llength [moved_cells $before]] cells of the base moved by the first legalization"
 
 # Scan chains, traced from each scan input buffer
 # Repair put buffers and inverter pairs into the chains, so the search
@@ -501,6 +553,16 @@ for {set first 0} {$first < [llength $waiting]} {incr first $group_size} {
 }
 note "scan: [llength $scan_enable_buffers] scan enable buffers for [llength $waiting] new flops"
 legalize_new $before
+
+# Let the placer improve the new cells' places for wire length and timing,
+# with the base locked
+if {$::env(COWES_ECO_IMPROVE_EFFORT) > 0} {
+  estimate_parasitics -placement
+  set statuses [lock_base $before]
+  improve_placement -effort $::env(COWES_ECO_IMPROVE_EFFORT)
+  unlock_base $statuses
+  note "placement: [llength [moved_cells $before]] cells of the base moved by the improvement"
+}
 
 # Write the chains as they stand now
 set chains [trace_chains]
@@ -732,12 +794,32 @@ foreach scene $::env(CORNERS) {
 }
 set reference [cowes_slack_from $::env(COWES_REFERENCE_REGISTERS)]
 set select [cowes_slack_from $::env(COWES_SELECT_REGISTERS)]
+cowes_write_insertion core_clk $::env(REPORTS_DIR)/insertion_final.tsv
 foreach scene {slow fast} {
   note [format "timing routed: %s setup %s ps, hold %s ps at the endpoints of the edits" $scene \
     [endpoint_slack $endpoints max $scene] [endpoint_slack $endpoints min $scene]]
   note [format "timing routed: %s design setup %.1f ps, hold %.1f ps" $scene \
     [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
 }
+# Clock pin slew of the new flops against the base's flops, worst over the
+# corners
+set base_slew 0.0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
+  if {[string match ICG* [[$inst getMaster] getName]]} continue
+  set base_slew [expr {max($base_slew, [get_property [get_pins [$inst getName]/CLK] slew_max])}]
+}
+set new_slew 0.0
+set new_slew_pin ""
+foreach inst $new_flop_insts {
+  set slew [get_property [get_pins [$inst getName]/CLK] slew_max]
+  if {$slew > $new_slew} {
+    set new_slew $slew
+    set new_slew_pin [$inst getName]/CLK
+  }
+}
+note [format "clock: pin slew of the new flops at most %.1f ps (%s), of the base's flops %.1f ps" $new_slew $new_slew_pin $base_slew]
+
 write_db $::env(RESULTS_DIR)/6_final.odb
 write_def $::env(RESULTS_DIR)/6_final.def
 write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells [find_physical_only_masters]
