@@ -196,6 +196,6 @@ signoff-eco-run:
 	cp signoff/*.toml $(ECO_SOURCE)/signoff/
 	cd $(ECO_SOURCE) && bash $(CURDIR)/scripts/signoff_step.sh $(abspath $(SIGNOFF_OUT))/cowes_ser_eco.log "PASS OPEN" \
 	  run $(ECO_CONFIG) --record --out $(abspath $(SIGNOFF_OUT))/cowes_ser_eco; status=$$?; \
-	  { grep -v "^cowes_ser_eco," runs/signoff.csv; grep "^cowes_ser_eco," $(ECO_SOURCE)/runs/signoff.csv; } > $(ECO_SOURCE)/record.csv && \
-	  mv $(ECO_SOURCE)/record.csv runs/signoff.csv && echo "signoff: the revision's recorded figures copied to runs/signoff.csv"; \
+	  { grep -v "^cowes_ser_eco," $(CURDIR)/runs/signoff.csv; grep "^cowes_ser_eco," $(ECO_SOURCE)/runs/signoff.csv; } > $(ECO_SOURCE)/record.csv && \
+	  mv $(ECO_SOURCE)/record.csv $(CURDIR)/runs/signoff.csv && echo "signoff: the revision's recorded figures copied to runs/signoff.csv"; \
 	  exit $$status
