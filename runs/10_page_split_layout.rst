@@ -70,8 +70,10 @@ Project checks on the revision
    scan: chain  0 length 1791, 1793 bits checked, known from cycle 1792, pass
    scan-shift: the routed netlist passed
    scan-shift: the broken chain was found
-   eqcheck: Verdict: EQUIVALENT (exit 0)
+   equiv-eco: proving the routed revision equal to its RTL
    equiv-eco: the bad case was found unequal
+
+The equivalence checker proved the routed revision equal to the changed RTL (exit status 0).
 
 Sign-off of the revision
 ------------------------

@@ -104,4 +104,13 @@ Each row is one run of the flow. Slacks are at the slow corner with 5% OCV and 3
      - +1.2 (FF)
      - 
      - 0
+     - 18,773
+   * - 11
+     - ``70726c6``
+     - ECO placed by its clock leaves, whole ``make signoff`` (base PASS, revision OPEN)
+     - +46.0
+     - 0
+     - +0.9 (FF)
      - 
+     - 0
+     - 18,761
