@@ -215,8 +215,8 @@ The plan of the page-boundary revision was reviewed in the same way, by a reader
    * - E3
      - All new flops on one clock leaf roughly double its load and move its skew on the bank write path.
      - minor
-     - The new flops are spread over the two or three nearest leaves within their fanout limit.
-     - ECO stage report, insertion check
+     - The new flops are spread over the free-running leaves nearest them, at most four a leaf and never past the tree's largest leaf, each within 4 um of a flop of its leaf. On the first layout that spread them without the last rule, three clock pins reached 73.1 ps of slew against 60 ps (run 10).
+     - ECO stage report, insertion check, sign-off clock check (run 11)
    * - E4
      - The head hold of ``n + 1`` cycles is a best case. A bank that is read during the split takes a write only in cycles without a read, so a split can take ``2(n + 1)`` cycles, and a workload of crossing references lowers the inline beat rate as well as the reference rate.
      - minor
@@ -236,5 +236,5 @@ The plan of the page-boundary revision was reviewed in the same way, by a reader
    * - E7
      - Found on the routed base (run 10): the head select's buffer tree brings the bank write data about 820 ps after the clock at SS, so with the boundary test, the first length and the carry of the high page bits behind it the revision missed setup by 1,302 ps at placement. Storing the test and lengths with each entry instead took 101 flops, and the patch 1,925 cells (run 09).
      - serious
-     - The split reads the head's offset and length from the entries' registers through its own select, so every field of the bank write passes one gate after the base's data. The position of the lowest zero in page bits 51:21 is registered, and the carry flips the high bits by a decode of registers. Open on the count: 868 cells added against 400.
-     - run 10, ECO stage report and sign-off
+     - The split reads the head's offset and length from the entries' registers through its own select, so every field of the bank write passes one gate after the base's data. The position of the lowest zero in page bits 51:21 is registered, and the carry flips the high bits by a decode of registers. Open on the count: 747 cells added against 400 after three layouts (run 11).
+     - runs 10 and 11, ECO stage report and sign-off

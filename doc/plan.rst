@@ -323,7 +323,7 @@ A first version left the page add behind the head select, so the write select lo
 
 The change is now a module of its own, ``cowes_page_split``, between the head select and the bank write. On the routed base the head select's buffer tree brings the bank write data to the select's output about 820 ps after the clock edge at SS, and the bank write buffers' own trees take about 230 ps after it, so only one gate can follow it. The module therefore reads the head's offset ``A[11:0]``, length ``L[12:0]`` and the test ``L[31:13] != 0`` straight from the three entries' registers, through a select of its own on the read pointer's registers. The boundary test, the first piece's length ``4096 - A[11:0]``, the end offset ``S[11:0]`` and the count target (0, 1 or 2) come from there, ahead of the base's data. Each field of the bank write then passes through one gate whose other inputs are ready: a clear of the span and the offset after piece 0, the page from a register, the page bits 51:21 flipped by a decode of registers, and the length from a small select.
 
-The state is 48 flops on the core clock: the split flag (reset with the core), the 21-bit page of the next piece, the carry out of page bit 20, the position of the lowest zero in page bits 51:21 (5 bits), and a 20-bit count loaded with ``L[31:12]`` that steps down to the target. Only the flag is reset, because the others are loaded before they are read. On the base layout the revision holds the head, its entry and the aligner's queue test while pieces remain, by one gate on the base's next read pointer, entry valid bits and queue test each. The new flops join the nearest leaves of the core clock, at most two a leaf, and the nearest scan chains, which stay within one flop of each other.
+The state is 48 flops on the core clock: the split flag (reset with the core), the 21-bit page of the next piece, the carry out of page bit 20, the position of the lowest zero in page bits 51:21 (5 bits), and a 20-bit count loaded with ``L[31:12]`` that steps down to the target. Only the flag is reset, because the others are loaded before they are read. On the base layout the revision holds the head, its entry and the aligner's queue test while pieces remain, by one gate on the base's next read pointer, entry valid bits and queue test each. Each new flop joins the free-running leaf of the core clock whose nearest flop lies closest, at most four a leaf and never past the tree's largest leaf, and is placed within 4 um of that flop, so that the leaf's wires grow little. Most of the core clock's leaves lie behind clock gates, and only a few of its 74 free-running leaves lie near the builder, so the new flops sit up to 74 um from the logic that feeds them. They also join the nearest scan chains, which stay within one flop of each other.
 
-Synthesized alone for area, the module and these gates take 530 cells (48 flops). With the port delays of the routed base, synthesis maps the adds for speed and the change takes 637 cells. Either is more than the 400 cells that the change may add or move, and the spare gates take only some 36 of them, because most of the change's cells are neither of the spare functions nor near a spare. The target is therefore missed, and Run 10 gives the figures.
+Synthesized alone for area, the module and these gates take 530 cells (48 flops). With the port delays of the routed base, synthesis maps the adds for speed and the change takes 637 cells. Either is more than the 400 cells that the change may add or move, and the spare gates take only some 20 to 36 of them, because most of the change's cells are neither of the spare functions nor near a spare. The stage places the new logic with the global placer around the new flops, with the base locked, and takes a spare only within 10 um of a new cell's place, because spares farther off left long wires that cost more repair buffers than they saved. The target is therefore missed, and Run 11 gives the figures.
 
