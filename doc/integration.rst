@@ -3,7 +3,7 @@ Integration notes
 
 Cowes-SER is delivered as a hard block for the transmit offload chip, one instance per transmit engine. It is one flat level in ASAP7 of about 90,000 cells after synthesis (109,678 once laid out in run 08) and 18 SRAM macros, with a core clock of 1.0 GHz and a register ring clock of 100 MHz. Two revisions share one outline, one pin order and one clock tree. The base revision writes every reference as one descriptor, and the page-boundary revision ``cowes_ser_eco`` splits references at 4 KB boundaries. You choose the revision by the IOMMU of your platform.
 
-Figures come from run 08, the last recorded sign-off run of the base revision (commit ``5c06de1``), unless a row names another run. Those of the page-boundary revision come from run 11 (commit ``70726c6``).
+Figures come from run 08, the sign-off run of the frozen base revision (commit ``5c06de1``), unless a row names another run. Run 11 rebuilt the base byte for byte and gave the same figures. Those of the page-boundary revision come from run 11 (commit ``70726c6``).
 
 Hand-off views
 --------------

@@ -196,6 +196,17 @@ The base's figures are those of run 08. The revision's bench measured 1,000 inli
 
 The project's own checks on the revision passed in the same run: the final check (utilization 51.4%, SLVT 5.8%, pins and pin order, scan enable fanout), the insertion delay at SS and FF (339.1 ps and 227.4 ps), the scan shift through all 16 chains with the broken chain found, and equivalence of the routed revision with the changed RTL, with the bad case found unequal.
 
+Release run of the base
+-----------------------
+
+After the whole run, ``signoff run signoff/cowes_ser.toml --release`` ran on the same build from a checkout of commit ``70726c6`` beside the project's lock, alone on the machine, in 40 minutes:
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS cowes_ser: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
 Not run
 -------
 
