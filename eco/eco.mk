@@ -170,11 +170,17 @@ include tools/eco.mk
 # the scan shift through every chain of the routed netlist
 .PHONY: check-final-eco scan-shift-eco
 
-# The stage times the revision at the slow and fast corners only, so its
-# insertion delay is checked at those two.
+# The stage times the revision at the slow and fast corners only, so the
+# insertion delay is measured again at all three in a session of its own,
+# as the base's final report does.
+ECO_INSERTION = $(ECO_REPORTS)/insertion_corners.tsv
+
 check-final-eco:
 	@test -s $(ECO_FINAL)/$(DESIGN).def || { echo "check-final-eco: no routed revision in $(ECO_FINAL)"; exit 1; }
-	python3 scripts/check_insertion.py --config flow/config.mk --corners slow,fast --report $(ECO_REPORTS)/insertion_final.tsv
+	rm -f $(ECO_INSERTION)
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/insertion.tcl) RUN_LOG_NAME_STEM=6_insertion \
+	  CORNERS="slow typ fast" COWES_INSERTION_REPORT=$(ECO_INSERTION)
+	$(CHECK_INSERTION) $(ECO_INSERTION)
 	$(CHECK_FINAL) $(ECO_FINAL)/$(DESIGN).def
 
 scan-shift-eco:
