@@ -573,6 +573,29 @@ The builder writes one descriptor a cycle into the banks, and that rate is share
 
 These rates are counted over a window of 4,000 cycles under the conditions of Rates and latency, and hold within 2 per kcycle. The figure ``references_per_kcycle`` of Rates and latency counts descriptors that carry a reference, pieces included, so its target of 1,000 holds in both revisions.
 
+On objects that mix inline fields with references, the staging buffer, the descriptor writes, the lanes, the fabric and the schema table work at the same time, so the busiest of them sets the rate. Per object, the staging buffer takes a cycle for each beat of its spans (each span starts on a new beat), the descriptor writes a cycle for each descriptor, pieces included, the lanes a cycle for each ``NUM_LANES`` scalar fields, and the fabric and the schema table a cycle for each struct beat and each row. The block then encodes 1,000 objects per kcycle divided by the largest of these counts. The table gives the figures for two workloads of four-beat objects in four rows, with entry ``i`` at offset ``8 i``, so that row ``r`` lies in beat ``r``. Each byte field goes by reference and is followed by a none entry.
+
+.. list-table:: Inline beats and scalar fields per kcycle on mixed objects, ``NUM_LANES`` = 8
+   :header-rows: 1
+
+   * - Workload
+     - Cycles per object
+     - Inline beats per kcycle
+     - Scalar fields per kcycle
+     - Limited by
+   * - In each row, six fixed64 fields and a reference; the four references cross 0, 1, 0 and 3 boundaries
+     - Staging buffer 4 (one span of one beat a row), descriptor writes 8, lanes 3 (24 fields), fabric and schema table 4
+     - 500
+     - 3,000
+     - Descriptor writes
+   * - 30 fixed64 fields, then one reference in the last row, which crosses 0, 1 and 3 boundaries in turn
+     - Staging buffer 5 (a first span of 64 bytes, then one of four beats), descriptor writes 2, 3 or 5, lanes 3.75 (30 fields), fabric and schema table 4
+     - 1,000
+     - 6,000
+     - Staging beats
+
+In the base revision the first workload takes 4 cycles an object of the staging buffer, the descriptor writes, the fabric and the schema table alike, so the split about halves its inline beat and scalar field rates, and its reference rate of 500 per kcycle is ``1,000 / (1 + mean n)`` with a mean ``n`` of 1. The second keeps the base's rates, because even a reference that crosses three boundaries takes no more descriptor cycles than the object's five beats. The lanes limit neither workload at ``NUM_LANES`` of 6 or more. These rates are counted over a window of 4,000 cycles under the conditions of Rates and latency, and hold within 1%. While a split of three or more pieces is written, a span that closes behind it can stop the staging buffer for a cycle, so the second workload runs about 0.2% below its figure, at 998 beats and 5,985 fields per kcycle.
+
 Bank back-pressure
 ~~~~~~~~~~~~~~~~~~
 

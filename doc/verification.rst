@@ -185,8 +185,8 @@ Two runs are added, listed as extra benches in ``signoff/cowes_ser_eco.toml`` be
      - Single references within one page, ending on a boundary, starting on one, crossing one and seven boundaries, of 1.14 MB and of exactly 1 MB from a boundary, and with carries through every page bit. An inline field ahead of two split references. 40 objects back to back into one queue and 64 into all eight. A bank held full by ``desc_ready`` while 701 pieces wait. Read errors after references of 301, 121 and 42 pieces, and 24 such objects back to back. Random objects with references up to 12 KB and stalls on every port.
      - Each reference gives ``n + 1`` pieces with the addresses, lengths, spans and last flags of the table, in order, with no other descriptor of the object between them. The pieces leave every cycle that ``desc_ready`` is high once the bank is released. Every piece of a reference leaves before the object's error descriptor.
    * - ``+test=page_rate``
-     - One-beat objects of four byte fields by reference crossing 0, 0, 0, 0, then 1, 1, 1, 1, then 0, 2, 0, 1 boundaries
-     - References per kcycle over 4,000 cycles within 2 of ``1,000 / (1 + mean n)``
+     - One-beat objects of four byte fields by reference crossing 0, 0, 0, 0, then 1, 1, 1, 1, then 0, 2, 0, 1 boundaries. Then the two mixed workloads of Interface, Page-boundary revision: four-beat objects of fixed64 fields with a reference in every row, crossing 0, 1, 0 and 3 boundaries, and with one reference in the last row, crossing 0, 1 or 3.
+     - References per kcycle over 4,000 cycles within 2 of ``1,000 / (1 + mean n)``. On the mixed workloads, each object's beats and descriptors in the model equal those of the derivation, and ``split_inline_beats_per_kcycle`` and ``split_scalar_fields_per_kcycle`` over 4,000 cycles are within 1% of the table's figures, which the run derives from the busiest resource.
 
 A split that carries out of page bit 20 in mid-split is among the ``page_split`` cases, because the revision takes the high page bits from the head and flips them once the 21-bit page counter wraps. With that flip broken in the RTL, the run fails. On the revision's RTL of runs 10 and 11 the mutant check catches 30 of 30 drawn mutants and 20 of 20 in control logic, with one more control mutant found equivalent. The design's own bench alone catches 96.7% and 100% of them, and the page-boundary runs the rest. A mutant that holds the enable of one descriptor bank's SRAM at 1 survived in an earlier draw, and the command now sets it aside by its rule for a RAM's idle pins. The output stage reads a bank's data only in the cycle after a read is taken, so the extra reads change nothing at the ports, and it is listed below.
 
@@ -200,4 +200,5 @@ Known weaknesses
 * An object may match any register version from the last one known to be applied up to the newest taken before its request was accepted. A version counts as applied once the block has drained and 300 ns have passed.
 * The round-robin check skips the first four descriptors after the banks are released, because the output stage has already taken up to three from one bank.
 * References longer than 1 MB are compared by address and length only.
+* The mixed-object rates of ``+test=page_rate`` are derived for the revision. Built with ``-DCOWES_PAGE_SPLIT=0`` on the base RTL, the first mixed workload ties the staging buffer, the descriptor writes, the fabric and the schema table at four cycles an object and runs at 988 beats and 5,922 fields per kcycle, 1.2% below the 1,000 and 6,000 that the busiest resource gives, so the run fails there.
 * A descriptor bank's SRAM enable held at 1 survived as a mutant on the page-boundary revision's RTL, and is now set aside by the mutant check's rule. The extra reads are not visible at the ports, so no port check can catch it.

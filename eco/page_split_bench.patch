@@ -92,7 +92,7 @@ diff -ruN a/tb/cowes_tb_dma.sv b/tb/cowes_tb_dma.sv
 diff -ruN a/tb/cowes_tb_page_split.svh b/tb/cowes_tb_page_split.svh
 --- a/tb/cowes_tb_page_split.svh	1970-01-01 00:00:00.000000000 +0000
 +++ b/tb/cowes_tb_page_split.svh	2026-12-23 07:36:00.757035251 +0000
-@@ -0,0 +1,337 @@
+@@ -0,0 +1,502 @@
 +// Page-boundary runs
 +
 +  localparam int unsigned ROW_SINGLE     = 140;
@@ -419,16 +419,181 @@ diff -ruN a/tb/cowes_tb_page_split.svh b/tb/cowes_tb_page_split.svh
 +    drain();
 +  endtask
 +
-+  // Run 14: reference rate when references cross page boundaries
++  // Mixed objects: four-beat structs of 32 entries in four rows, entry i at
++  // offset 8 i, so that row r lies in beat r. In a row with a reference,
++  // entry 6 is a byte field by reference (address at offset 48 of the beat,
++  // length at 56) and entry 7 is a none entry. Every other entry is a fixed64
++  // field.
++  localparam int unsigned ROW_REF_EVERY_ROW = 160;
++  localparam int unsigned ROW_REF_LAST_ROW  = 164;
++  localparam int unsigned MIXED_ROWS        = 4;
++  localparam int unsigned MIXED_POOL        = 60;
++
++  // The mixed rates hold within 1% of the derived figure. The window's two
++  // edges can cut one object each, at most 0.4% of either figure.
++  localparam real MIXED_RATE_TOLERANCE = 0.01;
++
++  function automatic void define_mixed_rows(int unsigned row, bit every_row);
++    for (int unsigned i = 0; i < 8 * MIXED_ROWS; i++) begin
++      bit with_reference = every_row || i / 8 == MIXED_ROWS - 1;
++      int unsigned kind = !with_reference || i % 8 < 6 ? TYPE_FIXED64 : i % 8 == 6 ? TYPE_BYTES : TYPE_NONE;
++      u_work.b.set_entry(row, i, make_entry(kind, 8 * i, i == 8 * MIXED_ROWS - 1, i == 0 ? MIXED_ROWS - 1 : 0));
++    end
++  endfunction
++
++  // Staging beats and descriptors that the model writes for an object
++  function automatic void model_cut(longint unsigned root, int unsigned row, output int unsigned beats,
++                                    output int unsigned descriptors);
++    request_t request;
++    wire_object expected;
++    descriptor_t descs[$];
++    int unsigned span_beats[$];
++    request.root = root;
++    request.row = row;
++    request.queue = 0;
++    expected = u_scoreboard.b.expect_with(u_scoreboard.b.versions[$], request);
++    cut_spans(expected, 0, span_beats, descs);
++    beats = 0;
++    foreach (descs[i]) beats += (descs[i].span_bytes + BEAT_BYTES - 1) / BEAT_BYTES;
++    descriptors = descs.size();
++  endfunction
++
++  // Mixed object whose references, in its last rows, cross the given
++  // boundaries
++  function automatic longint unsigned mixed_rate_object(int unsigned row, int unsigned crossings[$]);
++    longint unsigned root = u_work.b.new_struct(row);
++    foreach (crossings[k]) begin
++      longint unsigned address;
++      longint unsigned length;
++      crossing_reference(crossings[k], address, length);
++      if (page_crossings(address, length) != crossings[k])
++        fail($sformatf("reference %h + %0d crosses %0d boundaries, not %0d", address, length,
++                       page_crossings(address, length), crossings[k]));
++      put_reference(root + BEAT_BYTES * (MIXED_ROWS - crossings.size() + k) + 48, address, length);
++    end
++    return root;
++  endfunction
++
++  // Measure inline beats and scalar fields per kcycle on mixed objects, and
++  // hold them to the figures derived from the rates of the resources that
++  // each object uses. Object j has references_per_object references, which
++  // cross crossings[(j * references_per_object + k) % size] boundaries.
++  task automatic measure_mixed_rate(string name, string tag, int unsigned row, int unsigned references_per_object,
++                                    int unsigned crossings[$], int unsigned beats, int unsigned spans,
++                                    int unsigned fields);
++    longint unsigned pool[$];
++    longint first_cycle;
++    longint first_beats;
++    longint first_done;
++    longint first_descriptors;
++    longint first_gathers;
++    longint beat_rate;
++    longint field_rate;
++    real crossed = 0.0;
++    real descriptors;
++    real cycles;
++    real expected_beats;
++    real expected_fields;
++    string limit;
++    int unsigned objects;
++    phase(name);
++
++    // Cycles that an object takes of each resource: staging beats at one a
++    // cycle, descriptor writes at one a cycle with a piece taking a cycle of
++    // its own, the lanes at NUM_LANES scalar fields a cycle, the fabric's
++    // struct beats at one a cycle and the schema rows at one a cycle. The
++    // resources work at once, so the busiest one sets the object rate.
++    foreach (crossings[k]) crossed += real'(crossings[k]) * references_per_object / crossings.size();
++    descriptors = spans + (PAGE_SPLIT ? crossed : 0.0);
++    cycles = beats;
++    limit = "staging beats";
++    if (descriptors > cycles) begin
++      cycles = descriptors;
++      limit = "descriptor writes";
++    end
++    if (real'(fields) / NUM_LANES > cycles) begin
++      cycles = real'(fields) / NUM_LANES;
++      limit = "lanes";
++    end
++    if (MIXED_ROWS > cycles) begin
++      cycles = MIXED_ROWS;
++      limit = "struct beats and schema rows";
++    end
++    expected_beats = 1000.0 * beats / cycles;
++    expected_fields = 1000.0 * fields / cycles;
++    $display("[%0d] %s: %0d beats, %0.2f descriptors and %0d scalar fields per object, %0.2f cycles set by %s",
++             cycle, test_name, beats, descriptors, fields, cycles, limit);
++
++    // Check the beats and descriptors of every object against the model
++    for (int unsigned j = 0; j < MIXED_POOL; j++) begin
++      int unsigned object_crossings[$];
++      int unsigned modelled_beats;
++      int unsigned modelled_descriptors;
++      int unsigned pieces = spans;
++      for (int unsigned k = 0; k < references_per_object; k++) begin
++        object_crossings.push_back(crossings[(j * references_per_object + k) % crossings.size()]);
++        if (PAGE_SPLIT) pieces += object_crossings[k];
++      end
++      pool.push_back(mixed_rate_object(row, object_crossings));
++      model_cut(pool[j], row, modelled_beats, modelled_descriptors);
++      if (modelled_beats != beats || modelled_descriptors != pieces)
++        fail($sformatf("the model writes %0d beats and %0d descriptors for object %0d, not %0d and %0d",
++                       modelled_beats, modelled_descriptors, j, beats, pieces));
++    end
++
++    objects = int'((WINDOW + 1000) / cycles) + 100;
++    for (int unsigned i = 0; i < objects; i++) enqueue(pool[i % MIXED_POOL], row, i % 8);
++    first_done = u_dma.objects_done;
++    while (u_dma.objects_done < first_done + 50) @(posedge core_clk);
++    first_cycle = cycle;
++    first_beats = u_dma.beats_read;
++    first_done = u_dma.objects_done;
++    first_descriptors = u_dma.descriptors;
++    first_gathers = u_dma.gathers;
++    wait_cycles(WINDOW);
++    if (request_queue.size() == 0) fail("requests ran out inside the window");
++    beat_rate = per_kcycle(u_dma.beats_read - first_beats, cycle - first_cycle);
++    field_rate = per_kcycle(fields * (u_dma.objects_done - first_done), cycle - first_cycle);
++    $display("[%0d] %s: %0d inline beats, %0d scalar fields, %0d descriptors and %0d references per kcycle, expected %0.1f beats and %0.1f fields",
++             cycle, test_name, beat_rate, field_rate,
++             per_kcycle(u_dma.descriptors - first_descriptors, cycle - first_cycle),
++             per_kcycle(u_dma.gathers - first_gathers, cycle - first_cycle), expected_beats, expected_fields);
++    print_figure({"split_inline_beats_per_kcycle_", tag}, beat_rate);
++    print_figure({"split_scalar_fields_per_kcycle_", tag}, field_rate);
++    if (beat_rate < expected_beats * (1.0 - MIXED_RATE_TOLERANCE) ||
++        beat_rate > expected_beats * (1.0 + MIXED_RATE_TOLERANCE))
++      fail($sformatf("%0d inline beats per kcycle on %s, expected %0.1f within 1%%", beat_rate, name,
++                     expected_beats));
++    if (field_rate < expected_fields * (1.0 - MIXED_RATE_TOLERANCE) ||
++        field_rate > expected_fields * (1.0 + MIXED_RATE_TOLERANCE))
++      fail($sformatf("%0d scalar fields per kcycle on %s, expected %0.1f within 1%%", field_rate, name,
++                     expected_fields));
++    drain();
++  endtask
++
++  // Run 14: reference rate when references cross page boundaries, and the
++  // inline beat and scalar field rates of objects that mix fixed64 fields
++  // with such references
 +  task automatic test_page_rate();
 +    start_watchdog(60000);
 +    phase("load schema");
 +    for (int unsigned k = 0; k < 4; k++) u_work.b.set_entry(ROW_FOUR_REFS, k, make_entry(TYPE_BYTES, 16 * k, k == 3));
++    define_mixed_rows(ROW_REF_EVERY_ROW, 1);
++    define_mixed_rows(ROW_REF_LAST_ROW, 0);
 +    load_rows();
 +    settle();
 +    measure_split_rate("no boundary in any reference", '{0, 0, 0, 0});
 +    measure_split_rate("one boundary in every reference", '{1, 1, 1, 1});
 +    measure_split_rate("0, 2, 0 and 1 boundaries", '{0, 2, 0, 1});
++    // Six fixed64 fields and a reference in each row; the references cross
++    // 0, 1, 0 and 3 boundaries. Four spans of one beat each.
++    measure_mixed_rate("24 fixed64 fields and four references crossing 0, 1, 0 and 3 boundaries", "refs4",
++                       ROW_REF_EVERY_ROW, 4, '{0, 1, 0, 3}, 4, 4, 24);
++    // 30 fixed64 fields and one reference in the last row, crossing 0, 1
++    // and 3 boundaries in turn. A first span of 64 bytes, then one of four
++    // beats.
++    measure_mixed_rate("30 fixed64 fields and a reference crossing 0, 1 or 3 boundaries", "refs1",
++                       ROW_REF_LAST_ROW, 1, '{0, 1, 3}, 5, 2, 30);
 +  endtask
 diff -ruN a/tb/cowes_tb_scoreboard.sv b/tb/cowes_tb_scoreboard.sv
 --- a/tb/cowes_tb_scoreboard.sv	2026-12-23 06:19:43.425174331 +0000
