@@ -3,7 +3,7 @@ Integration notes
 
 Cowes-SER is delivered as a hard block for the transmit offload chip, one instance per transmit engine. It is one flat level in ASAP7 of about 90,000 cells after synthesis (109,678 once laid out in run 08) and 18 SRAM macros, with a core clock of 1.0 GHz and a register ring clock of 100 MHz. Two revisions share one outline, one pin order and one clock tree. The base revision writes every reference as one descriptor, and the page-boundary revision ``cowes_ser_eco`` splits references at 4 KB boundaries. You choose the revision by the IOMMU of your platform.
 
-Figures come from run 08, the sign-off run of the frozen base revision (commit ``5c06de1``), unless a row names another run. Run 11 rebuilt the base byte for byte and gave the same figures. Those of the page-boundary revision come from run 11 (commit ``70726c6``).
+Figures come from run 08, the sign-off run of the frozen base revision (commit ``5c06de1``), unless a row names another run. Runs 11 and 12 rebuilt the base byte for byte and gave the same figures. Those of the page-boundary revision come from run 11 (commit ``70726c6``), and run 12 (commit ``55589ca``) repeated them and added the rows that name it.
 
 Hand-off views
 --------------
@@ -333,9 +333,9 @@ Page-boundary revision
      - ``build/cowes_ser/views/``
      - ``build/cowes_ser/views_eco/``, with the same file and cell names
 
-The bench measures the revision's rates on the base's workloads, where no reference crosses a boundary, as 1,000 inline beats, 1,000 references and 8,000 scalar fields per kcycle, and the first descriptor after 12 cycles (run 10). On objects of four references the bench's page rate run measures 500 references and 1,000 descriptors per kcycle when each reference crosses one boundary, and 572 references when three in four do, as Interface gives (run 10). The inline beat and field rates then fall with the reference rate, because the aligner and the walker stall once the builder's entries and the staging buffer fill, and no run has measured them on such a workload. The revision's new state resets with ``core_rst_n``, and the reset sequence above holds for both revisions. A pattern shifts for 1,792 cycles, three more than on the base.
+The bench measures the revision's rates on the base's workloads, where no reference crosses a boundary, as 1,000 inline beats, 1,000 references and 8,000 scalar fields per kcycle, and the first descriptor after 12 cycles (run 10). On objects of four references the bench's page rate run measures 500 references and 1,000 descriptors per kcycle when each reference crosses one boundary, and 572 references when three in four do, as Interface gives (run 10). On objects that mix fixed64 fields with crossing references, the rates follow the busiest of the staging buffer and the descriptor writes, as Interface, Page-boundary revision derives: 500 inline beats and 3,000 scalar fields per kcycle when the four references of a four-beat object cross 0, 1, 0 and 3 boundaries, and 998 beats and 5,985 fields against 1,000 and 6,000 when one reference crosses 0, 1 or 3 (run 12). The revision's new state resets with ``core_rst_n``, and the reset sequence above holds for both revisions. A pattern shifts for 1,792 cycles, three more than on the base.
 
-The clock tree, the ports and their budgets are the base's, so you time the revision as the base. Its builder keeps 123.8 ps of setup slack on the reference stage and 88.6 ps on the write select at SS in the flow's routed report (run 11), against 454.9 ps and 207.5 ps on the base, and the block's worst setup and hold are given in the README. The new flops' clock pins see at most 33.5 ps of slew at the slow corner, within the base's 36.3 ps, and the insertion delay is the base's, 339.1 ps at SS and 227.4 ps at FF (run 11).
+The clock tree, the ports and their budgets are the base's, so you time the revision as the base. Its builder keeps 123.8 ps of setup slack on the reference stage and 88.6 ps on the write select at SS in the flow's routed report (run 11), against 454.9 ps and 207.5 ps on the base, and the block's worst setup and hold are given in the README. The new flops' clock pins see at most 33.5 ps of slew at the slow corner, within the base's 36.3 ps, and the insertion delay is the base's, 339.1 ps at SS, 265.4 ps at TT and 227.4 ps at FF (run 12).
 
 What was not checked
 --------------------
@@ -354,7 +354,7 @@ What was not checked
    * - Flat timing
      - Not run. The block has been timed alone.
    * - Views
-     - Sign-off does not compare the Liberty models with the layout, and no run record covers ``make views`` yet.
+     - Sign-off does not compare the Liberty models with the layout. Runs 11 and 12 wrote both revisions' views in ``make signoff``, and no check reads them back.
    * - ``ring_clk`` insertion delay
      - Not measured
    * - Scan
@@ -364,4 +364,4 @@ What was not checked
    * - Function
      - Checked in simulation against the reference model, with the bench's limits listed in Verification (Known weaknesses). There is no silicon.
    * - Page-boundary revision
-     - Made on the routed base with 747 cells added against a goal of 400 (run 11). Its inline beat and field rates on crossing references are not measured, and its insertion delay is measured at SS and FF only.
+     - Made on the routed base with 747 cells added against a goal of 400 (runs 11 and 12). On objects whose references split into three or more pieces, it runs slightly under the staging buffer's rate (998 of 1,000 inline beats per kcycle, run 12).

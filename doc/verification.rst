@@ -188,7 +188,7 @@ Two runs are added, listed as extra benches in ``signoff/cowes_ser_eco.toml`` be
      - One-beat objects of four byte fields by reference crossing 0, 0, 0, 0, then 1, 1, 1, 1, then 0, 2, 0, 1 boundaries. Then the two mixed workloads of Interface, Page-boundary revision: four-beat objects of fixed64 fields with a reference in every row, crossing 0, 1, 0 and 3 boundaries, and with one reference in the last row, crossing 0, 1 or 3.
      - References per kcycle over 4,000 cycles within 2 of ``1,000 / (1 + mean n)``. On the mixed workloads, each object's beats and descriptors in the model equal those of the derivation, and ``split_inline_beats_per_kcycle`` and ``split_scalar_fields_per_kcycle`` over 4,000 cycles are within 1% of the table's figures, which the run derives from the busiest resource.
 
-A split that carries out of page bit 20 in mid-split is among the ``page_split`` cases, because the revision takes the high page bits from the head and flips them once the 21-bit page counter wraps. With that flip broken in the RTL, the run fails. On the revision's RTL of runs 10 and 11 the mutant check catches 30 of 30 drawn mutants and 20 of 20 in control logic, with one more control mutant found equivalent. The design's own bench alone catches 96.7% and 100% of them, and the page-boundary runs the rest. A mutant that holds the enable of one descriptor bank's SRAM at 1 survived in an earlier draw, and the command now sets it aside by its rule for a RAM's idle pins. The output stage reads a bank's data only in the cycle after a read is taken, so the extra reads change nothing at the ports, and it is listed below.
+A split that carries out of page bit 20 in mid-split is among the ``page_split`` cases, because the revision takes the high page bits from the head and flips them once the 21-bit page counter wraps. With that flip broken in the RTL, the run fails. On the revision's RTL of runs 10 to 12 the mutant check catches 30 of 30 drawn mutants and 20 of 20 in control logic, with one more control mutant found equivalent. The design's own bench alone catches 96.7% and 100% of them, and the page-boundary runs the rest. A mutant that holds the enable of one descriptor bank's SRAM at 1 survived in an earlier draw, and the command now sets it aside by its rule for a RAM's idle pins. The output stage reads a bank's data only in the cycle after a read is taken, so the extra reads change nothing at the ports, and it is listed below.
 
 Known weaknesses
 ----------------

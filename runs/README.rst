@@ -114,3 +114,12 @@ Each row is one run of the flow. Slacks are at the slow corner with 5% OCV and 3
      - 
      - 0
      - 18,761
+   * - 12
+     - ``55589ca``
+     - revision's insertion delay at TT and rates on mixed objects, whole ``make signoff`` (base PASS, revision OPEN)
+     - +46.0
+     - 0
+     - +0.9 (FF)
+     - 
+     - 0
+     - 18,761

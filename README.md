@@ -4,23 +4,23 @@ Cowes-SER is the zero-copy gather serializer of one transmit engine of an RPC of
 
 ![Routed design](runs/images/08_final.png)
 
-The block comes in two revisions from one frozen layout. Release 1.0 is declared at commit `70726c6`, whose `make signoff` from a clean checkout is run 11. There the base revision gives **SIGNOFF PASS**, and the page-boundary revision `cowes_ser_eco`, made on the routed base by a scripted ECO, gives SIGNOFF OPEN and is not signed off: every check passes but its cell goal, which is listed in `signoff/pending` with its figure and cause. It adds 747 cells against the 400 that the change may add or move, after three layouts of the change. The base's own listed miss is its global route, 36 tracks over the adjusted capacity. Later commits change documents and run records, and the step that copies the revision's recorded figures into `runs/signoff.csv`.
+The block comes in two revisions from one frozen layout. Release 1.0 is declared at commit `70726c6`, whose `make signoff` from a clean checkout is run 11. There the base revision gives **SIGNOFF PASS**, and the page-boundary revision `cowes_ser_eco`, made on the routed base by a scripted ECO, gives SIGNOFF OPEN and is not signed off: every check passes but its cell goal, which is listed in `signoff/pending` with its figure and cause. It adds 747 cells against the 400 that the change may add or move, after three layouts of the change. The base's own listed miss is its global route, 36 tracks over the adjusted capacity. Run 12, the same whole run of commit `55589ca`, gives both verdicts again on byte-identical layouts, and adds the revision's insertion delay at TT and its rates on objects that mix inline fields with crossing references. Later commits change documents, run records and the wording of `signoff/pending` only.
 
-The base revision is frozen at commit `5c06de1`: its scripts, settings and inputs stay unchanged, and `make final` rebuilds its routed DEF byte for byte (checked again in run 11). The RTL of the base is frozen at commit `783b708`.
+The base revision is frozen at commit `5c06de1`: its scripts, settings and inputs stay unchanged, and `make final` rebuilds its routed DEF byte for byte (checked again in runs 11 and 12). The RTL of the base is frozen at commit `783b708`.
 
 ## Targets and results
 
-Every figure comes from run 11, the whole `make signoff` of commit `70726c6` from a clean checkout, unless it names another run. The base's figures there equal those of run 08. Run records are in [runs/](runs/README.rst), and the recorded figures in `runs/signoff.csv`.
+Every figure comes from run 12, the whole `make signoff` of commit `55589ca` from a clean checkout, unless it names another run. Its sign-off figures equal those of run 11, and the base's those of run 08. Run records are in [runs/](runs/README.rst), and the recorded figures in `runs/signoff.csv`.
 
-| Target | Limit | Base revision (run 11) | Page-boundary revision (run 11) |
+| Target | Limit | Base revision (run 12) | Page-boundary revision (run 12) |
 |---|---|---|---|
 | Core clock, setup | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | +46.7 ps at SS in `func`, +160.1 ps at TT, +210.4 ps at FF | +46.0 ps at SS in `func`, +159.0 ps at TT, +210.3 ps at FF |
 | Hold | at SS and FF, 8 ps uncertainty | +0.8 ps at FF, +9.0 ps at SS, 5,368 hold cells (run 08) | +0.9 ps at FF, +8.4 ps at SS |
-| Inline beats | 1,000 per kcycle | 1,000 | 1,000 |
+| Inline beats | 1,000 per kcycle | 1,000 | 1,000, and 500 or 998 on objects that mix fixed64 fields with crossing references, against the 500 or 1,000 that their busiest resource allows |
 | References | 1,000 per kcycle | 1,000 | 1,000, and 500 when each reference crosses one boundary |
-| Scalar fields | at least 8,000 per kcycle | 8,000 | 8,000 |
+| Scalar fields | at least 8,000 per kcycle | 8,000 | 8,000, and 3,000 or 5,985 on those mixed objects, against 3,000 or 6,000 |
 | First descriptor | at most 13 cycles | 12 | 12 |
-| Core clock insertion delay | at most 350 ps, every sink, every corner | 339.1 ps at SS, 265.4 ps at TT, 227.4 ps at FF | 339.1 ps at SS, 227.4 ps at FF (TT not measured) |
+| Core clock insertion delay | at most 350 ps, every sink, every corner | 339.1 ps at SS, 265.4 ps at TT, 227.4 ps at FF | 339.1 ps at SS, 265.4 ps at TT, 227.4 ps at FF |
 | SLVT share | at most 35% of cells | 5.5% | 5.8% |
 | Utilization | 52% | 51.3% | 51.4% |
 | Outline | 3:2, long edges north and south, die at most 78,900 um2 | die 343.0 x 230.0 um (78,893 um2), core 338.6 x 225.7 um | unchanged |
@@ -41,23 +41,23 @@ Every figure comes from run 11, the whole `make signoff` of commit `70726c6` fro
 
 ## Status
 
-Closed: the specification, the reference model, the full-size RTL with all 18 macros, the testbench, the constraints of both modes, synthesis, scan insertion and stitching with chains ordered by clock arrival, clock trees, repair with the builder's reserves held, hold repaired only where it misses, routing, fill, GDS, the power grid and its IR drop at the chip's feed points, the whole sign-off run in both modes at SS, TT and FF, the project's own checks (scan shift through every chain, four-state reset run, insertion delay, SLVT share, utilization, pins, pin order and macro orientation, channels, feed points, rates), coverage and mutants in CI, the RTL freeze and the base revision's freeze. For the page-boundary revision: the changed RTL and bench, the ECO stage on the routed base, equivalence with the changed RTL, the hand-off views of both revisions (`make views`, `make views-eco`), the integration notes, and one whole `make signoff` of both levels from a clean checkout (run 11), in which every step passed.
+Closed: the specification, the reference model, the full-size RTL with all 18 macros, the testbench, the constraints of both modes, synthesis, scan insertion and stitching with chains ordered by clock arrival, clock trees, repair with the builder's reserves held, hold repaired only where it misses, routing, fill, GDS, the power grid and its IR drop at the chip's feed points, the whole sign-off run in both modes at SS, TT and FF, the project's own checks (scan shift through every chain, four-state reset run, insertion delay, SLVT share, utilization, pins, pin order and macro orientation, channels, feed points, rates), coverage and mutants in CI, the RTL freeze and the base revision's freeze. For the page-boundary revision: the changed RTL and bench, the ECO stage on the routed base, equivalence with the changed RTL, the hand-off views of both revisions (`make views`, `make views-eco`), the integration notes, and whole `make signoff` runs of both levels from a clean checkout (runs 11 and 12), in which every step passed.
 
 Open:
 
-- The page-boundary revision adds 747 cells against the 400 that the change may add or move (run 11), after layouts with 1,925 (run 09) and 883 (run 10). The change synthesizes to 584 logic cells and 48 flops, and even synthesized for area at a relaxed clock it takes 537 cells, because each of the 115 changed bank write bits needs a gate of its own and the split keeps 48 bits of state. Repair adds 137 buffers, and only 22 cells fit spare gates.
+- The page-boundary revision adds 747 cells against the 400 that the change may add or move (run 11), after layouts with 1,925 (run 09) and 883 (run 10). The change synthesizes to 584 logic cells and 48 flops, and even synthesized for area at a relaxed clock it takes 537 cells, because each of the 115 changed bank write bits needs a gate of its own and the split keeps 48 bits of state. Repair adds 137 buffers, and only 22 cells fit spare gates. No fourth layout was made: cut into parts and synthesized alone (run 12), the 115 changed bits take 126 cells, and the boundary test, the page carry and the two counters take 357 besides the 48 flops, where the goal would leave them under 90.
 - The global route of the base ends 36 tracks over the adjusted capacity, in the columns of the M5 straps, whose stacks take horizontal tracks. Wider strap pitches left 2 to 26 tracks but raised the static drop above 3% (run 08). Detailed routing ends clean.
 - The hold slack at FF is +0.8 ps at sign-off on the base and +0.9 ps on the revision, under the flow's own final figures.
 - `signoff run --release` ran on the base revision of commit `70726c6` only, and gave SIGNOFF PASS with 30 checks passed, the lock and record checks among them (run 11). It was not run on the revision, whose cell goal is open.
-- The revision's inline beat and field rates on workloads of crossing references are not measured, and its insertion delay is measured at SS and FF only.
+- On objects whose references split into three or more pieces, the revision runs slightly under the staging buffer's rate (998 of 1,000 beats per kcycle in run 12), because a span that closes behind a split can find the builder's three-entry queue full.
 
-The block has one level, so flat timing across a hierarchy and a shared IR-drop budget between levels do not apply. The DRC deck runs on windows that the sign-off command draws (168 of 840 in runs 08 and 11).
+The block has one level, so flat timing across a hierarchy and a shared IR-drop budget between levels do not apply. The DRC deck runs on windows that the sign-off command draws (168 of 840 in runs 08, 11 and 12).
 
 ## Page-boundary revision
 
 The revision `cowes_ser_eco` splits each gather reference at 4 KB page boundaries (doc/interface.rst, Page-boundary revision). Its RTL and testbench changes are patches in `eco/`, which `make eco-source` applies to a copy. The change is a module of its own, `cowes_page_split`, which the ECO stage places on the routed base by script (`make eco-layout`): its wrapper's ports are put on the base nets that simulate as the matching RTL signals, its new flops join free-running leaves of the core clock within 4 um of one of their flops, and its logic goes into spare gates and free sites by the global placer, with every base cell locked. Macros, pins, the outline, the clock tree and every base cell stay in place.
 
-The change takes 584 logic cells and 48 flops as synthesized, and 22 fit spare gates. Every one of the 115 changed bank write bits needs a gate after the head select, whose buffer tree leaves about 200 ps, and the split's state is 48 flops, so the 400-cell goal is missed and listed in `signoff/pending` (runs/11_page_split_placement.rst).
+The change takes 584 logic cells and 48 flops as synthesized, and 22 fit spare gates. Every one of the 115 changed bank write bits needs a gate after the head select, whose buffer tree leaves about 200 ps, and the split's state is 48 flops, so the 400-cell goal is missed and listed in `signoff/pending` (runs/11_page_split_placement.rst, and the change's parts in runs/12_revision_corners_and_rates.rst).
 
 ## Using the repository
 
@@ -71,7 +71,7 @@ It runs the sign-off command's lock, design, bench, mutant and coverage checks, 
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make groute`, `make picture`, `make check-floorplan`, `make equiv`, `make early`, `make bench`, `make xcheck` (four-state reset run), `make rates`, `make final` (the flow to GDS and a DEF under `build/cowes_ser/final/`), `make check-final`, `make check-feed`, `make scan-shift` (the routed netlist shifted through every chain) and `make views`. For the page-boundary revision: `make eco-bench`, `make eco-synth`, `make eco-layout` (the ECO stage on the base's routed database), `make eco-netlist`, `make check-final-eco`, `make scan-shift-eco`, `make equiv-eco`, `make views-eco` and `make eco-picture`, with their results under `build/cowes_ser_eco/`.
 
-`make signoff` rebuilds the base to GDS, runs the project's own checks and the whole sign-off command with `--record`, then makes the page-boundary revision on that database, runs its own checks, its views and the sign-off command with `--record` in the patched copy, and ends with a line `N passed, M failed` and one line for each level's verdict. In run 11, from a clean checkout on 8 threads and alone on the machine, it took 94 minutes: 4 minutes to rebuild the base to GDS and about 42 minutes for each level's sign-off command. It needs about 30 GB of memory, so run no other large job beside it.
+`make signoff` rebuilds the base to GDS, runs the project's own checks and the whole sign-off command with `--record`, then makes the page-boundary revision on that database, runs its own checks, its views and the sign-off command with `--record` in the patched copy, and ends with a line `N passed, M failed` and one line for each level's verdict. In run 12, from a clean checkout on 8 threads and alone on the machine, it took 89 minutes: 4 minutes to rebuild the base to GDS, 36 minutes for the base's sign-off command and 42 for the revision's. It needs about 30 GB of memory, so run no other large job beside it.
 
 ## Documents
 
