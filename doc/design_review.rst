@@ -236,5 +236,5 @@ The plan of the page-boundary revision was reviewed in the same way, by a reader
    * - E7
      - Found on the routed base (run 10): the head select's buffer tree brings the bank write data about 820 ps after the clock at SS, so with the boundary test, the first length and the carry of the high page bits behind it the revision missed setup by 1,302 ps at placement. Storing the test and lengths with each entry instead took 101 flops, and the patch 1,925 cells (run 09).
      - serious
-     - The split reads the head's offset and length from the entries' registers through its own select, so every field of the bank write passes one gate after the base's data. The position of the lowest zero in page bits 51:21 is registered, and the carry flips the high bits by a decode of registers. Open on the count: 747 cells added against 400 after three layouts (run 11).
+     - The split reads the head's offset and length from the entries' registers through its own select, so every field of the bank write passes one gate after the base's data. The position of the lowest zero in page bits 51:21 is registered, and the carry flips the high bits by a decode of registers. Open on the count: 747 cells added against 400 after three layouts (run 11). A version that flips the high bits by an AND of the held head's page bits saved 64 cells of logic and flops and needed 249 more repair buffers (run 13).
      - runs 10 and 11, ECO stage report and sign-off

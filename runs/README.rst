@@ -123,3 +123,12 @@ Each row is one run of the flow. Slacks are at the slow corner with 5% OCV and 3
      - 
      - 0
      - 18,761
+   * - 13
+     - ``a50139e`` with the change's variant of the record
+     - ECO stage trial, not kept
+     - +20.6 (flow)
+     - 0
+     - +2.8 (FF, flow)
+     - 
+     - not run
+     - 

@@ -4,7 +4,7 @@ Cowes-SER is the zero-copy gather serializer of one transmit engine of an RPC of
 
 ![Routed design](runs/images/08_final.png)
 
-The block comes in two revisions from one frozen layout. Release 1.0 is declared at commit `70726c6`, whose `make signoff` from a clean checkout is run 11. There the base revision gives **SIGNOFF PASS**, and the page-boundary revision `cowes_ser_eco`, made on the routed base by a scripted ECO, gives SIGNOFF OPEN and is not signed off: every check passes but its cell goal, which is listed in `signoff/pending` with its figure and cause. It adds 747 cells against the 400 that the change may add or move, after three layouts of the change. The base's own listed miss is its global route, 36 tracks over the adjusted capacity. Run 12, the same whole run of commit `55589ca`, gives both verdicts again on byte-identical layouts, and adds the revision's insertion delay at TT and its rates on objects that mix inline fields with crossing references. Later commits change documents, run records and the wording of `signoff/pending` only.
+The block comes in two revisions from one frozen layout. Release 1.0 is declared at commit `70726c6`, whose `make signoff` from a clean checkout is run 11. There the base revision gives **SIGNOFF PASS**, and the page-boundary revision `cowes_ser_eco`, made on the routed base by a scripted ECO, gives SIGNOFF OPEN and is not signed off: every check passes but its cell goal, which is listed in `signoff/pending` with its figure and cause. It adds 747 cells against the 400 that the change may add or move, after three versions of the change, and a fourth tried at the ECO stage gave 936 (run 13). The base's own listed miss is its global route, 36 tracks over the adjusted capacity. Run 12, the same whole run of commit `55589ca`, gives both verdicts again on byte-identical layouts, and adds the revision's insertion delay at TT and its rates on objects that mix inline fields with crossing references. Later commits change documents, run records and the wording of `signoff/pending` only, and run 13 is a trial of the ECO stage alone.
 
 The base revision is frozen at commit `5c06de1`: its scripts, settings and inputs stay unchanged, and `make final` rebuilds its routed DEF byte for byte (checked again in runs 11 and 12). The RTL of the base is frozen at commit `783b708`.
 
@@ -45,7 +45,7 @@ Closed: the specification, the reference model, the full-size RTL with all 18 ma
 
 Open:
 
-- The page-boundary revision adds 747 cells against the 400 that the change may add or move (run 11), after layouts with 1,925 (run 09) and 883 (run 10). The change synthesizes to 584 logic cells and 48 flops, and even synthesized for area at a relaxed clock it takes 537 cells, because each of the 115 changed bank write bits needs a gate of its own and the split keeps 48 bits of state. Repair adds 137 buffers, and only 22 cells fit spare gates. No fourth layout was made: cut into parts and synthesized alone (run 12), the 115 changed bits take 126 cells, and the boundary test, the page carry and the two counters take 357 besides the 48 flops, where the goal would leave them under 90.
+- The page-boundary revision adds 747 cells against the 400 that the change may add or move (run 11), after layouts with 1,925 (run 09) and 883 (run 10). The change synthesizes to 584 logic cells and 48 flops, and even synthesized for area at a relaxed clock it takes 537 cells, because each of the 115 changed bank write bits needs a gate of its own and the split keeps 48 bits of state. Repair adds 137 buffers, and only 22 cells fit spare gates. Cut into parts and synthesized alone (run 12), the 115 changed bits take 126 cells, and the boundary test, the page carry and the two counters take 357 besides the 48 flops, where the goal would leave them under 90. A fourth version, which takes the high page carry from the held head without its five flops, saved 64 cells of logic but needed 386 repair buffers and gave 936 (run 13, not kept). Even with all 192 spare gates used, the committed change would add 440 cells before any repair.
 - The global route of the base ends 36 tracks over the adjusted capacity, in the columns of the M5 straps, whose stacks take horizontal tracks. Wider strap pitches left 2 to 26 tracks but raised the static drop above 3% (run 08). Detailed routing ends clean.
 - The hold slack at FF is +0.8 ps at sign-off on the base and +0.9 ps on the revision, under the flow's own final figures.
 - `signoff run --release` ran on the base revision of commit `70726c6` only, and gave SIGNOFF PASS with 30 checks passed, the lock and record checks among them (run 11). It was not run on the revision, whose cell goal is open.
@@ -57,7 +57,7 @@ The block has one level, so flat timing across a hierarchy and a shared IR-drop 
 
 The revision `cowes_ser_eco` splits each gather reference at 4 KB page boundaries (doc/interface.rst, Page-boundary revision). Its RTL and testbench changes are patches in `eco/`, which `make eco-source` applies to a copy. The change is a module of its own, `cowes_page_split`, which the ECO stage places on the routed base by script (`make eco-layout`): its wrapper's ports are put on the base nets that simulate as the matching RTL signals, its new flops join free-running leaves of the core clock within 4 um of one of their flops, and its logic goes into spare gates and free sites by the global placer, with every base cell locked. Macros, pins, the outline, the clock tree and every base cell stay in place.
 
-The change takes 584 logic cells and 48 flops as synthesized, and 22 fit spare gates. Every one of the 115 changed bank write bits needs a gate after the head select, whose buffer tree leaves about 200 ps, and the split's state is 48 flops, so the 400-cell goal is missed and listed in `signoff/pending` (runs/11_page_split_placement.rst, and the change's parts in runs/12_revision_corners_and_rates.rst).
+The change takes 584 logic cells and 48 flops as synthesized, and 22 fit spare gates. Every one of the 115 changed bank write bits needs a gate after the head select, whose buffer tree leaves about 200 ps, and the split's state is 48 flops, so the 400-cell goal is missed and listed in `signoff/pending` (runs/11_page_split_placement.rst, the change's parts in runs/12_revision_corners_and_rates.rst, and a fourth version in runs/13_page_carry_trial.rst).
 
 ## Using the repository
 
