@@ -50,9 +50,9 @@ def main():
         handle.write("# from the ECO stage's report\n\n")
         handle.write("[frozen]\n")
         handle.write('start = "build/cowes_ser/final/cowes_ser.def"\n')
-        handle.write('keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]\n')
+        handle.write('keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]\n')
         handle.write(f"except = [\n  {quoted}\n]\n")
-        reason = "macro placement, pins, outline and the clock tree are frozen; the new flops join existing clock leaves"
+        reason = "macro placement, ports, pins, outline and the clock tree are frozen; the new flops join existing clock leaves"
         if removed:
             reason += ", and the cells listed by name are base gates that the changed logic no longer uses and the stage removed"
         handle.write(f'reason = "{reason}"\n')

@@ -3,7 +3,7 @@
 
 [frozen]
 start = "build/cowes_ser/final/cowes_ser.def"
-keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
   "u_emitter.u_builder.u_page_split.count_q*$_DFF_P_",
   "u_emitter.u_builder.u_page_split.page_carry_q$_DFF_P_",
@@ -11,4 +11,4 @@ except = [
   "u_emitter.u_builder.u_page_split.page_q*$_DFF_P_",
   "u_emitter.u_builder.u_page_split.split_q$_DFFE_PP_"
 ]
-reason = "macro placement, pins, outline and the clock tree are frozen; the new flops join existing clock leaves"
+reason = "macro placement, ports, pins, outline and the clock tree are frozen; the new flops join existing clock leaves"
