@@ -1,10 +1,12 @@
 # Cowes-SER build
 
 DESIGN := cowes_ser
-BUILD := build/$(DESIGN)
+# The base revision, or its speed grade cowes_ser_1100 with settings of its own
+LEVEL ?= cowes_ser
+BUILD := build/$(LEVEL)
 NUM_CORES ?= 8
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
-FUNC_SDC ?= constraints/cowes_ser_func.sdc
+FUNC_SDC ?= constraints/$(LEVEL)_func.sdc
 SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN).v
 
 include tools/flow.mk
@@ -12,11 +14,11 @@ include tools/flow.mk
 # Layout in the stock flow, with this project's settings and hooks
 RESULTS := $(abspath $(BUILD))/results/asap7/$(DESIGN)/base
 REPORTS := $(abspath $(BUILD))/reports/asap7/$(DESIGN)/base
-FLOW_FILES := flow/config.mk flow/pin_order.tsv $(filter-out flow/global_route.tcl flow/picture.tcl flow/views.tcl flow/eco.tcl,$(wildcard flow/*.tcl)) \
+FLOW_FILES := flow/config.mk $(wildcard flow/$(LEVEL).mk) flow/pin_order.tsv $(filter-out flow/global_route.tcl flow/picture.tcl flow/views.tcl flow/eco.tcl,$(wildcard flow/*.tcl)) \
   $(wildcard constraints/*.sdc)
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(BUILD)) \
-  NUM_CORES=$(NUM_CORES) SDC_FILE=$(abspath $(FUNC_SDC)) $(ORFS_TOOLS)
+  NUM_CORES=$(NUM_CORES) SDC_FILE=$(abspath $(FUNC_SDC)) COWES_LEVEL=$(LEVEL) $(ORFS_TOOLS)
 
 .PHONY: synth floorplan place groute picture check-floorplan bench rates early ci clean xcheck tools-present signoff signoff-run signoff-rates
 

@@ -152,3 +152,9 @@ export POST_GLOBAL_ROUTE_TCL = $(COWES_FLOW)/global_route_done.tcl
 export POST_DETAIL_ROUTE_TCL = $(COWES_FLOW)/route_done.tcl
 export POST_FILLCELL_TCL = $(COWES_FLOW)/fill_done.tcl
 export POST_FINAL_REPORT_TCL = $(COWES_FLOW)/final_done.tcl
+
+# A speed grade's own settings, over the base's above
+COWES_LEVEL ?= cowes_ser
+ifneq ($(COWES_LEVEL),cowes_ser)
+include $(COWES_FLOW)/$(COWES_LEVEL).mk
+endif
