@@ -183,6 +183,15 @@ check-final-eco:
 	$(CHECK_INSERTION) $(ECO_INSERTION)
 	$(CHECK_FINAL) $(ECO_FINAL)/$(DESIGN).def
 
+# The ring clock's insertion delay of the revision, measured as the base's
+.PHONY: insertion-ring-eco
+insertion-ring-eco:
+	@test -s $(ECO_FINAL)/$(DESIGN).def || { echo "insertion-ring-eco: no routed revision in $(ECO_FINAL)"; exit 1; }
+	rm -f $(ECO_REPORTS)/insertion_ring.tsv
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/insertion.tcl) RUN_LOG_NAME_STEM=6_insertion_ring \
+	  CORNERS="slow typ fast" COWES_INSERTION_CLOCK=ring_clk COWES_INSERTION_REPORT=$(abspath $(ECO_REPORTS))/insertion_ring.tsv
+	$(CHECK_RING_INSERTION) $(ECO_REPORTS)/insertion_ring.tsv
+
 scan-shift-eco:
 	$(MAKE) --no-print-directory scan-shift SCAN_DIR=$(abspath $(BUILD_ECO))/scan_shift \
 	  SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_CHAINS=$(ECO_REPORTS)/scan_chains.txt

@@ -111,3 +111,36 @@ $(REPORTS)/cowes_ser_final.png: $(FINAL)/$(DESIGN).def flow/stage_picture.tcl
 	rm -f $@
 	$(PICTURE) COWES_PICTURE_DEF=$(abspath $<) COWES_PICTURE_PNG=$@
 	test -s $@
+
+# The ring clock's insertion delay at every corner. The specification caps
+# only the core clock's, so this is measured and reported, not bounded.
+RING_INSERTION = $(REPORTS)/insertion_ring.tsv
+CHECK_RING_INSERTION := python3 scripts/check_insertion.py --config flow/config.mk --corners slow,typ,fast \
+  --kinds register --no-limit --report
+RING_INSERTION_CASE := tests/cases/check_insertion/missing_corner.tsv
+
+.PHONY: insertion-ring
+insertion-ring: $(RESULTS)/6_final.def
+	rm -f $(RING_INSERTION)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/insertion.tcl) RUN_LOG_NAME_STEM=6_insertion_ring \
+	  CORNERS="slow typ fast" COWES_INSERTION_CLOCK=ring_clk COWES_INSERTION_REPORT=$(abspath $(RING_INSERTION))
+	$(CHECK_RING_INSERTION) $(RING_INSERTION)
+	@echo "insertion-ring: the bad case $(RING_INSERTION_CASE) must fail"
+	@$(CHECK_RING_INSERTION) $(RING_INSERTION_CASE); status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "insertion-ring: $(RING_INSERTION_CASE) gave $$status, not 1"; exit 1; fi
+
+# A speed grade keeps the base's die, pins and macro places. The bad case
+# turns one descriptor bank round.
+BASE_FINAL_DEF := build/cowes_ser/final/cowes_ser.def
+SAME_FLOORPLAN := python3 scripts/check_same_floorplan.py --reference $(BASE_FINAL_DEF) --def
+SAME_FLOORPLAN_CASE := tests/cases/check_same_floorplan/moved_macro.sed
+
+.PHONY: check-same-floorplan
+check-same-floorplan: $(FINAL)/$(DESIGN).def
+	@test -s $(BASE_FINAL_DEF) || { echo "check-same-floorplan: no base DEF $(BASE_FINAL_DEF); make final first"; exit 1; }
+	$(SAME_FLOORPLAN) $(FINAL)/$(DESIGN).def
+	@echo "check-same-floorplan: the bad case $(SAME_FLOORPLAN_CASE) must fail"
+	@sed -f $(SAME_FLOORPLAN_CASE) $(FINAL)/$(DESIGN).def > $(BUILD)/moved_macro.def
+	@! cmp -s $(FINAL)/$(DESIGN).def $(BUILD)/moved_macro.def || { echo "check-same-floorplan: the bad case changed nothing"; exit 1; }
+	@$(SAME_FLOORPLAN) $(BUILD)/moved_macro.def; status=$$?; rm -f $(BUILD)/moved_macro.def; \
+	  if [ $$status -ne 1 ]; then echo "check-same-floorplan: the bad case gave $$status, not 1"; exit 1; fi

@@ -9,4 +9,9 @@ foreach scene $::env(CORNERS) {
   read_spef -corner $scene $::env(RESULTS_DIR)/6_final.spef
 }
 
-cowes_write_insertion core_clk $::env(COWES_INSERTION_REPORT)
+# The core clock unless the caller names another
+set clock core_clk
+if {[info exists ::env(COWES_INSERTION_CLOCK)]} {
+  set clock $::env(COWES_INSERTION_CLOCK)
+}
+cowes_write_insertion $clock $::env(COWES_INSERTION_REPORT)

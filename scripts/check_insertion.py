@@ -38,13 +38,18 @@ def main():
     parser.add_argument("--report", required=True, help="arrival at each sink, written by the flow")
     parser.add_argument("--config", required=True, help="flow settings (config.mk)")
     parser.add_argument("--corners", default="slow,fast", help="corners that must all be present")
+    parser.add_argument("--kinds", default=",".join(KINDS), help="kinds of sink that must all be present")
+    parser.add_argument("--no-limit", action="store_true", help="measure only, for a clock without a cap")
     arguments = parser.parse_args()
 
     try:
         settings = read_settings(arguments.config)
-        if "COWES_INSERTION_LIMIT" not in settings:
+        if arguments.no_limit:
+            limit = None
+        elif "COWES_INSERTION_LIMIT" not in settings:
             raise Failure("the flow settings lack COWES_INSERTION_LIMIT")
-        limit = float(settings["COWES_INSERTION_LIMIT"])
+        else:
+            limit = float(settings["COWES_INSERTION_LIMIT"])
         print(f"check_insertion: reading {arguments.report}")
         rows = read_report(arguments.report)
     except (Failure, OSError, ValueError) as error:
@@ -65,14 +70,14 @@ def main():
         if corner not in sinks:
             faults.append(f"no sinks at the {corner} corner")
             continue
-        for kind in KINDS:
+        for kind in arguments.kinds.split(","):
             if not sinks[corner][kind]:
                 faults.append(f"no {kind} sinks at the {corner} corner")
         insertion, pin = worst[corner]
         registers, macros = len(sinks[corner]["register"]), len(sinks[corner]["macro"])
         print(f"check_insertion: {corner}: {registers} registers and {macros} SRAM clock pins, "
               f"largest insertion delay {insertion:.1f} ps at {pin}")
-        if insertion > limit:
+        if limit is not None and insertion > limit:
             faults.append(f"{insertion:.1f} ps at {pin} at the {corner} corner is over {limit:.0f} ps")
     counts = {corner: sum(len(pins) for pins in kinds.values()) for corner, kinds in sinks.items()}
     if len(set(counts.values())) > 1:
@@ -84,7 +89,8 @@ def main():
         print(f"check_insertion: FAILED, {len(faults)} faults")
         return 1
     largest = max(insertion for insertion, pin in worst.values())
-    print(f"check_insertion: ok, largest insertion delay {largest:.1f} ps, limit {limit:.0f} ps")
+    bound = "no limit" if limit is None else f"limit {limit:.0f} ps"
+    print(f"check_insertion: ok, largest insertion delay {largest:.1f} ps, {bound}")
     return 0
 
 
