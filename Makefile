@@ -89,10 +89,12 @@ include eco/eco.mk
 
 # Sign-off checks that need no routed layout. Each run gets its own folder,
 # since a run empties the folder it writes to.
-SIGNOFF_CONFIG := signoff/cowes_ser.toml
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 SIGNOFF_OUT := build/signoff
 SIGNOFF_ACCEPT := PASS OPEN PARTIAL
 PLACED_DEF := $(BUILD)/results/asap7/$(DESIGN)/base/3_place.def
+# The speed grade's own runs and logs end in its tag
+LEVEL_TAG := $(subst cowes_ser,,$(LEVEL))
 BENCH_CHECKS := lock,design,bench
 # Mutants join the bench checks once the bench passes, and coverage once
 # the RTL is frozen.
@@ -122,13 +124,19 @@ rates:
 early: $(RESULTS)/3_place.def
 	@echo "early: constraints and taps of the placed design"
 	test -s $(PLACED_DEF)
-	bash scripts/signoff_step.sh $(SIGNOFF_OUT)/ci_early.log "$(SIGNOFF_ACCEPT)" \
-	  run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/ci_early
+	bash scripts/signoff_step.sh $(SIGNOFF_OUT)/ci_early$(LEVEL_TAG).log "$(SIGNOFF_ACCEPT)" \
+	  run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/ci_early$(LEVEL_TAG)
 
 # Every step runs even after a failure, so that the summary counts all of
 # them. After a failed placement the later steps take the DEF as it stands,
 # to avoid placing again in each of them.
-CI_STEPS := bench rates xcheck place equiv early check-floorplan
+CI_STEPS := bench rates xcheck place equiv early check-floorplan grade-place grade-early grade-check-floorplan
+
+# The speed grade's steps: grade-TARGET makes TARGET for cowes_ser_1100
+GRADE := cowes_ser_1100
+
+grade-%:
+	@$(MAKE) --no-print-directory LEVEL=$(GRADE) $*
 
 ci:
 	@passed=0; failed=0; keep=""; \
@@ -152,8 +160,11 @@ clean:
 # Whole sign-off of the base revision from a clean checkout, with the
 # project's own checks of the targets that the command does not measure.
 # Every step runs even after a failure, and the run is recorded.
-SIGNOFF_STEPS := final check-final check-feed scan-shift xcheck views signoff-run signoff-rates \
-  eco-synth eco-layout eco-netlist eco-frozen check-final-eco scan-shift-eco equiv-eco views-eco signoff-eco-run
+SIGNOFF_STEPS := final check-final check-feed scan-shift insertion-ring xcheck views signoff-run signoff-rates \
+  eco-synth eco-layout eco-netlist eco-frozen check-final-eco scan-shift-eco insertion-ring-eco equiv-eco views-eco \
+  signoff-eco-run \
+  grade-final grade-check-final grade-check-same-floorplan grade-check-feed grade-scan-shift grade-insertion-ring \
+  grade-views grade-signoff-run grade-signoff-rates
 
 signoff:
 	@passed=0; failed=0; \
@@ -168,7 +179,7 @@ signoff:
 	  echo "signoff: $$step $$result in $$(($$(date +%s) - start)) s"; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
-	for log in $(SIGNOFF_OUT)/cowes_ser.log $(SIGNOFF_OUT)/cowes_ser_eco.log; do \
+	for log in $(SIGNOFF_OUT)/cowes_ser.log $(SIGNOFF_OUT)/cowes_ser_eco.log $(SIGNOFF_OUT)/$(GRADE).log; do \
 	  verdict=$$(grep -h "^SIGNOFF " $$log 2>/dev/null | tail -1); \
 	  echo "signoff: $$(basename $$log .log): $${verdict:-no verdict, the run did not take place}"; \
 	done; \
@@ -176,11 +187,11 @@ signoff:
 
 signoff-run: $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).gds
 	@echo "signoff: every check of $(SIGNOFF_CONFIG)"
-	bash scripts/signoff_step.sh $(SIGNOFF_OUT)/cowes_ser.log "PASS OPEN" \
-	  run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT)/cowes_ser
+	bash scripts/signoff_step.sh $(SIGNOFF_OUT)/$(LEVEL).log "PASS OPEN" \
+	  run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT)/$(LEVEL)
 
 signoff-rates:
-	$(MAKE) --no-print-directory rates RATES_REPORT=$(SIGNOFF_OUT)/cowes_ser/report.json
+	$(MAKE) --no-print-directory rates RATES_REPORT=$(SIGNOFF_OUT)/$(LEVEL)/report.json
 
 # Whole sign-off of the page-boundary revision. It runs in the patched copy,
 # whose build folder links to the base's and the revision's builds, with the
