@@ -8,6 +8,17 @@ foreach scene $::env(CORNERS) {
   read_spef -corner $scene $::env(RESULTS_DIR)/6_final.spef
 }
 
+# Take the port budgets from the routed tree, as sign-off does, where the
+# settings ask for it, and read the parasitics again after the SDC's loads
+if {[info exists ::env(COWES_PORT_REFERENCE_REFRESH)]} {
+  set ::clock_tree_built 1
+  source $::env(COWES_SDC)
+  set_propagated_clock [all_clocks]
+  foreach scene $::env(CORNERS) {
+    read_spef -corner $scene $::env(RESULTS_DIR)/6_final.spef
+  }
+}
+
 cowes_stage_summary final
 cowes_builder_slack final
 cowes_hold_profile fast $::env(REPORTS_DIR)/hold_profile_final.txt

@@ -1,5 +1,10 @@
 # Figures of the detailed route
 
+# Repair hold on the routed wires where the settings ask for it
+if {[info exists ::env(COWES_ROUTED_HOLD_MARGIN)]} {
+  source [file join $::env(COWES_ROOT) flow routed_hold.tcl]
+}
+
 # Count the violation markers that the router left
 set channel [open $::env(REPORTS_DIR)/5_route_drc.rpt]
 set markers [regexp -all -line {^\s*violation type:} [read $channel]]
