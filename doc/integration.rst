@@ -45,6 +45,8 @@ The PDK's extraction rules hold one model, and one SPEF serves every corner, as 
 
 Each Liberty model is written in a session that loads only its own corner, because with several corners loaded the fast model took the slow clock-to-output. The models are written from the ``func`` constraints without ``set_driving_cell``, because a driving cell on the clock port is counted into every arc, which adds about 25 ps on this PDK and makes hold at the top read better than it is. The models carry the block's clock tree and no source latency. Time the ``shift`` mode with the netlist, the SPEF and ``cowes_ser_shift.sdc``.
 
+The abstract, the three models and the pin order of the base revision are also committed under ``views/cowes_ser/``, as copies that ``make views-commit`` makes from ``build/cowes_ser/views/``, and sign-off's ``rebuilt`` check fails when they differ from the views just built. ``make check-models`` reads each model back against the routed design. For each corner it times the model alone in sta and the routed DEF with the views' SPEF in openroad, both under the constraints that the models were written from, and compares the setup and hold requirement of every input and the clock-to-output at max and min of every output against the clock port. A model figure may be optimistic by at most 2 ps, the rounding and interpolation of its tables, and pessimistic by at most 2% of its clock period, which costs margin at the top but never a failure. On the base no figure is more than 0.5 ps optimistic, and the input checks are up to 13.9 ps pessimistic at SS (10.0 ps at TT, 7.7 ps at FF), because the layout tool's timer, which wrote the models, and openroad differ by that much on some input paths. The models carry the constraints' 5% derate in their setup and hold arcs but not in their clock-to-output arcs, which take your own derate like the delay arcs of any cell. The resets are not compared, because their 1 ns bound ignores the clock tree and the models turn it into a setup arc against the tree.
+
 For simulation of the netlists, use the SRAM models in ``tb/models/``. The PDK ships no model of ``fakeram7_64x256``, and its models of the other three OR each write into the stored word.
 
 Some figures rest on the SRAM views and are estimates. Each macro has one Liberty view, at typical (``tt_1.0_25.0``, 0.7 V, 25 C), which the flow and sign-off read at SS, TT and FF alike. The constraints derate the macros' delays by 10% to cover this. The macros also have only a LEF abstract, with no GDS and no transistor netlist.

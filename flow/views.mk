@@ -17,6 +17,12 @@ VIEWS_SDCS := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
 VIEWS := $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_LAYOUT) $(VIEWS_SDCS) $(VIEWS_MODELS) \
   $(VIEWS_DIR)/$(DESIGN)_pins.tsv
 
+# The writer's stamp on the first line names the tool and its build. It is
+# dropped from the abstract and the models, which are committed, so that
+# they stay equal across tool builds.
+VIEWS_UNSTAMP_LEF := sed -i '1{/^\#/d}'
+VIEWS_UNSTAMP_LIB := sed -i '1{\|^/\*.*\*/$$|d}'
+
 VIEWS_RUN = $(ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) COWES_VIEWS_DATABASE=$(VIEWS_DATABASE) \
   COWES_VIEWS_DIR=$(abspath $(VIEWS_DIR))
 
@@ -24,7 +30,7 @@ VIEWS_RUN = $(ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) COWES_VIEWS_DATABAS
 ECO_RESULTS ?= $(abspath $(BUILD))/results/asap7/$(DESIGN)/eco
 ECO_VIEWS ?= $(BUILD)/views_eco
 
-.PHONY: views views-eco
+.PHONY: views views-eco views-commit check-models check-models-eco
 
 views: $(VIEWS)
 	@echo "views: $(words $(VIEWS)) views of $(VIEWS_DATABASE) in $(VIEWS_DIR)"
@@ -52,12 +58,19 @@ $(VIEWS_LAYOUT) &: $(VIEWS_DATABASE) flow/views.tcl
 	rm -f $(VIEWS_LAYOUT)
 	$(VIEWS_RUN) RUN_LOG_NAME_STEM=$(VIEWS_NAME)_layout COWES_VIEWS_STEP=layout CORNERS=slow
 	for view in $(VIEWS_LAYOUT); do test -s $$view || { echo "views: $$view was not written"; exit 1; }; done
+	$(VIEWS_UNSTAMP_LEF) $(VIEWS_DIR)/$(DESIGN).lef
 
 # Each mode's constraints, with the port budgets fixed to this layout's
-# reference register
-$(VIEWS_DIR)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(VIEWS_DIR)/$(DESIGN).spef flow/views.tcl
+# reference register. The level's own functional SDC serves a speed grade.
+$(VIEWS_DIR)/$(DESIGN)_func.sdc: $(FUNC_SDC) $(VIEWS_DIR)/$(DESIGN).spef flow/views.tcl
 	rm -f $@
-	$(VIEWS_RUN) RUN_LOG_NAME_STEM=$(VIEWS_NAME)_$* COWES_VIEWS_STEP=mode \
+	$(VIEWS_RUN) RUN_LOG_NAME_STEM=$(VIEWS_NAME)_func COWES_VIEWS_STEP=mode \
+	  COWES_VIEWS_SDC=$(abspath $<) COWES_VIEWS_OUTPUT=$(abspath $@)
+	test -s $@
+
+$(VIEWS_DIR)/$(DESIGN)_shift.sdc: constraints/$(DESIGN)_shift.sdc $(VIEWS_DIR)/$(DESIGN).spef flow/views.tcl
+	rm -f $@
+	$(VIEWS_RUN) RUN_LOG_NAME_STEM=$(VIEWS_NAME)_shift COWES_VIEWS_STEP=mode \
 	  COWES_VIEWS_SDC=$(abspath $<) COWES_VIEWS_OUTPUT=$(abspath $@)
 	test -s $@
 
@@ -78,9 +91,77 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN).spef $(VIEWS_WORK)/$(DESIGN
 	$(VIEWS_RUN) RUN_LOG_NAME_STEM=$(VIEWS_NAME)_$* COWES_VIEWS_STEP=model CORNERS=$(VIEWS_CORNER_$*) \
 	  COWES_VIEWS_SDC=$(VIEWS_WORK)/$(DESIGN)_model.sdc COWES_VIEWS_OUTPUT=$(abspath $@)
 	test -s $@
+	$(VIEWS_UNSTAMP_LIB) $@
 
 $(VIEWS_DIR)/$(DESIGN)_pins.tsv: flow/pin_order.tsv
 	@mkdir -p $(dir $@)
 	rm -f $@
 	cp $< $@
+	test -s $@
+
+# Committed copies of the abstract, the models and the pin order
+VIEWS_COMMITTED ?= views/$(LEVEL)
+VIEWS_COMMIT := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_MODELS) $(VIEWS_DIR)/$(DESIGN)_pins.tsv
+
+views-commit: $(VIEWS_COMMIT)
+	@mkdir -p $(VIEWS_COMMITTED)
+	for view in $(VIEWS_COMMIT); do cp $$view $(VIEWS_COMMITTED)/ || exit 1; done
+	@echo "views-commit: $(words $(VIEWS_COMMIT)) views of $(VIEWS_DIR) copied to $(VIEWS_COMMITTED)"
+
+# Read-back check of the timing models. Each corner of the routed design is
+# timed in a session of its own in openroad, which reads the DEF written
+# with the database, and each model alone in sta. The models must pass, and
+# each bad case, which damages a copy of the SS model, must fail.
+CHECK_MODELS_DIR ?= build/check_models/$(LEVEL)/$(VIEWS_NAME)
+CHECK_MODELS_DEF ?= $(abspath $(VIEWS_RESULTS))/6_final.def
+CHECK_MODELS_SDC = $(VIEWS_WORK)/$(DESIGN)_model.sdc
+CHECK_MODELS_CORNERS := ss tt ff
+CHECK_MODELS_CASES := $(wildcard tests/cases/check_models/*.sed)
+CHECK_MODELS_SCRIPT := $(abspath scripts/check_models.tcl)
+CHECK_MODELS_RUN = COWES_MODELS_SDC=$(CHECK_MODELS_SDC) DESIGN_NAME=$(DESIGN) \
+  sta -no_splash -exit $(CHECK_MODELS_SCRIPT)
+
+check-models: $(foreach corner,$(CHECK_MODELS_CORNERS),$(CHECK_MODELS_DIR)/design_$(corner).tsv $(CHECK_MODELS_DIR)/model_$(corner).tsv)
+	COWES_MODELS_STEP=compare COWES_MODELS_DIR=$(abspath $(CHECK_MODELS_DIR)) \
+	  COWES_MODELS_CORNERS="$(CHECK_MODELS_CORNERS)" $(CHECK_MODELS_RUN)
+	@for case in $(CHECK_MODELS_CASES); do \
+	  echo "check-models: the bad case $$case must fail"; \
+	  folder=$(CHECK_MODELS_DIR)/cases/$$(basename $$case .sed); \
+	  rm -rf $$folder && mkdir -p $$folder; \
+	  sed -f $$case $(VIEWS_DIR)/$(DESIGN)_ss.lib > $$folder/$(DESIGN)_ss.lib; \
+	  if cmp -s $(VIEWS_DIR)/$(DESIGN)_ss.lib $$folder/$(DESIGN)_ss.lib; then echo "check-models: $$case changed nothing"; exit 1; fi; \
+	  cp $(CHECK_MODELS_DIR)/design_ss.tsv $$folder/; \
+	  COWES_MODELS_STEP=model COWES_MODELS_DIR=$(abspath $$folder) COWES_MODELS_CORNER=ss \
+	    COWES_MODELS_LIBRARY=$(abspath $$folder)/$(DESIGN)_ss.lib $(CHECK_MODELS_RUN) > $$folder/model.log 2>&1 || \
+	    { cat $$folder/model.log; echo "check-models: $$case left no readable model"; exit 1; }; \
+	  COWES_MODELS_STEP=compare COWES_MODELS_DIR=$(abspath $$folder) COWES_MODELS_CORNERS=ss \
+	    $(CHECK_MODELS_RUN) > $$folder/compare.log 2>&1; status=$$?; \
+	  grep "FAIL" $$folder/compare.log; \
+	  if [ $$status -ne 1 ]; then echo "check-models: $$case gave $$status, not 1"; exit 1; fi; \
+	done
+	@echo "check-models: every bad case was rejected"
+
+check-models-eco:
+	$(MAKE) --no-print-directory check-models VIEWS_RESULTS=$(ECO_RESULTS) VIEWS_DIR=$(ECO_VIEWS) VIEWS_NAME=views_eco
+
+# Naming the DEF as a prerequisite would have make route the design again,
+# so only its presence is checked. As in the other ORFS runs, each table is
+# removed first and must be written again.
+$(CHECK_MODELS_DIR)/design_%.tsv: $(VIEWS_DATABASE) $(VIEWS_DIR)/$(DESIGN).spef $(CHECK_MODELS_SDC) scripts/check_models.tcl
+	@test -n "$(VIEWS_CORNER_$*)" || { echo "check-models: no corner $*"; exit 1; }
+	@test -s $(CHECK_MODELS_DEF) || { echo "check-models: $(CHECK_MODELS_DEF) is missing or empty"; exit 1; }
+	@mkdir -p $(dir $@)
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=$(CHECK_MODELS_SCRIPT) RUN_LOG_NAME_STEM=check_models_$* \
+	  OPENROAD_EXE=$(shell command -v openroad) WORK_HOME=$(abspath $(CHECK_MODELS_DIR))/flow \
+	  CORNERS=$(VIEWS_CORNER_$*) COWES_MODELS_STEP=design COWES_MODELS_CORNER=$* \
+	  COWES_MODELS_DIR=$(abspath $(CHECK_MODELS_DIR)) COWES_MODELS_SDC=$(CHECK_MODELS_SDC) \
+	  COWES_MODELS_DEF=$(CHECK_MODELS_DEF) COWES_MODELS_SPEF=$(abspath $(VIEWS_DIR))/$(DESIGN).spef
+	test -s $@
+
+$(CHECK_MODELS_DIR)/model_%.tsv: $(VIEWS_DIR)/$(DESIGN)_%.lib $(CHECK_MODELS_SDC) scripts/check_models.tcl
+	@mkdir -p $(dir $@)
+	rm -f $@
+	COWES_MODELS_STEP=model COWES_MODELS_DIR=$(abspath $(CHECK_MODELS_DIR)) COWES_MODELS_CORNER=$* \
+	  COWES_MODELS_LIBRARY=$(abspath $<) $(CHECK_MODELS_RUN)
 	test -s $@
