@@ -160,11 +160,11 @@ clean:
 # Whole sign-off of the base revision from a clean checkout, with the
 # project's own checks of the targets that the command does not measure.
 # Every step runs even after a failure, and the run is recorded.
-SIGNOFF_STEPS := final check-final check-feed scan-shift insertion-ring xcheck views signoff-run signoff-rates \
+SIGNOFF_STEPS := final check-final check-feed scan-shift insertion-ring xcheck views check-models signoff-run signoff-rates \
   eco-synth eco-layout eco-netlist eco-frozen check-final-eco scan-shift-eco insertion-ring-eco equiv-eco views-eco \
-  signoff-eco-run \
+  check-models-eco signoff-eco-run \
   grade-final grade-check-final grade-check-same-floorplan grade-check-feed grade-scan-shift grade-insertion-ring \
-  grade-views grade-signoff-run grade-signoff-rates
+  grade-views grade-check-models grade-signoff-run grade-signoff-rates
 
 signoff:
 	@passed=0; failed=0; \
