@@ -8,6 +8,10 @@ synth = "build/cowes_ser_1100/synth/cowes_ser.v"
 def = "build/cowes_ser_1100/final/cowes_ser.def"
 gds = "build/cowes_ser_1100/final/cowes_ser.gds"
 
+# The workload's activity at the grade's clock
+[power]
+workload = "test=workload +period_ns=0.909"
+
 # Modes
 [[mode]]
 name = "func"
@@ -114,3 +118,24 @@ reason = "each domain's reset and the crossing FIFO's Gray pointers enter the ot
 scheme = "qualified"
 from = ["u_ring.u_fifo.g_entry[*].entry_q"]
 reason = "FIFO entries are written in the ring domain and read by the core only once the synchronized write pointer shows them, through a mux selected by the core's read pointer"
+
+# Committed views, rebuilt by make views and copied by make views-commit
+[[rebuilt]]
+committed = "views/cowes_ser_1100/cowes_ser.lef"
+built = "build/cowes_ser_1100/views/cowes_ser.lef"
+
+[[rebuilt]]
+committed = "views/cowes_ser_1100/cowes_ser_ss.lib"
+built = "build/cowes_ser_1100/views/cowes_ser_ss.lib"
+
+[[rebuilt]]
+committed = "views/cowes_ser_1100/cowes_ser_tt.lib"
+built = "build/cowes_ser_1100/views/cowes_ser_tt.lib"
+
+[[rebuilt]]
+committed = "views/cowes_ser_1100/cowes_ser_ff.lib"
+built = "build/cowes_ser_1100/views/cowes_ser_ff.lib"
+
+[[rebuilt]]
+committed = "views/cowes_ser_1100/cowes_ser_pins.tsv"
+built = "build/cowes_ser_1100/views/cowes_ser_pins.tsv"
