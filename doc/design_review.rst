@@ -238,3 +238,58 @@ The plan of the page-boundary revision was reviewed in the same way, by a reader
      - serious
      - The split reads the head's offset and length from the entries' registers through its own select, so every field of the bank write passes one gate after the base's data. The position of the lowest zero in page bits 51:21 is registered, and the carry flips the high bits by a decode of registers. Open on the count: 747 cells added against 400 after three layouts (run 11). A version that flips the high bits by an AND of the held head's page bits saved 64 cells of logic and flops and needed 249 more repair buffers (run 13).
      - runs 10 and 11, ECO stage report and sign-off
+
+1.1 GHz speed grade
+-------------------
+
+The plan of the speed grade ``cowes_ser_1100`` was reviewed in the same way, by a reader who had only the statement of work, the grade's limits and the grade's section of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 14
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The repair after routing asks for 10 ps without saying whether the 8 ps of hold uncertainty is inside it. Inside, the worst ends keep 2 ps and sign-off, 3.2 ps lower, sees -1.2 ps. On top, every end that the earlier repairs left between 0 and 10 ps needs cells after detailed routing, in a design whose global route already overflows by 86 tracks, each buffer splits a routed net, and setup is not timed again.
+     - serious
+     - The plan states that the margin is slack on top of the uncertainty. The repair after routing takes only the ends left under 10 ps on the routed wires: 737 ends at FF in run 15 (65 input ports, 672 shift paths), for 773 cells. The nets on the new cells' pins, the split nets among them, 1,546 in all, are routed again, with no router violation. Setup is timed after the repair by the flow (+17.7 ps at SS) and by sign-off (+21.1 ps).
+     - run 15, sign-off
+   * - G2
+     - The causes given for the base's hold loss do not add up: 2.9 ps lost to the reference register and 1.5 ps given back by the extraction leave 1.4 ps, not 1.9. Sourcing the SDC again removes the first cause, so the 3.2 ps by which sign-off reads less than such a session is not explained. Sign-off picks a reference register for each corner, the flow one for both.
+     - minor
+     - The third term, 0.5 ps, is the choice between registers that lie within 0.05 ps of the mean. The extraction moves the capture clock as well as the data, so its effect ranges from -3.2 to +1.4 ps over the 50 worst ends. The single pick for both corners moves the reference by 0.1 to 0.3 ps. The plan gives all three, and the grade's sign-off reads +6.4 ps at FF where the flow reads +10.1 ps.
+     - runs 14 and 15
+   * - G3
+     - The base keeps +0.8 ps of hold at FF at sign-off. If the chip's flat timing reads hold 4 to 6 ps worse inside a block, the base misses by 3 to 5 ps there, and its layout is frozen.
+     - serious
+     - The base's layout stays frozen with release 1.0. The integration notes give its hold at FF and ask for flat timing of the chip, and the README lists the thin margin. The grade keeps +6.4 ps at sign-off.
+     - Integration, README
+   * - G4
+     - The port budget table leaves out the 5% late derate. On the data path alone it takes the inside share to 456, 409 and 313 ps for ``m_axi_*``, ``s_axi_*`` and ``desc_*``, and ``req_*``, and the unshared part of the clock path takes more.
+     - minor
+     - The table gives the share with the data path derated, and the text says that a path into a clock gate's enable keeps less.
+     - sign-off, port paths (run 15)
+   * - G5
+     - The static drop is said to stay under 3% from a 10% rise of current alone. Cell growth and the SLVT cells' leakage are left out, and 2.48% times 1.10 times 1.024 already gives 2.79%.
+     - serious
+     - The drop is measured by sign-off at the grade's own workload power, with the bench run at 909 ps.
+     - sign-off, ir (run 15)
+   * - G6
+     - The useful-skew argument uses the base's insertion delay, 339.1 ps, although the grade's is 316.5 ps, and the drop of 22.6 ps under the same tree settings is not explained. The router and DMA engine are balanced to the block's insertion delay, so a grade that is 22.6 ps earlier shifts every port path at the chip by that much.
+     - minor
+     - The grade's tree is built on its own placement: 1,740 buffers with 1,470 leaves against 1,709 with 1,427, and a latency of 299.6 to 326.9 ps at the tree stage against 317.5 to 346.9 ps. The plan uses the grade's figure, and the integration notes give the grade's own mean arrivals for the neighbours' balance.
+     - run 14, Integration
+   * - G7
+     - The plan puts the grade's extra hold ends down to faster cells, but the counts are taken after the setup repair, with the same scan flops, and register ends fell from 27 to 11.
+     - minor
+     - The plan gives the counts only, and puts the difference down to the grade's own placement and tree.
+     - run 14
+   * - G8
+     - Run 14 is cited for the base's timing again, the grade's layout and the hold sessions. The RTL fallback for the clock gate enables does not say what it costs in latency and in equivalence with the frozen RTL.
+     - minor
+     - Run 14's record keeps the three apart. The plan states that the fallback takes the first descriptor to 13 cycles, needs a skid entry on the descriptor stream and makes the grade's RTL its own, proven against that RTL.
+     - run 14

@@ -100,7 +100,7 @@ The ``core_clk`` tree is fed from the west edge at mid-height and reaches 26,826
 
 Sign-off reports a clock latency of 313.1 ps at SS, a skew of 47.4 ps and a clock pin slew of 26.8 ps (run 08). The mean arrival at the registers is 313.1 ps at SS, 244.0 ps at TT and 206.5 ps at FF for ``core_clk``, and 141.9, 108.2 and 89.5 ps for ``ring_clk`` (run 08). The view SDCs name a register clocked at that mean as the reference of every port budget, and the Liberty models include the tree in their arcs, so you can check the balance at each corner with either.
 
-The insertion delay of ``ring_clk`` is not measured. Its ports have budgets of 5 ns.
+The ``ring_clk`` tree reaches 740 registers. Its largest insertion delay is 145.6 ps at SS, 111.2 ps at TT and 92.2 ps at FF on the base and on the page-boundary revision (run 14, ``make insertion-ring`` and ``make insertion-ring-eco``). The specification sets no cap on it. Its ports have budgets of 5 ns against the tree's mean arrival, so balance the ring's neighbours to these figures as you do for the core clock.
 
 Either reset may assert at any time, and each must stay low for at least 100 ns, alone or together with the other. Both clocks must run while a reset is low, because each reset is synchronized into both domains and the logic resets synchronously. The 100 ns covers the two synchronizers of the other domain (20 ns at 100 MHz), the port closing and the reset pipeline.
 
@@ -356,9 +356,7 @@ What was not checked
    * - Flat timing
      - Not run. The block has been timed alone.
    * - Views
-     - Sign-off does not compare the Liberty models with the layout. Runs 11 and 12 wrote both revisions' views in ``make signoff``, and no check reads them back.
-   * - ``ring_clk`` insertion delay
-     - Not measured
+     - Sign-off compares the committed views of the base and of the grade with the views just built, and ``make check-models`` reads each model back against the routed design. The page-boundary revision's views are written and read back in ``make signoff`` but not committed, because the revision is not released.
    * - Scan
      - Shift is simulated through every chain of the routed netlist. Capture, test patterns and fault coverage are not. Neither SDC times ``scan_en`` itself, because each holds it constant.
    * - Power and drop

@@ -327,3 +327,169 @@ The state is 48 flops on the core clock: the split flag (reset with the core), t
 
 Synthesized alone for area, the module and these gates take 530 cells (48 flops). With the port delays of the routed base, synthesis maps the adds for speed and the change takes 637 cells. Either is more than the 400 cells that the change may add or move, and the spare gates take only some 20 to 36 of them, because most of the change's cells are neither of the spare functions nor near a spare. The stage places the new logic with the global placer around the new flops, with the base locked, and takes a spare only within 10 um of a new cell's place, because spares farther off left long wires that cost more repair buffers than they saved. The target is therefore missed, and Run 11 gives the figures.
 
+
+1.1 GHz speed grade
+-------------------
+
+The speed grade ``cowes_ser_1100`` is the base revision run with ``core_clk`` at 909 ps, the controller clock of the chip's DDR5-8800 part. It keeps the base's frozen RTL (commit ``783b708``), macros, die, core, pins, pin order, power grid and clock tree structure, and every other target of the base. The port budgets stay in picoseconds, because the neighbours' delays and the wires to them do not shrink with the clock, so each port path loses the full 91 ps of the shorter period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Outside delay
+     - Left inside, of 879 ps
+     - With the 5% late derate on the data path
+   * - ``m_axi_*``
+     - 400 ps
+     - 479 ps
+     - 456 ps
+   * - ``s_axi_*``, ``desc_*``
+     - 450 ps
+     - 429 ps
+     - 409 ps
+   * - ``req_*``
+     - 550 ps
+     - 329 ps
+     - 313 ps
+   * - ``ring_*`` (``ring_clk``, unchanged)
+     - 5 ns
+     - 4.97 ns
+     - 4.73 ns
+
+The derates also take up to 5% of the clock path that the launching or capturing register does not share with the reference register, and a clock gate's clock pin arrives ahead of the registers that it feeds, so a path into a gate's enable keeps less than the last column.
+
+The grade is built by the same scripts as the base with ``make LEVEL=cowes_ser_1100``. Its settings (``flow/cowes_ser_1100.mk``) name its own functional SDC and fix the die and core to the base's, because a floorplan sized from the grade's own netlist would move the macros, the pins and the grid. ``make check-same-floorplan`` holds the grade's final DEF to the base's die, pin shapes and macro places.
+
+What the faster clock takes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every ``core_clk`` endpoint that keeps less than 91 ps in the base's sign-off at SS in ``func`` misses at 909 ps unless its path gets faster. Run 14 times the layout of release 1.0 again and sorts those endpoints by the unit that holds the endpoint.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Endpoints under 91 ps
+     - Worst slack at 1,000 ps
+     - Worst path
+   * - Aligner
+     - 137
+     - +52.1 ps
+     - intake count to the chunk bytes (prefix sum and byte shift)
+   * - Fetch unit and its read port
+     - 33
+     - +46.7 ps
+     - an object's root register to the read port's address beat
+   * - Staging buffer
+     - 32
+     - +78.9 ps
+     - burst beat register to the write data of a staging macro
+   * - Sizer
+     - 20
+     - +67.6 ps
+     - the fetch unit's word select to the sizer's value register
+   * - Length stack
+     - 8
+     - +71.0 ps
+     - pop-and-add of the top length, a single-cycle loop
+   * - Schema table
+     - 8
+     - +76.1 ps
+     - read data of the low schema macro to the address of the high one
+   * - Request intake
+     - 3
+     - +72.2 ps
+     - ``req_valid`` to a request slot's clock gate enable
+   * - Emitter's own registers
+     - 1
+     - +90.1 ps
+     - the output stage's last flags to a bank's count
+
+In all, 242 endpoints keep under 91 ps, 970 under 120 ps and 6,124 under 200 ps. The largest miss at 909 ps would be about 44 ps, under 5% of the period, so each class is closed in the implementation first, and the RTL changes only where a routed layout shows a path that the following cannot close.
+
+Synthesis at 909 ps
+   Synthesis reads the grade's SDC, so it maps the cones that miss for speed. The netlist grows from 89,712 to 91,399 cells (1.9%) and its cell area by 0.5%. Registers, their names and the scan flops are unchanged.
+
+Threshold voltage
+   Repair after the tree and after global routing swaps cells on failing paths from RVT and LVT to SLVT. At SS an SLVT inverter is about 16% faster than its LVT twin and a third faster than its RVT twin, and it leaks about six times as much as LVT (``INVx2``, PDK Liberty). The SLVT share rose from 5.5% of the cells in the base to 9.5% in run 14, well inside the 35% allowed, so no class needs a Vt budget of its own. The leakage shows in the power at SS and, through the power, in the static drop.
+
+Sizing and buffering
+   Repair sizes the drivers on failing paths and buffers long nets, such as the staging macros' write data. It rebuilds no function, so the cell count grows only by buffers and sized cells.
+
+Placement
+   The aligner stays between the lanes and the staging buffer, as in the base, with the base's density and keep-outs. A placement of its own would be tried only if its paths missed after repair, which they do not in run 14 (+65.9 ps).
+
+Useful skew
+   None is used, because setup closes without it. The grade's tree is built afresh on its own placement by the base's settings, and came out shorter (316.5 ps at SS in run 14, against 339.1 ps in the base), so about 33 ps lie below the 350 ps cap. The port budgets count from the mean arrival at the registers, so a later leaf would take time from a port path and an earlier one from the hold of the shift paths, and the worst paths in run 14 are port paths into clock gates, which skew cannot help.
+
+Port paths into clock gates
+   ``req_valid`` and ``desc_ready`` each enable a clock gate in the request intake and the output stage. The gate's clock pin sits above the registers that it feeds, so the enable must settle ahead of the mean arrival that the budget counts from. These paths keep the least slack of any class in the grade: in run 14 the gate enables behind ``desc_ready`` and ``req_valid`` keep +20.3 and +22.3 ps at SS, out of at most 409 and 313 ps. Repair sizes the port buffer and the enable logic. An RTL fallback would enable the gates from a register of the port instead. Behind ``req_valid`` that adds a cycle to the request path, which takes the first descriptor from the 12 cycles of the bench to 13, the bound itself, and behind ``desc_ready`` it lets a descriptor leave a cycle after the DMA engine stops taking them, which the stream's handshake forbids unless the output stage gets a skid entry. Either change would make the grade's RTL its own, proven by the equivalence check against that RTL. Neither is taken while the slack is positive.
+
+Run 14 closes every class without an RTL change: the worst internal path keeps +53.8 ps at SS (the length stack), and the worst of all +20.3 ps (a port path). No RTL change was needed, so the grade is proven equal to the frozen RTL by the same equivalence checks as the base.
+
+Costs
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base (1,000 ps)
+     - Grade, run 14
+     - Grade, run 15
+   * - Synthesized cells
+     - 89,712
+     - 91,399
+     - 91,399
+   * - Cells after layout, without fill and taps
+     - 109,678
+     - 112,284
+     - 112,749
+   * - SLVT share
+     - 5.5%
+     - 9.5%
+     - 9.8%
+   * - Hold cells
+     - 5,368
+     - 5,949
+     - 6,388
+   * - Core clock insertion delay at SS
+     - 339.1 ps
+     - 316.5 ps
+     - 318.0 ps
+   * - Global route overflow
+     - 36 tracks
+     - 86 tracks
+     - 86 tracks
+   * - Hold at FF, sign-off
+     - +0.8 ps
+     - +2.9 ps
+     - +6.4 ps
+
+Dynamic power grows with the clock by 10%, the layout holds 2.8% more cells, and the extra SLVT cells add leakage. The base's static drop was 2.47% on VDD and 1.74% on VSS (run 12), so these alone would take VDD to about 2.8%, too close to the 3% limit to take on trust. The drop is therefore measured by sign-off at the grade's own workload power, with the bench run at 909 ps, fed at the base's points (run 15).
+
+Hold
+~~~~
+
+Hold slack here is what is left after the 8 ps of hold uncertainty, and a repair margin of 8 ps asks for 8 ps of slack on top of it. Before repair after the tree, run 14 had 1,170 input port ends, 2,837 shift ends and 11 register ends under that margin at FF, against 1,161, 2,532 and 27 in the base. The scan flops and their thresholds are the same in both, so the difference comes from the grade's own placement and tree.
+
+Hold margin
+~~~~~~~~~~~
+
+On the base, sign-off reads +0.8 ps of hold at FF where the flow's final report reads +2.7 ps. Timed again one factor at a time on the routed base (run 14), the difference has two causes:
+
+- The port budgets count from a reference register whose clock arrives at the mean of the tree. The flow picks it once, after the tree, on placement parasitics, and keeps it. By the last hold repair after global routing that register arrives 9.6 ps after the mean at FF, and 3.3 ps after it on the routed wires. Sign-off sources the SDC afresh on its own extraction, one corner at a time, and picks a register at the mean. Every input port path then loses about 3 ps of hold (2.9 ps on the worst end).
+- Sign-off's extraction gives the long wires 0.3 to 2.2 ps more delay and the clock's mean arrival at FF 3.0 ps more than the flow's, with the same rules. This gives the worst end back about 1.5 ps.
+- Registers within 0.05 ps of the mean differ by up to 0.5 ps in their early arrival, and the flow's session and sign-off's pick different ones. This takes another 0.5 ps from the worst end.
+
+Derates, uncertainty and the library hold times are the same on both sides. The net loss is 1.9 ps on the worst end. Because the extraction moves both the data and the capture clock, its effect differs from end to end: on the base's 50 worst ends at FF, sign-off read between 3.2 ps less and 1.4 ps more than a flow session that picks the reference afresh on its own extraction. The flow picks one reference with both corners loaded where sign-off picks one for each corner, which moved the pick by another 0.1 to 0.3 ps.
+
+The grade therefore repairs hold against what sign-off sees:
+
+1. Before the hold repair after global routing, and again in the final report, the SDC is sourced afresh with the built tree, so that the reference register is at the mean of the tree as it stands.
+2. After detailed routing the routed wires are extracted, the SDC is sourced afresh on them, and hold is repaired once more to a margin of 10 ps at both corners, with every routed cell locked. Only the new cells are placed, and only the nets on their pins are routed again, the nets that they split among them, before fill. The 10 ps cover the 3.2 ps by which sign-off read less than such a session on the 50 worst ends of the base, and leave at least 6 ps at sign-off for the chip's flat timing, which can read hold a few ps worse than the block alone (Integration, Ports and timing).
+
+The repair after routing takes only the ends that the earlier repairs left under 10 ps on the routed wires. Setup is timed again after it, by the flow and by sign-off, and the router's violations are counted as after any route.
+
+Both steps are settings of the grade and leave the base's layout unchanged. The grade's hold slack at sign-off at SS and FF in both modes, the misses by class before each repair and the cells that each class took are given in the run records.
