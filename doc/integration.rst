@@ -339,6 +339,60 @@ The bench measures the revision's rates on the base's workloads, where no refere
 
 The clock tree, the ports and their budgets are the base's, so you time the revision as the base. Its builder keeps 123.8 ps of setup slack on the reference stage and 88.6 ps on the write select at SS in the flow's routed report (run 11), against 454.9 ps and 207.5 ps on the base, and the block's worst setup and hold are given in the README. The new flops' clock pins see at most 33.5 ps of slew at the slow corner, within the base's 36.3 ps, and the insertion delay is the base's, 339.1 ps at SS, 265.4 ps at TT and 227.4 ps at FF (run 12).
 
+1.1 GHz speed grade
+-------------------
+
+``cowes_ser_1100`` is the base revision closed with ``core_clk`` at 909 ps, for the chip's DDR5-8800 part, whose memory controller and with it this block's core clock run at 1.1 GHz. Its RTL, function, ports, pin order, die, macro places, power grid and feed points are the base's, so it drops into the same place in the floorplan. It is built with ``make LEVEL=cowes_ser_1100`` (or ``make grade-TARGET``) into ``build/cowes_ser_1100/``, and its views are written there by ``make grade-views``, with the same file and cell names. The abstract, the three models and the pin order are committed under ``views/cowes_ser_1100/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - 1.1 GHz grade (run 15)
+   * - ``core_clk`` period
+     - 1,000 ps
+     - 909 ps
+   * - Port budgets outside the block
+     - 400, 450 and 550 ps, ring 5 ns
+     - The same, so each port path inside the block has 91 ps less
+   * - Setup slack at SS, worst
+     - +46.7 ps
+     - +21.1 ps, ``desc_ready`` into the output stage's clock gate
+   * - Hold slack at FF, both modes
+     - +0.8 ps
+     - +6.4 ps
+   * - Hold slack at SS
+     - +9.0 ps
+     - +19.8 ps
+   * - Mean arrival of ``core_clk`` at the registers, SS
+     - 313.1 ps
+     - 290.8 ps
+   * - Largest insertion delay of ``core_clk``, SS, TT and FF
+     - 339.1, 265.4 and 227.4 ps
+     - 318.0, 249.7 and 213.4 ps
+   * - Largest insertion delay of ``ring_clk``, SS, TT and FF
+     - 145.6, 111.2 and 92.2 ps
+     - 153.1, 117.2 and 99.0 ps
+   * - Clock skew, port skew
+     - 47.4 ps, 28.0 ps
+     - 49.2 ps, 32.0 ps
+   * - SLVT share
+     - 5.5%
+     - 9.8%
+   * - Power on the sustained workload at its own clock
+     - 110.1 mW
+     - 119.7 mW, 2.6 mW of it leakage at TT
+   * - Static drop on VDD and VSS at the same feed points
+     - 2.47% and 1.74%
+     - 2.65% (18.6 mV) and 1.87% (13.1 mV)
+
+Both power and drop are estimates, as for the base. The grade's tree is built on its own placement, and reaches the registers about 22 ps earlier than the base's. Balance the fabric router port and the DMA engine to the grade's own arrival when you use it, because the port budgets count from it.
+
+The grade's hold is repaired once more on its extracted routed wires, with the port budgets taken from a register at the routed tree's mean, as sign-off takes them. It therefore keeps +6.4 ps at FF at sign-off, where the base keeps +0.8 ps, and so meets the 6 ps that Ports and timing asks you to leave for flat timing at the top. The base's margin is thinner than that, and its layout is frozen with release 1.0, so time the base flat in the chip before tape-out.
+
+The grade's timing models are read back against its routed design by ``make grade-check-models``. No figure of the models is more than 0.61 ps optimistic at SS (0.26 ps at TT, 0.23 ps at FF).
+
 What was not checked
 --------------------
 

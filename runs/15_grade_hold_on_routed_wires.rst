@@ -96,6 +96,15 @@ The sign-off command's whole run on this layout, without ``--record``:
      - 86 tracks
      - 86 tracks
 
+That whole run passed 27 checks and failed three. Its power check failed because the workload ran the core clock at 1 ns where ``func`` signs off at 909 ps, and the drop check could not run without that power:
+
+::
+
+   fail period/core_clk: the workload test=workload runs core_clk at 1 ns, and the mode func signs it off at 0.909 ns
+   error run: runs/signoff.csv has no row for cowes_ser_1100: run once with --record, and commit it
+
+The grade's configuration now runs the workload at 909 ps (``power.workload``), and the power and drop checks then passed alone: 119.7 mW, of which 2.6 mW is leakage at TT, and a static drop of 2.65% on VDD (18.6 mV) and 1.87% on VSS (13.1 mV), against 110.1 mW and 2.47% and 1.74% on the base. The record check needs the first ``--record`` run, which the whole ``make signoff`` makes (run 16).
+
 Sign-off's worst hold end at FF is now a shift path (``u_emitter.u_staging.skid_valid_q/SI``, +6.4 ps), and only 3 ends keep under 8 ps. Sign-off's worst lies 3.7 ps under the flow's, a little more than the 3.2 ps seen on the base's 50 worst, so the 6 ps kept for the chip's flat timing is met with 0.4 ps to spare.
 
 The global route's overflow lies where run 14's does.

@@ -132,3 +132,21 @@ Each row is one run of the flow. Slacks are at the slow corner with 5% OCV and 3
      - 
      - not run
      - 
+   * - 14
+     - ``4290aa2``
+     - 1.1 GHz grade, first layout, and the base timed again (timing checks only)
+     - +20.3 (grade at 909 ps), +46.7 (base)
+     - 0
+     - +2.9 (FF, grade), +0.8 (FF, base)
+     - 86 (grade)
+     - not run
+     - 
+   * - 15
+     - ``6d074d1``
+     - 1.1 GHz grade with hold repaired on the routed wires, sign-off without ``--record``
+     - +21.1
+     - 0
+     - +6.4 (FF)
+     - 86
+     - 0
+     - 18,902
