@@ -467,7 +467,7 @@ Costs
      - +2.9 ps
      - +6.4 ps
 
-Dynamic power grows with the clock by 10%, the layout holds 2.8% more cells, and the extra SLVT cells add leakage. The base's static drop was 2.47% on VDD and 1.74% on VSS (run 12), so these alone would take VDD to about 2.8%, too close to the 3% limit to take on trust. The drop is therefore measured by sign-off at the grade's own workload power, with the bench run at 909 ps, fed at the base's points (run 15).
+Dynamic power grows with the clock by 10%, the layout holds 2.8% more cells, and the extra SLVT cells add leakage. The base's static drop was 2.47% on VDD and 1.74% on VSS (run 12), so these alone would take VDD to about 2.8%, too close to the 3% limit to take on trust. The drop is therefore measured by sign-off at the grade's own workload power, with the bench run at 909 ps, fed at the base's points. In run 15 it is 2.65% on VDD and 1.87% on VSS at 119.7 mW, against 110.1 mW on the base.
 
 Hold
 ~~~~
@@ -477,7 +477,7 @@ Hold slack here is what is left after the 8 ps of hold uncertainty, and a repair
 Hold margin
 ~~~~~~~~~~~
 
-On the base, sign-off reads +0.8 ps of hold at FF where the flow's final report reads +2.7 ps. Timed again one factor at a time on the routed base (run 14), the difference has two causes:
+On the base, sign-off reads +0.8 ps of hold at FF where the flow's final report reads +2.7 ps. Timed again one factor at a time on the routed base (run 14), the difference has three causes:
 
 - The port budgets count from a reference register whose clock arrives at the mean of the tree. The flow picks it once, after the tree, on placement parasitics, and keeps it. By the last hold repair after global routing that register arrives 9.6 ps after the mean at FF, and 3.3 ps after it on the routed wires. Sign-off sources the SDC afresh on its own extraction, one corner at a time, and picks a register at the mean. Every input port path then loses about 3 ps of hold (2.9 ps on the worst end).
 - Sign-off's extraction gives the long wires 0.3 to 2.2 ps more delay and the clock's mean arrival at FF 3.0 ps more than the flow's, with the same rules. This gives the worst end back about 1.5 ps.
@@ -492,4 +492,4 @@ The grade therefore repairs hold against what sign-off sees:
 
 The repair after routing takes only the ends that the earlier repairs left under 10 ps on the routed wires. Setup is timed again after it, by the flow and by sign-off, and the router's violations are counted as after any route.
 
-Both steps are settings of the grade and leave the base's layout unchanged. The grade's hold slack at sign-off at SS and FF in both modes, the misses by class before each repair and the cells that each class took are given in the run records.
+Both steps are settings of the grade and leave the base's layout unchanged. In run 15 the repair after routing took 737 ends under 10 ps at FF (65 input ports, 672 shift paths) with 773 cells, and sign-off reads +6.4 ps at FF and +19.8 ps at SS in both modes, with setup at +21.1 ps. The misses by class before each repair and the cells that each class took are given in runs 14 and 15.
