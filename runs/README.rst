@@ -150,3 +150,12 @@ Each row is one run of the flow. Slacks are at the slow corner with 5% OCV and 3
      - 86
      - 0
      - 18,902
+   * - 16
+     - ``5d9b326``
+     - whole ``make signoff`` of three levels (base PASS, revision OPEN, grade PASS)
+     - +46.7 (base), +46.0 (revision), +21.1 (grade)
+     - 0
+     - +0.8, +0.9, +6.4 (FF)
+     - 36, base's routes, 86
+     - 0
+     - 18,677, 18,761, 18,902
