@@ -1,12 +1,18 @@
 # Cowes-SER build
 
 DESIGN := cowes_ser
-# The base revision, or its speed grade cowes_ser_1100 with settings of its own
+# The base revision, its speed grade cowes_ser_1100 or its compact
+# derivative cowes_ser_u60, each level with settings of its own
 LEVEL ?= cowes_ser
 BUILD := build/$(LEVEL)
 NUM_CORES ?= 8
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
-FUNC_SDC ?= constraints/$(LEVEL)_func.sdc
+# A level without functional constraints of its own takes the base's
+FUNC_SDC ?= $(firstword $(wildcard constraints/$(LEVEL)_func.sdc) constraints/$(DESIGN)_func.sdc)
+# Flow settings, a level's own file over the base's, and its pin order
+FLOW_CONFIG := flow/config.mk $(wildcard flow/$(LEVEL).mk)
+CONFIG_ARGS := $(addprefix --config ,$(FLOW_CONFIG))
+PIN_ORDER := $(firstword $(wildcard flow/pin_order_$(subst cowes_ser_,,$(LEVEL)).tsv) flow/pin_order.tsv)
 SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN).v
 
 include tools/flow.mk
@@ -14,7 +20,7 @@ include tools/flow.mk
 # Layout in the stock flow, with this project's settings and hooks
 RESULTS := $(abspath $(BUILD))/results/asap7/$(DESIGN)/base
 REPORTS := $(abspath $(BUILD))/reports/asap7/$(DESIGN)/base
-FLOW_FILES := flow/config.mk $(wildcard flow/$(LEVEL).mk) flow/pin_order.tsv $(filter-out flow/global_route.tcl flow/picture.tcl flow/views.tcl flow/eco.tcl,$(wildcard flow/*.tcl)) \
+FLOW_FILES := $(FLOW_CONFIG) $(PIN_ORDER) $(filter-out flow/global_route.tcl flow/picture.tcl flow/views.tcl flow/eco.tcl,$(wildcard flow/*.tcl)) \
   $(wildcard constraints/*.sdc)
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(BUILD)) \
@@ -68,18 +74,18 @@ BAD_CHANNEL_CASE := tests/cases/check_floorplan/narrow_channel.def
 FLOORPLAN_ONLY ?=
 
 check-floorplan: $(RESULTS)/3_place.def
-	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --lef-dir $(LEF_DIR) --config flow/config.mk \
+	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --lef-dir $(LEF_DIR) $(CONFIG_ARGS) \
 	  $(addprefix --only ,$(FLOORPLAN_ONLY))
 	@echo "check-floorplan: the bad case must fail"
-	@python3 scripts/check_floorplan.py --def $(BAD_CASE) --lef-dir $(LEF_DIR) --config flow/config.mk; \
+	@python3 scripts/check_floorplan.py --def $(BAD_CASE) --lef-dir $(LEF_DIR) $(CONFIG_ARGS); \
 	  status=$$?; if [ $$status -ne 1 ]; then echo "check-floorplan: the bad case gave $$status, not 1"; exit 1; fi
 	@echo "check-floorplan: the bad case was rejected"
 	@echo "check-floorplan: the unbalanced scan chains must fail"
-	@python3 scripts/check_floorplan.py --def $(BAD_SCAN_CASE) --lef-dir $(LEF_DIR) --config flow/config.mk --only scan; \
+	@python3 scripts/check_floorplan.py --def $(BAD_SCAN_CASE) --lef-dir $(LEF_DIR) $(CONFIG_ARGS) --only scan; \
 	  status=$$?; if [ $$status -ne 1 ]; then echo "check-floorplan: the scan case gave $$status, not 1"; exit 1; fi
 	@echo "check-floorplan: the unbalanced scan chains were rejected"
 	@echo "check-floorplan: the narrow channel must fail"
-	@python3 scripts/check_floorplan.py --def $(BAD_CHANNEL_CASE) --lef-dir $(LEF_DIR) --config flow/config.mk --only channels; \
+	@python3 scripts/check_floorplan.py --def $(BAD_CHANNEL_CASE) --lef-dir $(LEF_DIR) $(CONFIG_ARGS) --only channels; \
 	  status=$$?; if [ $$status -ne 1 ]; then echo "check-floorplan: the channel case gave $$status, not 1"; exit 1; fi
 	@echo "check-floorplan: the narrow channel was rejected"
 

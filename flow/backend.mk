@@ -60,8 +60,8 @@ $(FINAL)/$(DESIGN).gds: $(RESULTS)/6_final.gds
 # Targets that sign-off does not measure. Each check must pass on the final
 # design and reject each of its bad cases with status 1.
 LEF_DIR ?= $(FLOW_HOME)/platforms/asap7/lef
-CHECK_INSERTION := python3 scripts/check_insertion.py --config flow/config.mk --corners slow,typ,fast --report
-CHECK_FINAL := python3 scripts/check_final.py --lef-dir $(LEF_DIR) --config flow/config.mk --def
+CHECK_INSERTION := python3 scripts/check_insertion.py $(CONFIG_ARGS) --corners slow,typ,fast --report
+CHECK_FINAL := python3 scripts/check_final.py --lef-dir $(LEF_DIR) $(CONFIG_ARGS) --pin-order $(PIN_ORDER) --def
 INSERTION_CASES := $(wildcard tests/cases/check_insertion/*.tsv)
 FINAL_CASES := $(wildcard tests/cases/check_final/*.def)
 
@@ -115,7 +115,7 @@ $(REPORTS)/cowes_ser_final.png: $(FINAL)/$(DESIGN).def flow/stage_picture.tcl
 # The ring clock's insertion delay at every corner. The specification caps
 # only the core clock's, so this is measured and reported, not bounded.
 RING_INSERTION = $(REPORTS)/insertion_ring.tsv
-CHECK_RING_INSERTION := python3 scripts/check_insertion.py --config flow/config.mk --corners slow,typ,fast \
+CHECK_RING_INSERTION := python3 scripts/check_insertion.py $(CONFIG_ARGS) --corners slow,typ,fast \
   --kinds register --no-limit --report
 RING_INSERTION_CASE := tests/cases/check_insertion/missing_corner.tsv
 

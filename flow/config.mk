@@ -41,6 +41,7 @@ export REMOVE_ABC_BUFFERS = 1
 
 # Pins
 export FOOTPRINT_TCL = $(COWES_FLOW)/place_pins.tcl
+export COWES_PIN_ORDER = $(COWES_FLOW)/pin_order.tsv
 export COWES_PIN_LAYER_NS = M5
 export COWES_PIN_LAYER_WEST = M4
 
@@ -153,7 +154,7 @@ export POST_DETAIL_ROUTE_TCL = $(COWES_FLOW)/route_done.tcl
 export POST_FILLCELL_TCL = $(COWES_FLOW)/fill_done.tcl
 export POST_FINAL_REPORT_TCL = $(COWES_FLOW)/final_done.tcl
 
-# A speed grade's own settings, over the base's above
+# A speed grade's or a derivative's own settings, over the base's above
 COWES_LEVEL ?= cowes_ser
 ifneq ($(COWES_LEVEL),cowes_ser)
 include $(COWES_FLOW)/$(COWES_LEVEL).mk

@@ -93,7 +93,7 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN).spef $(VIEWS_WORK)/$(DESIGN
 	test -s $@
 	$(VIEWS_UNSTAMP_LIB) $@
 
-$(VIEWS_DIR)/$(DESIGN)_pins.tsv: flow/pin_order.tsv
+$(VIEWS_DIR)/$(DESIGN)_pins.tsv: $(PIN_ORDER)
 	@mkdir -p $(dir $@)
 	rm -f $@
 	cp $< $@

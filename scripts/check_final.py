@@ -222,7 +222,8 @@ def main():
                                      "pin, pin order, macro and scan enable targets.")
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF")
     parser.add_argument("--lef-dir", required=True, help="folder of the technology, cell and macro LEFs")
-    parser.add_argument("--config", required=True, help="flow settings (config.mk)")
+    parser.add_argument("--config", required=True, action="append",
+                        help="flow settings (config.mk, then a level's own file)")
     parser.add_argument("--pin-order", default=os.path.normpath(PIN_ORDER), help="pin order file")
     arguments = parser.parse_args()
 

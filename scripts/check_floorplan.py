@@ -30,14 +30,16 @@ class Failure(Exception):
     pass
 
 
-def read_settings(path):
+# Settings files in order, a level's own file over the base's
+def read_settings(paths):
     settings = {}
     pattern = re.compile(r"^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$")
-    with open(path) as config:
-        for line in config:
-            match = pattern.match(line)
-            if match:
-                settings[match.group(1)] = match.group(2)
+    for path in [paths] if isinstance(paths, str) else paths:
+        with open(path) as config:
+            for line in config:
+                match = pattern.match(line)
+                if match:
+                    settings[match.group(1)] = match.group(2)
     return settings
 
 
@@ -541,7 +543,8 @@ def main():
     parser = argparse.ArgumentParser(description="Check a placed layout against its floorplan and scan targets.")
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
     parser.add_argument("--lef-dir", required=True, help="folder of the technology, cell and macro LEFs")
-    parser.add_argument("--config", required=True, help="flow settings (config.mk)")
+    parser.add_argument("--config", required=True, action="append",
+                        help="flow settings (config.mk, then a level's own file)")
     parser.add_argument("--only", action="append", choices=CHECKS, help="run this check alone (repeatable)")
     arguments = parser.parse_args()
     selected = arguments.only or CHECKS

@@ -36,7 +36,8 @@ def read_report(path):
 def main():
     parser = argparse.ArgumentParser(description="Check the clock insertion delay to every sink at every corner.")
     parser.add_argument("--report", required=True, help="arrival at each sink, written by the flow")
-    parser.add_argument("--config", required=True, help="flow settings (config.mk)")
+    parser.add_argument("--config", required=True, action="append",
+                        help="flow settings (config.mk, then a level's own file)")
     parser.add_argument("--corners", default="slow,fast", help="corners that must all be present")
     parser.add_argument("--kinds", default=",".join(KINDS), help="kinds of sink that must all be present")
     parser.add_argument("--no-limit", action="store_true", help="measure only, for a clock without a cap")

@@ -9,16 +9,17 @@ import sys
 
 import check_floorplan as floorplan
 
-# Frozen die outline (um), and the placement site that rounds its margin
+# The base's frozen die outline (um), and the placement site that rounds
+# its margin
 DIE_WIDTH = 342.954
 DIE_HEIGHT = 230.040
 ROW_HEIGHT = 0.270
 SITE_WIDTH = 0.054
 
 # Edges of the descriptor banks and of the staging buffer in the macro plan
-# (flow/plan.tcl) of this outline, where the pin spans start and end. The
-# macro channels step later moves the banks by up to COWES_MACRO_GAP, so the
-# placed banks do not give these figures.
+# (flow/plan.tcl) of the base's outline, where the pin spans start and end.
+# The macro channels step later moves the banks by up to COWES_MACRO_GAP, so
+# the placed banks do not give these figures. Another outline passes its own.
 BANK_WEST = 246.186
 STAGING_WEST = 77.544
 STAGING_EAST = 170.856
@@ -86,16 +87,17 @@ def snap(value, layer):
     return (math.floor(steps + 0.5) * pitch + offset) / DBU
 
 
-def groups(margin):
+def groups(margin, outline):
+    die_width, die_height, bank_west, staging_west, staging_east = outline
     core_x0, core_y0 = margin, margin
-    core_x1, core_y1 = (round((size - margin) * DBU) / DBU for size in (DIE_WIDTH, DIE_HEIGHT))
+    core_x1, core_y1 = (round((size - margin) * DBU) / DBU for size in (die_width, die_height))
     middle = (core_y0 + core_y1) / 2
     return [
         ("north", ["m_axi_ar*", "m_axi_r*valid", "m_axi_rready", "m_axi_rresp*", "m_axi_rlast", "m_axi_rdata*"],
-         core_x0 + 5, BANK_WEST - 5),
+         core_x0 + 5, bank_west - 5),
         ("south", ["s_axi_ar*", "s_axi_rdata*", "s_axi_rresp*", "s_axi_rlast", "s_axi_rid*", "s_axi_rvalid",
-                   "s_axi_rready"], STAGING_WEST - 10, STAGING_EAST + 10),
-        ("south", ["desc_*"], BANK_WEST + 2, core_x1 - 2),
+                   "s_axi_rready"], staging_west - 10, staging_east + 10),
+        ("south", ["desc_*"], bank_west + 2, core_x1 - 2),
         ("west", ["req_*"], middle + 4, core_y1 - 2),
         ("west", ["core_clk", "core_rst_n", "ring_clk", "ring_rst_n"], middle - 2, middle + 2),
         ("west", ["ring_in_*", "ring_out_*"], core_y0 + 30, middle - 4),
@@ -103,12 +105,12 @@ def groups(margin):
     ]
 
 
-def pin_rows(names, settings):
+def pin_rows(names, settings, outline):
     layers = {"north": settings["COWES_PIN_LAYER_NS"], "south": settings["COWES_PIN_LAYER_NS"],
               "west": settings["COWES_PIN_LAYER_WEST"]}
     rows = []
     placed = set()
-    for edge, patterns, start, end in groups(die_margin(settings)):
+    for edge, patterns, start, end in groups(die_margin(settings), outline):
         group = select(names, patterns)
         pitch = (end - start) / len(group)
         for index, name in enumerate(group):
@@ -135,17 +137,24 @@ def main():
     parser = argparse.ArgumentParser(description="Write the pin order file from the top module's ports.")
     parser.add_argument("--rtl", default="rtl/cowes_ser.sv", help="source of the top module")
     parser.add_argument("--top", default="cowes_ser", help="top module")
-    parser.add_argument("--config", default="flow/config.mk", help="flow settings (config.mk)")
+    parser.add_argument("--config", default=None, action="append",
+                        help="flow settings (config.mk, then a level's own file)")
     parser.add_argument("--output", default="flow/pin_order.tsv", help="pin order file to write")
+    parser.add_argument("--die", nargs=2, type=float, default=[DIE_WIDTH, DIE_HEIGHT], metavar=("WIDTH", "HEIGHT"),
+                        help="die outline (um)")
+    parser.add_argument("--bank-west", type=float, default=BANK_WEST, help="west edge of the descriptor banks (um)")
+    parser.add_argument("--staging", nargs=2, type=float, default=[STAGING_WEST, STAGING_EAST], metavar=("WEST", "EAST"),
+                        help="west and east edges of the staging buffer (um)")
     arguments = parser.parse_args()
+    outline = (*arguments.die, arguments.bank_west, *arguments.staging)
 
     try:
-        settings = floorplan.read_settings(arguments.config)
+        settings = floorplan.read_settings(arguments.config or ["flow/config.mk"])
         ports = read_ports(arguments.rtl, arguments.top)
         declared = {name for name, _ in ports}
         added = [port for port in scan_ports(settings) if port[0] not in declared]
         print(f"pin_order: {len(ports)} ports in {arguments.rtl}, {len(added)} scan ports added")
-        rows = pin_rows([name for name, _ in ports + added], settings)
+        rows = pin_rows([name for name, _ in ports + added], settings, outline)
     except (floorplan.Failure, OSError, KeyError, ValueError) as error:
         print(f"pin_order: cannot write: {error}")
         return 2
