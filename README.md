@@ -36,7 +36,7 @@ Every figure comes from run 16, the whole `make signoff` of commit `5d9b326` fro
 | Builder slack kept for the page-boundary change | 300 ps reference stage, 150 ps write select, at SS | 454.9 ps, 207.5 ps (routed, flow's report) | 123.8 ps, 88.6 ps left after the change (flow's report) | not asked of the grade; 444 ps and 215 ps (flow's report) |
 | Scan | 16 balanced chains, shifted through | 15 core chains of 1,788 or 1,789 flops and a ring chain of 738, every chain shifts on the routed netlist | core chains of 1,791 or 1,792 flops, every chain shifts | as the base, every chain shifts on the routed netlist |
 | Cells | planned size, corrected to the measured count | 89,694 after synthesis, 27,566 registers, 109,678 placed | 90,326 after synthesis, 27,614 registers, 110,425 placed | 91,381 after synthesis, 27,566 registers, 112,749 placed |
-| Cells added or moved by the ECO | at most 400 | | 747 added (562 logic, 48 flops, 137 repair, hold and scan enable buffers, 22 spare gates used), 0 moved (missed) | 91,381 after synthesis, 27,566 registers, 112,749 placed |
+| Cells added or moved by the ECO | at most 400 | | 747 added (562 logic, 48 flops, 137 repair, hold and scan enable buffers, 22 spare gates used), 0 moved (missed) | does not apply |
 | Equivalence with the RTL | proved | proved | proved against the changed RTL, by sign-off and by `make equiv-eco` | proved against the frozen RTL by sign-off |
 | Power | sustained workload | 110.1 mW (estimate, typical-only SRAM views) | 110.4 mW (estimate, typical-only SRAM views) | 119.7 mW at 909 ps (estimate) |
 | Coverage, mutants | 90% of lines and branches | 99.9% and 99.2%, mutants 100% and 100% of control | 99.9% and 99.2%, mutants 30 of 30 and 20 of 20 of control | as the base |
