@@ -14,6 +14,8 @@ The lock check had nothing to compare because the clone lies outside the project
 
 The layouts rebuilt byte for byte: the base's routed DEF has MD5 ``1860fd92`` as in runs 08, 11 and 12, the revision's ``adea16d1`` as in runs 11 and 12, and the grade's ``f75854a7`` as in run 15. Every sign-off figure of the base and the revision equals run 12's, and every figure of the grade run 15's.
 
+The hand-off files of the base and the grade that this run wrote are byte-identical to those whose checksums are committed in ``views/cowes_ser/cowes_ser.md5`` and ``views/cowes_ser_1100/cowes_ser.md5``, except the GDS, which carries the time of its merge. This run's GDS has MD5 ``b3737829`` on the base and ``5a2001bd`` on the grade (views/README.rst, Checksums).
+
 .. list-table::
    :header-rows: 1
 
