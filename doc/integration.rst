@@ -198,7 +198,7 @@ The outside delays are maximum delays against the mean clock arrival at the bloc
    * - Port skew (clock arrival at the port registers against the mean)
      - 28.0 ps
 
-Leave at least 6 ps of hold slack at the top on every path into and out of the block. On this PDK, flat timing of a block inside a larger design has read hold 4 to 6 ps worse than the block timed alone. The block's own hold slack at FF is +0.8 ps (run 08). A flat run of the chip can therefore show hold misses inside the block that its own sign-off does not. Cowes-SER has not been timed flat inside a chip.
+Leave at least 6 ps of hold slack at the top on every path into and out of the block. The margin is set from how far two timings of the same routed block have differed, because a flat run of the chip extracts the block's wires and picks its clock arrivals on its own. At FF, sign-off reads the base's worst hold end 1.9 ps under the flow's final report (+0.8 against +2.7 ps), and input port ends among its 50 worst 1.5 to 6.1 ps under the flow (run 14, "The 1.1 GHz grade's first layout, and the base's hold at sign-off", section Hold at sign-off). On the grade it reads the worst end 3.7 ps under the flow's figure after the repair on the routed wires (+6.4 against +10.1 ps, run 15, "The grade's hold repaired against what sign-off sees"). The block's own hold slack at FF is +0.8 ps (run 08), so a flat run of the chip can show hold misses inside the block that its own sign-off does not. Cowes-SER has not been timed flat inside a chip, and no run measures how much worse a flat run reads.
 
 Register ring
 -------------

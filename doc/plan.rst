@@ -488,7 +488,7 @@ Derates, uncertainty and the library hold times are the same on both sides. The 
 The grade therefore repairs hold against what sign-off sees:
 
 1. Before the hold repair after global routing, and again in the final report, the SDC is sourced afresh with the built tree, so that the reference register is at the mean of the tree as it stands.
-2. After detailed routing the routed wires are extracted, the SDC is sourced afresh on them, and hold is repaired once more to a margin of 10 ps at both corners, with every routed cell locked. Only the new cells are placed, and only the nets on their pins are routed again, the nets that they split among them, before fill. The 10 ps cover the 3.2 ps by which sign-off read less than such a session on the 50 worst ends of the base, and leave at least 6 ps at sign-off for the chip's flat timing, which can read hold a few ps worse than the block alone (Integration, Ports and timing).
+2. After detailed routing the routed wires are extracted, the SDC is sourced afresh on them, and hold is repaired once more to a margin of 10 ps at both corners, with every routed cell locked. Only the new cells are placed, and only the nets on their pins are routed again, the nets that they split among them, before fill. The 10 ps cover the 3.2 ps by which sign-off read less than such a session on the 50 worst ends of the base, and leave at sign-off at least the 6 ps that the integration notes ask you to keep for the chip's flat timing (Integration, Ports and timing).
 
 The repair after routing takes only the ends that the earlier repairs left under 10 ps on the routed wires. Setup is timed again after it, by the flow and by sign-off, and the router's violations are counted as after any route.
 
