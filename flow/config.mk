@@ -66,6 +66,11 @@ export COWES_CHANNEL_WIDEST = 40
 # Taps and power grid
 export TAPCELL_TCL = $(COWES_FLOW)/tapcell.tcl
 export PDN_TCL = $(COWES_FLOW)/power_grid.tcl
+# Layer of the straps over the rows, and rows of cuts in each stack from
+# them to the M8 mesh
+export COWES_ROW_STRAP_LAYER = M5
+export COWES_ROW_STRAP_WIDTH = 0.12
+export COWES_STACK_ROWS = 7
 export POST_PDN_TCL = $(COWES_FLOW)/floorplan_done.tcl
 
 # Scan
