@@ -140,13 +140,20 @@ early: $(RESULTS)/3_place.def
 # Every step runs even after a failure, so that the summary counts all of
 # them. After a failed placement the later steps take the DEF as it stands,
 # to avoid placing again in each of them.
-CI_STEPS := bench rates xcheck place equiv early check-floorplan grade-place grade-early grade-floorplan-held
+CI_STEPS := bench rates xcheck place equiv early check-floorplan grade-place grade-early grade-floorplan-held \
+  u60-place u60-early u60-check-floorplan
 
 # The speed grade's steps: grade-TARGET makes TARGET for cowes_ser_1100
 GRADE := cowes_ser_1100
 
 grade-%:
 	@$(MAKE) --no-print-directory LEVEL=$(GRADE) $*
+
+# The compact derivative's steps: u60-TARGET makes TARGET for cowes_ser_u60
+DERIVATIVE := cowes_ser_u60
+
+u60-%:
+	@$(MAKE) --no-print-directory LEVEL=$(DERIVATIVE) $*
 
 # The grade keeps the base's macro places, and make check-same-floorplan
 # holds it to them, so CI judges its channels on the base. At 909 ps the
@@ -175,14 +182,16 @@ ci:
 clean:
 	rm -rf $(BUILD)
 
-# Whole sign-off of the base revision from a clean checkout, with the
+# Whole sign-off of every level from a clean checkout, with the
 # project's own checks of the targets that the command does not measure.
 # Every step runs even after a failure, and the run is recorded.
 SIGNOFF_STEPS := final check-final check-feed scan-shift insertion-ring xcheck views check-models signoff-run signoff-rates \
   eco-synth eco-layout eco-netlist eco-frozen check-final-eco scan-shift-eco insertion-ring-eco equiv-eco views-eco \
   check-models-eco signoff-eco-run \
   grade-final grade-check-final grade-check-same-floorplan grade-check-feed grade-scan-shift grade-insertion-ring \
-  grade-views grade-check-models grade-signoff-run grade-signoff-rates
+  grade-views grade-check-models grade-signoff-run grade-signoff-rates \
+  u60-final u60-check-final u60-check-feed u60-scan-shift u60-insertion-ring \
+  u60-views u60-check-models u60-signoff-run u60-signoff-rates
 
 signoff:
 	@passed=0; failed=0; \
@@ -197,7 +206,7 @@ signoff:
 	  echo "signoff: $$step $$result in $$(($$(date +%s) - start)) s"; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
-	for log in $(SIGNOFF_OUT)/cowes_ser.log $(SIGNOFF_OUT)/cowes_ser_eco.log $(SIGNOFF_OUT)/$(GRADE).log; do \
+	for log in $(SIGNOFF_OUT)/cowes_ser.log $(SIGNOFF_OUT)/cowes_ser_eco.log $(SIGNOFF_OUT)/$(GRADE).log $(SIGNOFF_OUT)/$(DERIVATIVE).log; do \
 	  verdict=$$(grep -h "^SIGNOFF " $$log 2>/dev/null | tail -1); \
 	  echo "signoff: $$(basename $$log .log): $${verdict:-no verdict, the run did not take place}"; \
 	done; \

@@ -83,7 +83,8 @@ check-final-cases:
 	@echo "check-final: every bad case was rejected"
 
 # The committed feed points must match the M9 straps of the final design
-FEED_POINTS := python3 scripts/feed_points.py --output signoff/cowes_ser_feed.toml --check --def
+FEED_FILE := $(firstword $(wildcard signoff/$(LEVEL)_feed.toml) signoff/$(DESIGN)_feed.toml)
+FEED_POINTS := python3 scripts/feed_points.py --output $(FEED_FILE) --check --def
 FEED_CASES := $(wildcard tests/cases/feed_points/*.def)
 
 check-feed: $(FINAL)/$(DESIGN).def
