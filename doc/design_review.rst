@@ -264,7 +264,7 @@ The plan of the speed grade ``cowes_ser_1100`` was reviewed in the same way, by 
      - The third term, 0.5 ps, is the choice between registers that lie within 0.05 ps of the mean. The extraction moves the capture clock as well as the data, so its effect ranges from -3.2 to +1.4 ps over the 50 worst ends. The single pick for both corners moves the reference by 0.1 to 0.3 ps. The plan gives all three, and the grade's sign-off reads +6.4 ps at FF where the flow reads +10.1 ps.
      - runs 14 and 15
    * - G3
-     - The base keeps +0.8 ps of hold at FF at sign-off. If the chip's flat timing reads hold 4 to 6 ps worse inside a block, the base misses by 3 to 5 ps there, and its layout is frozen.
+     - The base keeps +0.8 ps of hold at FF at sign-off. Any loss in the chip's flat timing larger than that makes the base miss there, and its layout is frozen.
      - serious
      - The base's layout stays frozen with release 1.0. The integration notes give its hold at FF and ask for flat timing of the chip, and the README lists the thin margin. The grade keeps +6.4 ps at sign-off.
      - Integration, README

@@ -16,8 +16,7 @@ export CORE_AREA = 2.160 2.160 340.794 227.880
 # picked after the tree drifts 3 to 10 ps from the mean arrival as the wires
 # are routed, and sign-off picks its own on the routed tree. Hold is then
 # repaired once more on the extracted routed wires, to 10 ps at both
-# corners: sign-off's extraction and its own pick read up to 3.2 ps less
-# than the flow on the worst ends, and the chip's flat timing about 4 to 6
-# ps less than the block alone.
+# corners, because sign-off's extraction and its own pick read up to 3.7 ps
+# less than the flow on the worst ends (runs 14 and 15).
 export COWES_PORT_REFERENCE_REFRESH = 1
 export COWES_ROUTED_HOLD_MARGIN = 10
