@@ -113,6 +113,18 @@ $(REPORTS)/cowes_ser_final.png: $(FINAL)/$(DESIGN).def flow/stage_picture.tcl
 	$(PICTURE) COWES_PICTURE_DEF=$(abspath $<) COWES_PICTURE_PNG=$@
 	test -s $@
 
+# The routed design drawn over the base's die, so that the pictures of
+# every level share one scale
+SCALED_AREA := 0 0 342.954 230.040
+
+.PHONY: final-picture-scaled
+final-picture-scaled: $(REPORTS)/cowes_ser_final_scaled.png
+
+$(REPORTS)/cowes_ser_final_scaled.png: $(FINAL)/$(DESIGN).def flow/stage_picture.tcl
+	rm -f $@
+	$(PICTURE) COWES_PICTURE_DEF=$(abspath $<) COWES_PICTURE_PNG=$@ COWES_PICTURE_AREA="$(SCALED_AREA)"
+	test -s $@
+
 # The ring clock's insertion delay at every corner. The specification caps
 # only the core clock's, so this is measured and reported, not bounded.
 RING_INSERTION = $(REPORTS)/insertion_ring.tsv

@@ -32,5 +32,8 @@ set view {-width 1200 -display_option {{Nets/Power} false} -display_option {{Net
 if {[info exists ::env(COWES_PICTURE_WIRES)] && !$::env(COWES_PICTURE_WIRES)} {
   lappend view -display_option {{Nets/Signal} false} -display_option {{Nets/Clock} false}
 }
+if {[info exists ::env(COWES_PICTURE_AREA)] && $::env(COWES_PICTURE_AREA) ne ""} {
+  lappend view -area $::env(COWES_PICTURE_AREA)
+}
 save_image {*}$view $::env(COWES_PICTURE_PNG)
 puts "picture: $::env(COWES_PICTURE_PNG), $marks overfilled gcells marked"
