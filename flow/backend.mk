@@ -122,7 +122,8 @@ final-picture-scaled: $(REPORTS)/cowes_ser_final_scaled.png
 
 $(REPORTS)/cowes_ser_final_scaled.png: $(FINAL)/$(DESIGN).def flow/stage_picture.tcl
 	rm -f $@
-	$(PICTURE) COWES_PICTURE_DEF=$(abspath $<) COWES_PICTURE_PNG=$@ COWES_PICTURE_AREA="$(SCALED_AREA)"
+	$(PICTURE) COWES_PICTURE_DEF=$(abspath $<) COWES_PICTURE_PNG=$@ COWES_PICTURE_AREA="$(SCALED_AREA)" \
+	  COWES_PICTURE_WIDTH=600
 	test -s $@
 
 # The ring clock's insertion delay at every corner. The specification caps

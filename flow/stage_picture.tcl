@@ -28,7 +28,11 @@ if {[info exists ::env(COWES_PICTURE_CONGESTION)] && $::env(COWES_PICTURE_CONGES
 }
 
 # Draw cells, macros and pins without the power grid
-set view {-width 1200 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false}}
+set width 1200
+if {[info exists ::env(COWES_PICTURE_WIDTH)] && $::env(COWES_PICTURE_WIDTH) ne ""} {
+  set width $::env(COWES_PICTURE_WIDTH)
+}
+set view [list -width $width -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false}]
 if {[info exists ::env(COWES_PICTURE_WIRES)] && !$::env(COWES_PICTURE_WIRES)} {
   lappend view -display_option {{Nets/Signal} false} -display_option {{Nets/Clock} false}
 }
