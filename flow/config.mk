@@ -51,6 +51,7 @@ export COWES_PIN_LAYER_WEST = M4
 export MACRO_PLACEMENT_TCL = $(COWES_FLOW)/place_macros.tcl
 export COWES_CHANNEL_LAYERS = M3 M5 M7
 export COWES_CHANNEL_SHARE = 0.6
+export COWES_CHANNEL_SPLIT_NETS = 0
 # After macro placement, macros closer than COWES_MACRO_GAP (um) are moved
 # apart, because the router flags the 10 to 20 nm slivers that widths in
 # whole sites leave between macros set back to back. The global placer is
@@ -71,6 +72,9 @@ export PDN_TCL = $(COWES_FLOW)/power_grid.tcl
 export COWES_ROW_STRAP_LAYER = M5
 export COWES_ROW_STRAP_WIDTH = 0.12
 export COWES_STACK_ROWS = 7
+# Rows of cuts in the stacks from the macros' own M5 straps, where the rows'
+# straps are on another layer
+export COWES_MACRO_STACK_ROWS = 7
 export POST_PDN_TCL = $(COWES_FLOW)/floorplan_done.tcl
 
 # Scan

@@ -8,21 +8,24 @@ export PRE_FLOORPLAN_TCL =
 export DIE_AREA = 0 0 317.412 213.030
 export CORE_AREA = 2.160 2.160 315.252 210.870
 
+# Macros
+# Placement repair split 8 of the nets that the length store pair shares,
+# which left its channel 0.16 um short of the rule (run 17). Each channel
+# is sized for twice that many more nets.
+export COWES_CHANNEL_SPLIT_NETS = 16
+
 # Pins, in the base's order on this outline
 export COWES_PIN_ORDER = $(COWES_FLOW)/pin_order_u60.tsv
 
 # Power grid
-# The rows take their straps on M3, joined to the M2 rails by single cuts,
-# so that no stack crosses M4 at every row. The base's M5 straps took a
-# horizontal track on M4 at each row of their columns, and their stacks to
-# M8 most of M6 in a gcell, which overflowed the global route by 122 tracks
-# at 60%. Stacks to M8 keep one row of cuts.
-export COWES_ROW_STRAP_LAYER = M3
-export COWES_ROW_STRAP_WIDTH = 0.09
-export COWES_STACK_ROWS = 1
+# The base's grid. Row straps on M3 and shorter stacks to M8 took the
+# global route from 106 tracks of overflow to between 9 and 46, but raised
+# the static drop on VSS to between 3.09% and 8.02% at the length store
+# (run 17).
 
 # Placement
-# The cells fill 45% of the free core at placement.
+# The cells fill 40% of the free core at placement, and up to 46% of the
+# band north of the staging buffer.
 export PLACE_DENSITY = 0.50
 
 # Hold, repaired against the routed wires as in the speed grade

@@ -95,10 +95,13 @@ proc cowes::pair_nets {insts} {
   return [dict size $nets]
 }
 
-# Channel width for a facing pair, rounded up to whole placement sites
+# Channel width for a facing pair, rounded up to whole placement sites. The
+# allowance covers nets that both macros of a pair share and that placement
+# repair later splits in two.
 proc cowes::channel_width {insts} {
   set site [um [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]]
-  set width [expr {[pair_nets $insts] / [nets_per_um]}]
+  set nets [expr {[pair_nets $insts] + $::env(COWES_CHANNEL_SPLIT_NETS)}]
+  set width [expr {$nets / [nets_per_um]}]
   return [expr {ceil($width / $site) * $site}]
 }
 

@@ -31,10 +31,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Macros: their M4 supply pins meet the M5 straps that cross them. Where
 # the rows take their straps on another layer, the macros get M5 straps of
-# their own, tied to M8.
+# their own, tied to M8 by stacks of their own height. A narrow macro has
+# only one or two straps, which carry all of its current.
 define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
 if {$row_layer ne "M5"} {
   add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-  add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $stack_rows
+  add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $::env(COWES_MACRO_STACK_ROWS)
 }
 add_pdn_connect -grid macros -layers {M4 M5}
