@@ -293,3 +293,53 @@ The plan of the speed grade ``cowes_ser_1100`` was reviewed in the same way, by 
      - minor
      - Run 14's record keeps the three apart. The plan states that the fallback takes the first descriptor to 13 cycles, needs a skid entry on the descriptor stream and makes the grade's RTL its own, proven against that RTL.
      - run 14
+
+Compact derivative
+------------------
+
+The plan of the compact derivative ``cowes_ser_u60`` was reviewed in the same way, by a reader who had only the statement of work, the derivative's limits and the derivative's section of the plan. That section then proposed row straps on M3 and stacks of one row of cuts to M8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 14
+
+   * - U1
+     - The drop exceeds 3% by the plan's own figures. The base's grid dropped 2.47%, and single-cut stacks add about 9 mV (1.28%), so the sum is 3.75%, and the fallback of two rows of cuts still gives 3.11%. The same power in a core 15% smaller raises the mesh's share as well.
+     - serious
+     - Confirmed by sign-off: the single-cut grid dropped 5.90% on VDD and 8.02% on VSS at the length store. Grids with two or three rows of cuts, on M3 or on M5, kept VSS between 3.09% and 3.66%. The derivative keeps the base's grid (1.99% and 2.71%), and its global route overflow of 106 tracks is listed.
+     - sign-off, ir (run 17)
+   * - U2
+     - The macro loads are taken out of the workload power instead of being added to it, which understates the cells' current by 25 mA.
+     - serious
+     - The 109.8 mW that sign-off reports already contains the 17.6 mW that the specification adds for the macros, so the cells draw the rest. The plan now says so. The drop is measured by sign-off with the macro loads added.
+     - sign-off, power and ir (run 17)
+   * - U3
+     - The M3 straps take vertical tracks from the channels, so the rule of 38.5 nets a micron over-counts the tracks left. Applied to the tracks that remain, the channels must be 14.13, 27.36, 7.07 and 2.87 um wide.
+     - minor
+     - The derivative keeps the base's M5 straps, which take the same share of the channels as in the base. Each channel is also sized for 16 nets more than its pair has, because placement repair split 8 shared nets of a length store pair (run 17), so the channels are 14.26, 27.22, 7.34 and 3.24 um.
+     - floorplan check (CI), run 17
+   * - U4
+     - A length store channel is narrower than the 5.4 um strap pitch, so for some offsets it holds no strap, and a rail segment placed there would have no supply.
+     - minor
+     - Every cell's supply pins are checked at the floorplan step and by sign-off's grid check, which passes on the routed derivative. The straps cross the macros on M5 in the kept grid, as in the base, so the rails on each side of a channel meet a strap within one pitch.
+     - sign-off, grid (run 17)
+   * - U5
+     - The densest edge is the south edge (``s_axi_*`` at 0.205 um, one M5 track in 4.3), not the north edge, and the ``desc_*`` pitch is misstated.
+     - minor
+     - Corrected. The pitch is the span over the number of pins, and each pin lies on the nearest track.
+     - check-final, pin order
+   * - U6
+     - The placement fill of about 45% contradicts the region table (18,042 of 45,076 um2, 40%).
+     - minor
+     - The plan now gives 40% of the free core, the placer's 44.8% of the area that it may use, and 46% in the busiest regions, which sets the density of 0.50.
+     - run 17
+   * - U7
+     - The bank block's height is given as 184.248 um, while 84 + 84 + 16.2 gives 184.2 and the placed rows 184.224.
+     - minor
+     - Corrected to 184.224 um: the plan's 16.2 um gap is rounded up to whole M4 tracks (16.224 um).
+     - floorplan check
+   * - U8
+     - The banks' pin edges and the gap between the bank rows get no placement measures, and the channel mouths take 12 of the gap's 16.2 um.
+     - minor
+     - The gap is kept mostly free of cells on purpose, because it carries the builder's write bus and the banks' read data between the two rows' channels (run 08). The plan says so. 7 of the 106 overflowing tracks lie over or beside the banks.
+     - run 17

@@ -393,6 +393,69 @@ The grade's hold is repaired once more on its extracted routed wires, with the p
 
 The grade's timing models are read back against its routed design by ``make grade-check-models``. No figure of the models is more than 0.61 ps optimistic at SS (0.26 ps at TT, 0.23 ps at FF).
 
+Compact derivative
+------------------
+
+``cowes_ser_u60`` is the base revision in a die of 67,618 um2, 14% smaller than the base's, for chips that carry a copy of the block for every transmit engine. Its RTL, netlist, function, ports, clocks, port budgets, pin order and power grid are the base's. Its outline, macro places and pin positions are its own, so it takes a place of its own in the chip's floorplan. It is built with ``make LEVEL=cowes_ser_u60`` (or ``make u60-TARGET``) into ``build/cowes_ser_u60/``, and its views are written there by ``make u60-views``, with the same file and cell names as the base's. The abstract, the three models, the pin order and the checksums of the hand-off files are committed under ``views/cowes_ser_u60/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Compact derivative (run 17)
+   * - Die (um)
+     - 342.954 x 230.040 (78,893 um2)
+     - 317.412 x 213.030 (67,618 um2)
+   * - Core (um), from the die's lower left corner
+     - 2.160 to 340.794, 2.160 to 227.880
+     - 2.160 to 315.252, 2.160 to 210.870
+   * - Utilization
+     - 51.3%
+     - 60.0%
+   * - ``m_axi_*`` pins, north edge (um)
+     - 7.2 to 241.2
+     - 7.2 to 214.8
+   * - ``s_axi_*`` pins, south edge (um)
+     - 67.5 to 180.9
+     - 54.1 to 167.8
+   * - ``desc_*`` pins, south edge (um)
+     - 248.2 to 338.8
+     - 221.8 to 313.3
+   * - ``req_*``, clock, reset, ring and scan pins, west edge (um)
+     - 4.2 to 225.9
+     - 4.2 to 208.9
+   * - Setup slack at SS, worst
+     - +46.7 ps
+     - +31.4 ps, the length stack's pop-and-add
+   * - Hold slack at FF and at SS, both modes
+     - +0.8 ps and +9.0 ps
+     - +5.6 ps and +18.7 ps
+   * - Largest insertion delay of ``core_clk``, SS, TT and FF
+     - 339.1, 265.4 and 227.4 ps
+     - 340.4, 270.8 and 233.2 ps
+   * - Largest insertion delay of ``ring_clk``, SS, TT and FF
+     - 145.6, 111.2 and 92.2 ps
+     - 142.9, 108.6 and 90.0 ps
+   * - Clock skew, port skew
+     - 47.4 ps, 28.0 ps
+     - 69.5 ps, 38.1 ps
+   * - SLVT share
+     - 5.5%
+     - 7.7%
+   * - Power on the sustained workload
+     - 110.1 mW
+     - 110.8 mW, 2.5 mW of it leakage at TT
+   * - Static drop on VDD and VSS at feed points 50 um apart, centred on the die
+     - 2.47% and 1.74%
+     - 1.99% (13.9 mV) and 2.71% (19.0 mV)
+
+The pin positions of every port are in ``views/cowes_ser_u60/cowes_ser_pins.tsv``, in the base's order. The feed points that the drop was computed with are in ``signoff/cowes_ser_u60_feed.toml``: the chip's grid must reach the block's M9 straps at least that densely. Power and drop are estimates, as for the base, and the drop is closer to the limit on VSS, at the length store by the north edge, where the chip's supply should not be thinned.
+
+The derivative's hold is repaired once more on its extracted routed wires, with the port budgets taken from the routed tree, as the grade's is. Sign-off reads +5.6 ps at FF on its worst end, a path from ``scan_in[10]``, where the flow's repair left 10 ps, so it keeps a little less than the 6 ps that Ports and timing asks you to leave at the top. Its functional ports keep more (+7.8 ps on ``m_axi_rresp[1]``), and register paths +7.3 ps. Its tree is built on its own placement, and its mean arrival of ``core_clk`` at the registers is 305.2 ps at SS, against the base's 313.1 ps. Balance the fabric router port and the DMA engine to it when you use the derivative, because the port budgets count from it.
+
+The derivative's timing models are read back against its routed design by ``make u60-check-models``. No figure of the models is more than 0.49 ps optimistic at SS (0.30 ps at TT, 0.31 ps at FF).
+
 What was not checked
 --------------------
 
@@ -410,12 +473,14 @@ What was not checked
    * - Flat timing
      - Not run. The block has been timed alone.
    * - Views
-     - Sign-off compares the committed views of the base and of the grade with the views just built, and ``make check-models`` reads each model back against the routed design. The page-boundary revision's views are written and read back in ``make signoff`` but not committed, because the revision is not released.
+     - Sign-off compares the committed views of the base, the grade and the compact derivative with the views just built, and ``make check-models`` reads each model back against the routed design. The page-boundary revision's views are written and read back in ``make signoff`` but not committed, because the revision is not released.
    * - Scan
      - Shift is simulated through every chain of the routed netlist. Capture, test patterns and fault coverage are not. Neither SDC times ``scan_en`` itself, because each holds it constant.
    * - Power and drop
      - Static drop only. Dynamic drop, current density and glitch power are not analysed.
    * - Function
      - Checked in simulation against the reference model, with the bench's limits listed in Verification (Known weaknesses). There is no silicon.
+   * - Compact derivative
+     - Signed off alone (run 17), not yet in a whole ``make signoff`` of every level from a clean checkout, and ``signoff run --release`` was not run on it. Its global route ends 106 tracks over the adjusted capacity, and detailed routing ends clean.
    * - Page-boundary revision
      - Made on the routed base with 747 cells added against a goal of 400 (runs 11 and 12). On objects whose references split into three or more pieces, it runs slightly under the staging buffer's rate (998 of 1,000 inline beats per kcycle, run 12).

@@ -493,3 +493,215 @@ The grade therefore repairs hold against what sign-off sees:
 The repair after routing takes only the ends that the earlier repairs left under 10 ps on the routed wires. Setup is timed again after it, by the flow and by sign-off, and the router's violations are counted as after any route.
 
 Both steps are settings of the grade and leave the base's layout unchanged. In run 15 the repair after routing took 737 ends under 10 ps at FF (65 input ports, 672 shift paths) with 773 cells, and sign-off reads +6.4 ps at FF and +19.8 ps at SS in both modes, with setup at +21.1 ps. The misses by class before each repair and the cells that each class took are given in runs 14 and 15.
+
+Compact derivative
+------------------
+
+The compact derivative ``cowes_ser_u60`` is the base revision at 60% utilization, for a chip that carries four copies of the block. It keeps the base's frozen RTL (commit ``783b708``) and netlist, its 18 macros, clocks, modes, port budgets, edges, pin order, routing layers, static drop limit, insertion delay cap, SLVT share, rates and first-descriptor bound. Only the outline, the macro places and channels that follow from it, and the pin positions differ. Its limits are the base's with a die of at most 68,400 um2, the base's die scaled by 52/60.
+
+The derivative is built by the same scripts with ``make LEVEL=cowes_ser_u60`` (or ``make u60-TARGET``) into ``build/cowes_ser_u60``. Its settings stand in ``flow/cowes_ser_u60.mk``, read over the base's, and its pin file ``flow/pin_order_u60.tsv`` is written by ``scripts/pin_order.py`` from the ports and its own outline. No RTL change is needed, because the worst setup slack at SS stays positive at every stage (run 17).
+
+Outline
+~~~~~~~
+
+The core holds the base's routed content at 60%. The base's final design has 18,959 um2 of cells and taps and 20,269 um2 of macros (run 16), 39,228 um2 in all, which asks for 65,380 um2 of core. At 3:2 that is 208.77 um high, so the core takes 773 rows of 0.270 um (208.710 um) and 1.5 times that width in whole sites of 0.054 um (5,798 sites, 313.092 um). The die keeps the base's margin of 2.160 um, which is whole rows and sites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Derivative
+   * - Core (um)
+     - 338.634 x 225.720
+     - 313.092 x 208.710
+   * - Core area (um2)
+     - 76,436
+     - 65,345
+   * - Die (um)
+     - 342.954 x 230.040
+     - 317.412 x 213.030
+   * - Die area (um2)
+     - 78,893
+     - 67,618, 1.1% under the 68,400 limit
+   * - Base content over the core
+     - 51.3%
+     - 60.0%
+
+Because the derivative has the base's netlist, its own repair and hold cells can move the measured utilization by a few tenths of a point. The project's check (``make u60-check-final``) holds it within one point of 60%.
+
+Macros
+~~~~~~
+
+The macro plan (``flow/plan.tcl``) computes every place from the core and the channel rule, so the derivative's macros follow the same data flow as the base's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Place (lower left, um)
+     - Reason
+   * - Descriptor banks
+     - x 219.780 to 315.252, two rows at y 14.448 and 114.672
+     - East end, two rows of two facing pairs with the builder in their channels, over the ``desc_*`` pins on the south edge
+   * - Staging buffer
+     - x 64.098 to 157.842, y 12.192 to 116.592
+     - Centred in the logic west of the banks, above the 10 um read band and the ``s_axi_*`` pins, pins facing east to the aligner
+   * - Schema table
+     - x 12.204, y 168.864, flush with the north edge
+     - North-west, beside the request intake and the start of the ``m_axi_*`` pins
+   * - Length store
+     - x 169.776 to 209.736, y 168.864, flush with the north edge
+     - North, next to the banks, between the sizing unit and the encoder lanes
+
+The banks' block is 95.472 um wide and 184.224 um high (two rows of 84.000 um with 16.224 um between them, the plan's 16.2 um rounded up to whole M4 tracks). In the base's core it had 41.5 um of height to spare, and in the derivative's it has 24.5 um, split above and below. After placement the macros are moved apart by whole sites where they stand back to back, as in the base.
+
+Channels
+~~~~~~~~
+
+A channel needs one micron for every 38.5 nets that cross it, from the vertical layers M3, M5 and M7 at 60% of their tracks. The net counts are the base's, because the netlist is. In the first layout of the derivative, placement repair split 8 of the nets that the length store pair [2] and [3] shares, which left that channel with 115 nets in 2.82 um, 0.16 um short of the rule (run 17). The plan therefore sizes each of the derivative's channels for 16 nets more than its pair has (``COWES_CHANNEL_SPLIT_NETS``), twice what repair split, which costs 0.4 um a channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Facing pair
+     - Nets
+     - Base
+     - Derivative
+   * - Descriptor banks (each of four pairs)
+     - about 532
+     - 13.82 um
+     - 14.26 um
+   * - Staging buffer (each bank's pair)
+     - about 1,030
+     - 26.78 um
+     - 27.22 um
+   * - Schema table
+     - about 266
+     - 6.91 um
+     - 7.34 um
+   * - Length store (each of two pairs)
+     - about 108
+     - 2.81 um
+     - 3.24 um
+
+The logic fills the space left between the macro groups. At placement (run 17, the kept layout) the cells fill each region as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Units with most registers there
+     - Free area (um2)
+     - Cell area (um2)
+     - Fill
+   * - North band between the north macros
+     - fetch unit, length stack
+     - 6,332
+     - 2,518
+     - 40%
+   * - Band between the staging buffer and the north macros
+     - fetch unit, sizing unit, aligner
+     - 11,374
+     - 5,237
+     - 46%
+   * - West of the staging buffer
+     - fetch unit, ring node, request intake
+     - 7,088
+     - 3,095
+     - 44%
+   * - East of the staging buffer
+     - aligner, staging buffer control
+     - 7,088
+     - 3,258
+     - 46%
+   * - Staging block and read band
+     - staging buffer control, fetch unit
+     - 4,504
+     - 1,484
+     - 33%
+   * - Bank block
+     - banks' write buffers, output stage, length stack, builder
+     - 8,690
+     - 2,458
+     - 28%
+
+Pins
+~~~~
+
+The pins keep the base's groups, order and layers (M5 on the north and south edges, M4 on the west edge). The north and south edges are 25.5 um shorter than the base's, so the spans that end at the banks' west edge shrink with it. The pitch below is the span over the number of pins, and each pin is placed on the nearest track.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Edge
+     - Pins
+     - Span (um)
+     - Pitch, base and derivative (um)
+   * - ``m_axi_*``
+     - north
+     - 591
+     - 7.160 to 214.780
+     - 0.396, 0.351
+   * - ``s_axi_*``
+     - south, under the staging buffer
+     - 553
+     - 54.098 to 167.842
+     - 0.205, 0.206
+   * - ``desc_*``
+     - south, under the banks
+     - 130
+     - 221.780 to 313.252
+     - 0.697, 0.704
+   * - ``req_*``, clocks and resets, ring, scan
+     - west
+     - 361
+     - 4.160 to 208.870
+     - as in the base
+
+The densest group is ``s_axi_*`` on the south edge, at about one M5 track in four, as in the base. The pin file is generated with the plan's edges of the derivative's outline (banks' west edge 219.780 um, staging buffer 64.098 to 157.842 um).
+
+Power grid
+~~~~~~~~~~
+
+The derivative keeps the base's grid: rails on M1 and M2, M5 straps of 0.12 um every 5.4 um over the rows and the macros, joined to the rails at every row and to M8 by stacks of seven rows of cuts, and the mesh on M8 and M9 (1.8 um straps of each rail every 10 um, M9 straps as pins). The chip feeds it at points 50 um apart on each rail, centred on the derivative's die (``signoff/cowes_ser_u60_feed.toml``).
+
+The same power in a core 15% smaller raises the drop. Sign-off's workload power of the derivative is 109.8 mW, which includes the 17.6 mW that the specification adds for the macros. On the base's grid the derivative drops 1.99% on VDD and 2.71% on VSS, both at the length store, against 2.47% and 1.74% on the base (run 17). The difference between the rails comes from the top of the core: the last VSS strap on M8 lies 6.7 um under the north edge and the last VDD strap 1.7 um, and the north band holds the length store and the fetch unit's densest logic.
+
+This grid does not remove the cause of the base's overflow. Each M5 strap meets the M2 rails through a stack of V2, V3 and V4 at every row, whose M4 pad takes a horizontal track from the strap's column, and its stacks to M8 take most of M6 in the gcell of each M8 strap. Run 17 tried to remove those pads in three ways, and each kept the drop over 3% on VSS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Global route overflow (tracks)
+     - Worst static drop, VDD and VSS
+   * - The base's (kept)
+     - 106
+     - 1.99% and 2.71%
+   * - M5 straps, stacks to M8 of two or three rows of cuts
+     - 72 and 77
+     - 2.67% and 3.44%, 2.34% and 3.09%
+   * - Row straps on M3 (0.090 um), single V2 cuts to the rails, stacks of one or two rows, the macros' own M5 straps with stacks of seven rows
+     - 29 and 46
+     - 2.62% and 3.66%, 2.36% and 3.52%
+   * - Row straps on M3, stacks of one row everywhere
+     - 9
+     - 5.90% and 8.02%
+
+Stacks of fewer cuts put 28 to 57 ohm between a strap and the mesh, and across the core the floor of the drop rose from about 4 mV to 10 to 17 mV. The M8 and M9 straps cannot be widened past 2.0 um, which the technology allows, and doubling them to every 5 um broke their wide-metal spacing. The drop limit is the specification's and the overflow is an aim, so the derivative keeps the base's grid and lists its overflow (``signoff/pending``, ``u60_grt_overflow``). Detailed routing ends with no violation.
+
+Congestion
+~~~~~~~~~~
+
+At placement the cells take 40% of the free core (18,050 um2 of 45,076 um2), and the placer reports 44.9% of the area that it may use, the free core less the keep-outs below. The busiest regions are filled to 46% (Channels), against 34% over the base's free core, so the placement density is 0.50 instead of 0.40. The pin edge strips and the channel mouths keep the base's keep-outs (3 um beside each pin edge that faces open logic, 6 um at each channel's mouth).
+
+Congestion is expected in the band between the staging buffer and the north macros, where the aligner's beat bus and the sizing unit's field buses run east to west across the M5 strap columns, at the banks' pin edges and in the gap between the two bank rows. In run 17, 84 of the 106 overflowing tracks lie in that band, and 99 of the horizontal ones within 0.6 um of a strap column. The gap between the bank rows is kept mostly free of cells on purpose, as in the base: the channel mouths that open into it from both rows take 12 of its 16.2 um, and it carries the builder's write bus and the banks' read data between the two rows' channels (run 08). No cell padding is used, and a lower density (0.46) pushed cells into the channels and overflowed more (run 17).
+
+Clock tree and hold
+~~~~~~~~~~~~~~~~~~~
+
+The ``core_clk`` tree keeps the base's structure: fed from the west edge at mid-height, SLVT ``BUFx12`` buffers priced as M5 wires, 30 ps of skew at most, and the SRAM clock pins taken about 40 ps ahead of the registers that write them. The die is 25.5 um narrower and 17 um lower, so the tree's branches are shorter, but its leaves drive the same registers at a higher density. Measured on the routed derivative, its largest insertion delay is 340.4, 270.8 and 233.2 ps at SS, TT and FF, about the base's and under the 350 ps cap, and the ring clock's is 142.9 ps at SS (run 17).
+
+Hold is repaired as in the speed grade (Hold margin): the reference register of the port budgets is picked afresh before the repair after global routing and in the final report, and after detailed routing hold is repaired once more on the extracted wires to 10 ps at both corners, with the routed cells locked.

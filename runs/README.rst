@@ -159,3 +159,21 @@ Each row is one run of the flow. Slacks are at the slow corner with 5% OCV and 3
      - 36, base's routes, 86
      - 0
      - 18,677, 18,761, 18,902
+   * - 17
+     - ``3eed9d8`` to ``6d59911``
+     - compact derivative, 18 layouts of its grid and channels (run record)
+     - +15.3 to +36.5 (global route)
+     - 0
+     - 
+     - 6 to 122
+     - 0 on those routed
+     - 
+   * - 17
+     - ``6d59911``
+     - compact derivative, kept layout, sign-off alone with ``--record`` (PASS)
+     - +31.4
+     - 0
+     - +5.6 (FF)
+     - 106
+     - 0
+     - 18,665

@@ -54,3 +54,21 @@ cowes_ser_eco,setup_slack_ns,0.045965
 cowes_ser_eco,synth_cells,90326
 cowes_ser_eco,timed_endpoints,116972
 cowes_ser_eco,wire_length_um,1.42427e+06
+cowes_ser_u60,bench_first_descriptor_cycles,12
+cowes_ser_u60,bench_inline_beats_per_kcycle,1000
+cowes_ser_u60,bench_references_per_kcycle,1000
+cowes_ser_u60,bench_root_read_cycles,6
+cowes_ser_u60,bench_scalar_fields_per_kcycle,8000
+cowes_ser_u60,cell_area_um2,18665.1
+cowes_ser_u60,core_area_um2,65345.4
+cowes_ser_u60,die_area_um2,67618.3
+cowes_ser_u60,excepted_endpoints,788
+cowes_ser_u60,exceptions,18
+cowes_ser_u60,hold_slack_ns,0.005599
+cowes_ser_u60,max_delays_ns,1
+cowes_ser_u60,period_ns,1
+cowes_ser_u60,power_mw,110.782
+cowes_ser_u60,setup_slack_ns,0.031389
+cowes_ser_u60,synth_cells,89694
+cowes_ser_u60,timed_endpoints,116780
+cowes_ser_u60,wire_length_um,1.33312e+06
