@@ -481,6 +481,6 @@ What was not checked
    * - Function
      - Checked in simulation against the reference model, with the bench's limits listed in Verification (Known weaknesses). There is no silicon.
    * - Compact derivative
-     - Signed off alone (run 17), not yet in a whole ``make signoff`` of every level from a clean checkout, and ``signoff run --release`` was not run on it. Its global route ends 106 tracks over the adjusted capacity, and detailed routing ends clean.
+     - Signed off alone (run 17), and ``signoff run --release`` passed on it at commit ``d7fe1ca``, but it has not yet been in a whole ``make signoff`` of every level from a clean checkout. Its global route ends 106 tracks over the adjusted capacity, and detailed routing ends clean.
    * - Page-boundary revision
      - Made on the routed base with 747 cells added against a goal of 400 (runs 11 and 12). On objects whose references split into three or more pieces, it runs slightly under the staging buffer's rate (998 of 1,000 inline beats per kcycle, run 12).

@@ -8,7 +8,7 @@ The block comes in two revisions from one frozen layout. Release 1.0 is declared
 
 Release 1.1 adds the speed grade `cowes_ser_1100`: the base revision closed with `core_clk` at 909 ps for the chip's DDR5-8800 part, with the base's RTL, ports, pin order, die, macro places and power grid. Release 1.1 is declared at commit `5d9b326`, whose `make signoff` from a clean checkout is run 16: the grade gives **SIGNOFF PASS**, and the base and the page-boundary revision rebuild byte for byte and give release 1.0's verdicts (PASS and OPEN). `signoff run --release` on the grade at that commit's layout gave SIGNOFF PASS with 31 checks passed, the lock and record checks among them. Later commits change documents, run records and `runs/signoff.csv` only.
 
-Release 1.2, which adds the compact derivative `cowes_ser_u60`, is not declared yet. The derivative gives **SIGNOFF PASS** in a sign-off run of its own at commit `6d59911` (run 17), with 30 checks passed and its figures recorded. The whole `make signoff` of all four levels from a clean checkout, and `signoff run --release` on the derivative, have not been run, and release 1.2 waits for them. Its global route ends 106 tracks over the adjusted capacity, which is listed in `signoff/pending`. The base, the revision and the grade rebuild byte for byte with the scripts of this commit (routed DEFs `1860fd92`, `adea16d1` and `f75854a7`, each built again during run 17).
+Release 1.2, which adds the compact derivative `cowes_ser_u60`, is not declared yet. The derivative gives **SIGNOFF PASS** in a sign-off run of its own at commit `6d59911` (run 17), with 30 checks passed and its figures recorded. `signoff run --release` on the derivative at commit `d7fe1ca` gave SIGNOFF PASS with 31 checks passed, the lock, rebuilt and record checks among them. The whole `make signoff` of all four levels from a clean checkout has not been run, and release 1.2 waits for it. Its global route ends 106 tracks over the adjusted capacity, which is listed in `signoff/pending`. The base, the revision and the grade rebuild byte for byte with the scripts of this commit (routed DEFs `1860fd92`, `adea16d1` and `f75854a7`, each built again during run 17).
 
 The base revision is frozen at commit `5c06de1`: its layout scripts, settings and inputs behave unchanged, and `make final` rebuilds its routed DEF byte for byte (checked again in runs 11, 12 and 16). The RTL of the base is frozen at commit `783b708`, and the grade uses it unchanged.
 
@@ -56,7 +56,7 @@ Open:
 - The grade's global route ends 86 tracks over the adjusted capacity, against the base's 36, in the same M5 strap columns (runs 14 and 15). Detailed routing ends clean.
 - The compact derivative's global route ends 106 tracks over the adjusted capacity (run 17), 84 of them in the band north of the staging buffer, in gcells beside the M5 strap columns, whose via stacks take horizontal tracks. Grids without those stacks left 9 to 77 tracks, but every one of them raised the static drop on VSS at the length store over 3% (3.09% to 8.02%), where the base's grid keeps 2.71%. It is listed in `signoff/pending` (`u60_grt_overflow`). Detailed routing ends clean.
 - The derivative keeps +5.6 ps of hold at FF at sign-off, on a path from `scan_in[10]`, a little under the 6 ps that the integration notes ask to leave for flat timing. Its functional ports keep +7.8 ps.
-- The whole `make signoff` of all four levels from a clean checkout has not been run, and neither has `signoff run --release` on the derivative, so release 1.2 is not declared.
+- The whole `make signoff` of all four levels from a clean checkout has not been run, so release 1.2 is not declared. `signoff run --release` on the derivative alone passed at commit `d7fe1ca`.
 - `signoff run --release` ran on the base revision of commit `70726c6` (run 11, SIGNOFF PASS with 30 checks passed), and on the grade at commit `5d9b326` (SIGNOFF PASS with 31 checks passed, after run 16). It was not run again on the base, whose layout is byte-identical to run 11's and whose only new check, `rebuilt`, passes in run 16. It was not run on the revision, whose cell goal is open.
 - On objects whose references split into three or more pieces, the revision runs slightly under the staging buffer's rate (998 of 1,000 beats per kcycle in run 12), because a span that closes behind a split can find the builder's three-entry queue full.
 
