@@ -185,12 +185,12 @@ clean:
 # Whole sign-off of every level from a clean checkout, with the
 # project's own checks of the targets that the command does not measure.
 # Every step runs even after a failure, and the run is recorded.
-SIGNOFF_STEPS := final check-final check-feed scan-shift insertion-ring xcheck views check-models signoff-run signoff-rates \
+SIGNOFF_STEPS := final check-final check-feed scan-shift insertion-ring xcheck equiv-final views check-models signoff-run signoff-rates \
   eco-synth eco-layout eco-netlist eco-frozen check-final-eco scan-shift-eco insertion-ring-eco equiv-eco views-eco \
   check-models-eco signoff-eco-run \
-  grade-final grade-check-final grade-check-same-floorplan grade-check-feed grade-scan-shift grade-insertion-ring \
+  grade-final grade-check-final grade-check-same-floorplan grade-check-feed grade-scan-shift grade-insertion-ring grade-equiv-final \
   grade-views grade-check-models grade-signoff-run grade-signoff-rates \
-  u60-final u60-check-final u60-check-feed u60-scan-shift u60-insertion-ring \
+  u60-final u60-check-final u60-check-feed u60-scan-shift u60-insertion-ring u60-equiv-final \
   u60-views u60-check-models u60-signoff-run u60-signoff-rates
 
 signoff:
