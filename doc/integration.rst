@@ -403,7 +403,7 @@ Compact derivative
 
    * - Item
      - Base
-     - Compact derivative (run 17)
+     - Compact derivative (runs 17 and 18)
    * - Die (um)
      - 342.954 x 230.040 (78,893 um2)
      - 317.412 x 213.030 (67,618 um2)
@@ -472,6 +472,8 @@ What was not checked
      - Typical-only Liberty, LEF abstract, no GDS. Every figure that they enter is an estimate.
    * - Flat timing
      - Not run. The block has been timed alone.
+   * - Equivalence
+     - Sign-off's comparison of each routed netlist with the RTL settles 41 or 42 of about 86,000 compare points (registers of the fetch unit) by 20,000 random cycles only (run 18). ``make equiv-final`` proves every level's routed netlist equal to its RTL with the equivalence checker, with ``scan_en`` held at 0. Neither compares the design in scan mode.
    * - Views
      - Sign-off compares the committed views of the base, the grade and the compact derivative with the views just built, and ``make check-models`` reads each model back against the routed design. The page-boundary revision's views are written and read back in ``make signoff`` but not committed, because the revision is not released.
    * - Scan
@@ -481,6 +483,6 @@ What was not checked
    * - Function
      - Checked in simulation against the reference model, with the bench's limits listed in Verification (Known weaknesses). There is no silicon.
    * - Compact derivative
-     - Signed off alone (run 17), and ``signoff run --release`` passed on it at commit ``d7fe1ca``, but it has not yet been in a whole ``make signoff`` of every level from a clean checkout. Its global route ends 106 tracks over the adjusted capacity, and detailed routing ends clean.
+     - Signed off in the whole ``make signoff`` of every level from a clean checkout (run 18), and ``signoff run --release`` passed on the same layout at commit ``d7fe1ca``. Its global route ends 106 tracks over the adjusted capacity, and detailed routing ends clean.
    * - Page-boundary revision
      - Made on the routed base with 747 cells added against a goal of 400 (runs 11 and 12). On objects whose references split into three or more pieces, it runs slightly under the staging buffer's rate (998 of 1,000 inline beats per kcycle, run 12).

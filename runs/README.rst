@@ -177,3 +177,12 @@ Each row is one run of the flow. Slacks are at the slow corner with 5% OCV and 3
      - 106
      - 0
      - 18,665
+   * - 18
+     - ``4ec95bd``
+     - whole ``make signoff`` of four levels (base PASS, revision OPEN, grade PASS, derivative PASS)
+     - +46.7 (base), +46.0 (revision), +21.1 (grade), +31.4 (derivative)
+     - 0
+     - +0.8, +0.9, +6.4, +5.6 (FF)
+     - 36, base's routes, 86, 106
+     - 0
+     - 18,677, 18,761, 18,902, 18,665

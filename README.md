@@ -8,15 +8,15 @@ The block comes in two revisions from one frozen layout. Release 1.0 is declared
 
 Release 1.1 adds the speed grade `cowes_ser_1100`: the base revision closed with `core_clk` at 909 ps for the chip's DDR5-8800 part, with the base's RTL, ports, pin order, die, macro places and power grid. Release 1.1 is declared at commit `5d9b326`, whose `make signoff` from a clean checkout is run 16: the grade gives **SIGNOFF PASS**, and the base and the page-boundary revision rebuild byte for byte and give release 1.0's verdicts (PASS and OPEN). `signoff run --release` on the grade at that commit's layout gave SIGNOFF PASS with 31 checks passed, the lock and record checks among them. Later commits change documents, run records and `runs/signoff.csv` only.
 
-Release 1.2, which adds the compact derivative `cowes_ser_u60`, is not declared yet. The derivative gives **SIGNOFF PASS** in a sign-off run of its own at commit `6d59911` (run 17), with 30 checks passed and its figures recorded. `signoff run --release` on the derivative at commit `d7fe1ca` gave SIGNOFF PASS with 31 checks passed, the lock, rebuilt and record checks among them. The whole `make signoff` of all four levels from a clean checkout has not been run, and release 1.2 waits for it. Its global route ends 106 tracks over the adjusted capacity, which is listed in `signoff/pending`. The base, the revision and the grade rebuild byte for byte with the scripts of this commit (routed DEFs `1860fd92`, `adea16d1` and `f75854a7`, each built again during run 17).
+Release 1.2 adds the compact derivative `cowes_ser_u60`: the base revision at 60% utilization in a die of 67,618 um2. Release 1.2 is declared at commit `4ec95bd`, whose `make signoff` from a clean checkout is run 18: the derivative gives **SIGNOFF PASS**, and the base, the page-boundary revision and the grade rebuild byte for byte (routed DEFs `1860fd92`, `adea16d1` and `f75854a7`) and give their release verdicts (PASS, OPEN and PASS). `signoff run --release` on the derivative gave SIGNOFF PASS with 31 checks passed, the lock, rebuilt and record checks among them, at commit `d7fe1ca` on the same layout (DEF `e099c4c7`). The derivative's global route ends 106 tracks over the adjusted capacity, which is listed in `signoff/pending`. Later commits add the full proof of each routed netlist (`make equiv-final`, run 18), documents and run records.
 
 The base revision is frozen at commit `5c06de1`: its layout scripts, settings and inputs behave unchanged, and `make final` rebuilds its routed DEF byte for byte (checked again in runs 11, 12 and 16). The RTL of the base is frozen at commit `783b708`, and the grade uses it unchanged.
 
 ## Targets and results
 
-Every figure of the base, the revision and the grade comes from run 16, the whole `make signoff` of commit `5d9b326` from a clean checkout, unless it names another run. The derivative's come from run 17, its own sign-off run of commit `6d59911` and the project's checks on the same layout. Its sign-off figures of the base and the revision equal those of runs 11 and 12, and the base's those of run 08, and its figures of the grade equal those of run 15. Run records are in [runs/](runs/README.rst), and the recorded figures in `runs/signoff.csv`.
+Every figure comes from run 18, the whole `make signoff` of commit `4ec95bd` from a clean checkout, unless it names another run. Its sign-off figures of the base and the revision equal those of runs 11, 12 and 16, its figures of the grade those of runs 15 and 16, and its figures of the derivative those of run 17, on byte-identical layouts. Run records are in [runs/](runs/README.rst), and the recorded figures in `runs/signoff.csv`.
 
-| Target | Limit | Base revision (run 16) | Page-boundary revision (run 16) | 1.1 GHz grade (run 16, at 909 ps) | Compact derivative (run 17, signed off alone) |
+| Target | Limit | Base revision (run 18) | Page-boundary revision (run 18) | 1.1 GHz grade (run 18, at 909 ps) | Compact derivative (run 18) |
 |---|---|---|---| --- | --- |
 | Core clock, setup | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | +46.7 ps at SS in `func`, +160.1 ps at TT, +210.4 ps at FF | +46.0 ps at SS in `func`, +159.0 ps at TT, +210.3 ps at FF | +21.1 ps at SS in `func` at 909 ps (a port path into a clock gate), +96.9 ps at TT, +137.0 ps at FF | +31.4 ps at SS in `func` (the length stack's pop-and-add), +148.1 ps at TT, +197.2 ps at FF |
 | Hold | at SS and FF, 8 ps uncertainty | +0.8 ps at FF, +9.0 ps at SS, 5,368 hold cells (run 08) | +0.9 ps at FF, +8.4 ps at SS | +6.4 ps at FF, +19.8 ps at SS, after a repair on the routed wires, 6,388 hold cells (run 15) | +5.6 ps at FF, +18.7 ps at SS, after a repair on the routed wires, 5,388 hold cells |
@@ -39,13 +39,13 @@ Every figure of the base, the revision and the grade comes from run 16, the whol
 | Scan | 16 balanced chains, shifted through | 15 core chains of 1,788 or 1,789 flops and a ring chain of 738, every chain shifts on the routed netlist | core chains of 1,791 or 1,792 flops, every chain shifts | as the base, every chain shifts on the routed netlist | as the base, every chain shifts on the routed netlist |
 | Cells | planned size, corrected to the measured count | 89,694 after synthesis, 27,566 registers, 109,678 placed | 90,326 after synthesis, 27,614 registers, 110,425 placed | 91,381 after synthesis, 27,566 registers, 112,749 placed | 89,694 after synthesis, 27,566 registers, 109,842 placed |
 | Cells added or moved by the ECO | at most 400 | | 747 added (562 logic, 48 flops, 137 repair, hold and scan enable buffers, 22 spare gates used), 0 moved (missed) | does not apply | does not apply |
-| Equivalence with the RTL | proved | proved | proved against the changed RTL, by sign-off and by `make equiv-eco` | proved against the frozen RTL by sign-off | proved against the frozen RTL by sign-off |
+| Equivalence with the RTL | proved | routed netlist proved by `make equiv-final` (after run 18); sign-off's comparison passes with 41 of 86,014 points by simulation only | proved against the changed RTL by `make equiv-eco`; sign-off's comparison passes with 42 of 86,158 points by simulation only | proved against the frozen RTL by `make grade-equiv-final` (after run 18); sign-off's comparison as the base's, 42 points | proved against the frozen RTL by `make u60-equiv-final` (after run 18); sign-off's comparison as the base's, 42 points |
 | Power | sustained workload | 110.1 mW (estimate, typical-only SRAM views) | 110.4 mW (estimate, typical-only SRAM views) | 119.7 mW at 909 ps (estimate) | 110.8 mW (estimate) |
 | Coverage, mutants | 90% of lines and branches | 99.9% and 99.2%, mutants 100% and 100% of control | 99.9% and 99.2%, mutants 30 of 30 and 20 of 20 of control | as the base | as the base |
 
 ## Status
 
-Closed: the specification, the reference model, the full-size RTL with all 18 macros, the testbench, the constraints of both modes, synthesis, scan insertion and stitching with chains ordered by clock arrival, clock trees, repair with the builder's reserves held, hold repaired only where it misses, routing, fill, GDS, the power grid and its IR drop at the chip's feed points, the whole sign-off run in both modes at SS, TT and FF, the project's own checks (scan shift through every chain, four-state reset run, insertion delay, SLVT share, utilization, pins, pin order and macro orientation, channels, feed points, rates), coverage and mutants in CI, the RTL freeze and the base revision's freeze. For the page-boundary revision: the changed RTL and bench, the ECO stage on the routed base, equivalence with the changed RTL, the hand-off views of both revisions (`make views`, `make views-eco`), the integration notes, and whole `make signoff` runs of both levels from a clean checkout (runs 11 and 12), in which every step passed. For release 1.1: the 1.1 GHz grade on the frozen RTL and the base's floorplan, its plan and review (doc/plan.rst, 1.1 GHz speed grade; doc/design_review.rst, G1 to G8), its hold repaired against what sign-off sees (run 15), its views, the committed views of the base and the grade held by sign-off's `rebuilt` check, the read-back of every level's timing models (`make check-models`), the ring clock's insertion delay on every level, the ports in the revision's frozen table, and the whole `make signoff` of all three levels (run 16). For release 1.2: the compact derivative's limits, settings, pin file and sign-off configuration, its plan and review (doc/plan.rst, Compact derivative; doc/design_review.rst, U1 to U8), 18 layouts of its grid and channels judged at global route and by their static drop (run 17), its sign-off alone with SIGNOFF PASS, its own checks (scan shift, insertion delay of both clocks, utilization, pins, pin order, feed points, floorplan and channels), its views committed and read back, its integration notes, its placement in CI, and the checksums of every released level's hand-off files (views/README.rst). Release 1.1's review findings are closed: the grade's cell of the ECO row, the checksums, and the flat-timing figure, which the integration notes no longer state.
+Closed: the specification, the reference model, the full-size RTL with all 18 macros, the testbench, the constraints of both modes, synthesis, scan insertion and stitching with chains ordered by clock arrival, clock trees, repair with the builder's reserves held, hold repaired only where it misses, routing, fill, GDS, the power grid and its IR drop at the chip's feed points, the whole sign-off run in both modes at SS, TT and FF, the project's own checks (scan shift through every chain, four-state reset run, insertion delay, SLVT share, utilization, pins, pin order and macro orientation, channels, feed points, rates), coverage and mutants in CI, the RTL freeze and the base revision's freeze. For the page-boundary revision: the changed RTL and bench, the ECO stage on the routed base, equivalence with the changed RTL, the hand-off views of both revisions (`make views`, `make views-eco`), the integration notes, and whole `make signoff` runs of both levels from a clean checkout (runs 11 and 12), in which every step passed. For release 1.1: the 1.1 GHz grade on the frozen RTL and the base's floorplan, its plan and review (doc/plan.rst, 1.1 GHz speed grade; doc/design_review.rst, G1 to G8), its hold repaired against what sign-off sees (run 15), its views, the committed views of the base and the grade held by sign-off's `rebuilt` check, the read-back of every level's timing models (`make check-models`), the ring clock's insertion delay on every level, the ports in the revision's frozen table, and the whole `make signoff` of all three levels (run 16). For release 1.2: the compact derivative's limits, settings, pin file and sign-off configuration, its plan and review (doc/plan.rst, Compact derivative; doc/design_review.rst, U1 to U8), 18 layouts of its grid and channels judged at global route and by their static drop (run 17), its sign-off alone with SIGNOFF PASS, its own checks (scan shift, insertion delay of both clocks, utilization, pins, pin order, feed points, floorplan and channels), its views committed and read back, its integration notes, its placement in CI, the checksums of every released level's hand-off files (views/README.rst), and the whole `make signoff` of all four levels (run 18), in which every step passed. After run 18, the routed netlist of every level is proved equal to its RTL by the equivalence checker (`make equiv-final`), because sign-off's own comparison leaves 41 or 42 compare points of the fetch unit to random simulation. Release 1.1's review findings are closed: the grade's cell of the ECO row, the checksums, and the flat-timing figure, which the integration notes no longer state.
 
 Open:
 
@@ -56,11 +56,10 @@ Open:
 - The grade's global route ends 86 tracks over the adjusted capacity, against the base's 36, in the same M5 strap columns (runs 14 and 15). Detailed routing ends clean.
 - The compact derivative's global route ends 106 tracks over the adjusted capacity (run 17), 84 of them in the band north of the staging buffer, in gcells beside the M5 strap columns, whose via stacks take horizontal tracks. Grids without those stacks left 9 to 77 tracks, but every one of them raised the static drop on VSS at the length store over 3% (3.09% to 8.02%), where the base's grid keeps 2.71%. It is listed in `signoff/pending` (`u60_grt_overflow`). Detailed routing ends clean.
 - The derivative keeps +5.6 ps of hold at FF at sign-off, on a path from `scan_in[10]`, a little under the 6 ps that the integration notes ask to leave for flat timing. Its functional ports keep +7.8 ps.
-- The whole `make signoff` of all four levels from a clean checkout has not been run, so release 1.2 is not declared. `signoff run --release` on the derivative alone passed at commit `d7fe1ca`.
-- `signoff run --release` ran on the base revision of commit `70726c6` (run 11, SIGNOFF PASS with 30 checks passed), and on the grade at commit `5d9b326` (SIGNOFF PASS with 31 checks passed, after run 16). It was not run again on the base, whose layout is byte-identical to run 11's and whose only new check, `rebuilt`, passes in run 16. It was not run on the revision, whose cell goal is open.
+- `signoff run --release` ran on the base revision of commit `70726c6` (run 11, SIGNOFF PASS with 30 checks passed), on the grade at commit `5d9b326` (SIGNOFF PASS with 31 checks passed, after run 16), and on the derivative at commit `d7fe1ca` (SIGNOFF PASS with 31 checks passed, on run 17's layout, which run 18 rebuilt unchanged). It was not run again on the base or the grade, whose layouts are byte-identical to those of their releases and whose checks pass in run 18. It was not run on the revision, whose cell goal is open.
 - On objects whose references split into three or more pieces, the revision runs slightly under the staging buffer's rate (998 of 1,000 beats per kcycle in run 12), because a span that closes behind a split can find the builder's three-entry queue full.
 
-Each level is one flat block with no hardened partition, so flat timing across a hierarchy and a shared IR-drop budget between levels do not apply. The DRC deck runs on windows that the sign-off command draws (168 of 840 in runs 08, 11, 12 and 16).
+Each level is one flat block with no hardened partition, so flat timing across a hierarchy and a shared IR-drop budget between levels do not apply. The DRC deck runs on windows that the sign-off command draws (168 of 840 in runs 08, 11, 12, 16 and 18, and 141 of 704 on the derivative in runs 17 and 18).
 
 ## Page-boundary revision
 
@@ -92,9 +91,9 @@ The test command, which CI runs, is:
 
 It runs the sign-off command's lock, design, bench, mutant and coverage checks, the rates check on the bench's figures, the four-state reset run, synthesis and the flow through global placement, the equivalence check of the placed netlist against the RTL, the early sign-off of the placed design, and the floorplan check, then the grade's placement, early sign-off and floorplan check, and the derivative's placement, early sign-off and floorplan check, and ends with a line `N passed, M failed`. The build goes to `build/`.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make groute`, `make picture`, `make check-floorplan`, `make equiv`, `make early`, `make bench`, `make xcheck` (four-state reset run), `make rates`, `make final` (the flow to GDS and a DEF under `build/cowes_ser/final/`), `make check-final`, `make check-feed`, `make scan-shift` (the routed netlist shifted through every chain) and `make views`. For the page-boundary revision: `make eco-bench`, `make eco-synth`, `make eco-layout` (the ECO stage on the base's routed database), `make eco-netlist`, `make check-final-eco`, `make scan-shift-eco`, `make equiv-eco`, `make views-eco` and `make eco-picture`, with their results under `build/cowes_ser_eco/`. `make insertion-ring` and `make insertion-ring-eco` measure the ring clock's insertion delay, `make check-models` and `make check-models-eco` read the timing models back against the routed design, and `make views-commit` copies a level's views into `views/`. For the 1.1 GHz grade, `make LEVEL=cowes_ser_1100 TARGET` or `make grade-TARGET` runs any of the base's targets into `build/cowes_ser_1100/`, and `make grade-check-same-floorplan` holds its final DEF to the base's die, pins and macro places. For the compact derivative, `make LEVEL=cowes_ser_u60 TARGET` or `make u60-TARGET` does the same into `build/cowes_ser_u60/`. `make checksums` writes the MD5 of a level's hand-off files.
+Other targets: `make synth`, `make floorplan`, `make place`, `make groute`, `make picture`, `make check-floorplan`, `make equiv`, `make early`, `make bench`, `make xcheck` (four-state reset run), `make rates`, `make final` (the flow to GDS and a DEF under `build/cowes_ser/final/`), `make check-final`, `make check-feed`, `make scan-shift` (the routed netlist shifted through every chain), `make equiv-final` (the routed netlist proved equal to the RTL) and `make views`. For the page-boundary revision: `make eco-bench`, `make eco-synth`, `make eco-layout` (the ECO stage on the base's routed database), `make eco-netlist`, `make check-final-eco`, `make scan-shift-eco`, `make equiv-eco`, `make views-eco` and `make eco-picture`, with their results under `build/cowes_ser_eco/`. `make insertion-ring` and `make insertion-ring-eco` measure the ring clock's insertion delay, `make check-models` and `make check-models-eco` read the timing models back against the routed design, and `make views-commit` copies a level's views into `views/`. For the 1.1 GHz grade, `make LEVEL=cowes_ser_1100 TARGET` or `make grade-TARGET` runs any of the base's targets into `build/cowes_ser_1100/`, and `make grade-check-same-floorplan` holds its final DEF to the base's die, pins and macro places. For the compact derivative, `make LEVEL=cowes_ser_u60 TARGET` or `make u60-TARGET` does the same into `build/cowes_ser_u60/`. `make checksums` writes the MD5 of a level's hand-off files.
 
-`make signoff` rebuilds the base to GDS, runs the project's own checks, its views and their read-back and the whole sign-off command with `--record`, then makes the page-boundary revision on that database and does the same for it in the patched copy, then builds the 1.1 GHz grade and the compact derivative to GDS and does the same for each, and ends with a line `N passed, M failed` and one line for each level's verdict. In run 16, from a clean checkout on 8 threads, it took 154 minutes: about 4 minutes to rebuild each level's layout, 36 minutes for the base's sign-off command, 41 for the revision's and 44 for the grade's, and the rest for the views and the models' read-back. It needs about 30 GB of memory, so run no other large job beside it. With the derivative added it has not yet been run whole, and is expected to take about 50 minutes more.
+`make signoff` rebuilds the base to GDS, runs the project's own checks, the proof of its routed netlist, its views and their read-back and the whole sign-off command with `--record`, then makes the page-boundary revision on that database and does the same for it in the patched copy, then builds the 1.1 GHz grade and the compact derivative to GDS and does the same for each, and ends with a line `N passed, M failed` and one line for each level's verdict. In run 18, from a clean checkout on 8 threads, it took 225 minutes: 4 to 5 minutes to rebuild each level's layout, 43 minutes for the base's sign-off command, 49 for the revision's, 44 for the grade's and 43 for the derivative's, and the rest for the views and the models' read-back. The proofs of the routed netlists, added after run 18, take about 5 minutes a level more. It needs about 30 GB of memory, so run no other large job beside it.
 
 ## Documents
 
