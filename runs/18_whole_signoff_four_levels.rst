@@ -1,7 +1,7 @@
 Run 18: whole make signoff of the four levels
 =============================================
 
-This is the whole ``make signoff`` of commit ``4ec95bd`` from a clean checkout, on 8 threads and alone on the machine. It rebuilt and signed off the base, the page-boundary revision on the base's routed database, the 1.1 GHz grade and the compact derivative, with every project check of each level. It took 225 minutes: 43 for the base's sign-off command, 49 for the revision's, 44 for the grade's and 43 for the derivative's, and the rest for the four layouts (4 to 5 minutes each), their views and the models' read-back.
+This is the whole ``make signoff`` of commit ``4ec95bd`` from a clean checkout, on 8 threads and alone on the machine but for one 6-minute equivalence proof on 6 threads during the derivative's sign-off command. It rebuilt and signed off the base, the page-boundary revision on the base's routed database, the 1.1 GHz grade and the compact derivative, with every project check of each level. It took 225 minutes: 43 for the base's sign-off command, 49 for the revision's, 44 for the grade's and 43 for the derivative's, and the rest for the four layouts (4 to 5 minutes each), their views and the models' read-back.
 
 ::
 
