@@ -483,6 +483,6 @@ What was not checked
    * - Function
      - Checked in simulation against the reference model, with the bench's limits listed in Verification (Known weaknesses). There is no silicon.
    * - Compact derivative
-     - Signed off in the whole ``make signoff`` of every level from a clean checkout (run 18), and ``signoff run --release`` passed on the same layout at commit ``d7fe1ca``. Its global route ends 106 tracks over the adjusted capacity, and detailed routing ends clean.
+     - Signed off in the whole ``make signoff`` of every level from a clean checkout (run 18), and ``signoff run --release`` passed on the same layout at commits ``d7fe1ca`` and ``515346f``. Its global route ends 106 tracks over the adjusted capacity, and detailed routing ends clean.
    * - Page-boundary revision
      - Made on the routed base with 747 cells added against a goal of 400 (runs 11 and 12). On objects whose references split into three or more pieces, it runs slightly under the staging buffer's rate (998 of 1,000 inline beats per kcycle, run 12).

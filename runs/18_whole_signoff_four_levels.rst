@@ -84,6 +84,18 @@ Sign-off's comparison of each routed netlist with its RTL (the ``rtl`` check) pa
 
 The points are 41 on the base and 42 on the revision, the grade and the derivative, all registers of the fetch unit's free-slot count and its non-head flags. The project's own proof had covered the placed netlist (``make equiv``, in CI) and the revision's routed netlist (``make equiv-eco``) only. After this run, ``make equiv-final`` proves a level's routed netlist equal to its RTL with the equivalence checker, as ``make equiv-eco`` does for the revision, and finds a copy with ``req_ready`` inverted unequal. It ran on this run's routed databases of the base and the grade at commit ``fe921a6``, and on the derivative's (the same DEF, ``e099c4c7``) at commit ``2067993``. Each proof ended with a checked certificate, under ``scan_en`` held at 0, and each bad case was found unequal. ``make signoff`` runs it on each level from commit ``fe921a6`` on.
 
+Release run of the derivative
+-----------------------------
+
+After this record was first committed, ``signoff run --release`` on the derivative at commit ``515346f``, on the same routed DEF (``e099c4c7``), gave SIGNOFF PASS in 49 minutes:
+
+::
+
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  rebuilt      5 of 5 items passed, 6 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS cowes_ser_u60: 31 passed; not applicable: frozen, antenna, levels
+
 Not run
 -------
 

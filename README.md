@@ -8,7 +8,7 @@ The block comes in two revisions from one frozen layout. Release 1.0 is declared
 
 Release 1.1 adds the speed grade `cowes_ser_1100`: the base revision closed with `core_clk` at 909 ps for the chip's DDR5-8800 part, with the base's RTL, ports, pin order, die, macro places and power grid. Release 1.1 is declared at commit `5d9b326`, whose `make signoff` from a clean checkout is run 16: the grade gives **SIGNOFF PASS**, and the base and the page-boundary revision rebuild byte for byte and give release 1.0's verdicts (PASS and OPEN). `signoff run --release` on the grade at that commit's layout gave SIGNOFF PASS with 31 checks passed, the lock and record checks among them. Later commits change documents, run records and `runs/signoff.csv` only.
 
-Release 1.2 adds the compact derivative `cowes_ser_u60`: the base revision at 60% utilization in a die of 67,618 um2. Release 1.2 is declared at commit `4ec95bd`, whose `make signoff` from a clean checkout is run 18: the derivative gives **SIGNOFF PASS**, and the base, the page-boundary revision and the grade rebuild byte for byte (routed DEFs `1860fd92`, `adea16d1` and `f75854a7`) and give their release verdicts (PASS, OPEN and PASS). `signoff run --release` on the derivative gave SIGNOFF PASS with 31 checks passed, the lock, rebuilt and record checks among them, at commit `d7fe1ca` on the same layout (DEF `e099c4c7`). The derivative's global route ends 106 tracks over the adjusted capacity, which is listed in `signoff/pending`. Later commits add the full proof of each routed netlist (`make equiv-final`, run 18), documents and run records.
+Release 1.2 adds the compact derivative `cowes_ser_u60`: the base revision at 60% utilization in a die of 67,618 um2. Release 1.2 is declared at commit `4ec95bd`, whose `make signoff` from a clean checkout is run 18: the derivative gives **SIGNOFF PASS**, and the base, the page-boundary revision and the grade rebuild byte for byte (routed DEFs `1860fd92`, `adea16d1` and `f75854a7`) and give their release verdicts (PASS, OPEN and PASS). `signoff run --release` on the derivative gave SIGNOFF PASS with 31 checks passed, the lock, rebuilt and record checks among them, at commit `d7fe1ca` on the same layout (DEF `e099c4c7`), and again at commit `515346f`, after run 18. The derivative's global route ends 106 tracks over the adjusted capacity, which is listed in `signoff/pending`. Later commits add the full proof of each routed netlist (`make equiv-final`, run 18), documents and run records.
 
 The base revision is frozen at commit `5c06de1`: its layout scripts, settings and inputs behave unchanged, and `make final` rebuilds its routed DEF byte for byte (checked again in runs 11, 12 and 16). The RTL of the base is frozen at commit `783b708`, and the grade uses it unchanged.
 
@@ -56,7 +56,7 @@ Open:
 - The grade's global route ends 86 tracks over the adjusted capacity, against the base's 36, in the same M5 strap columns (runs 14 and 15). Detailed routing ends clean.
 - The compact derivative's global route ends 106 tracks over the adjusted capacity (run 17), 84 of them in the band north of the staging buffer, in gcells beside the M5 strap columns, whose via stacks take horizontal tracks. Grids without those stacks left 9 to 77 tracks, but every one of them raised the static drop on VSS at the length store over 3% (3.09% to 8.02%), where the base's grid keeps 2.71%. It is listed in `signoff/pending` (`u60_grt_overflow`). Detailed routing ends clean.
 - The derivative keeps +5.6 ps of hold at FF at sign-off, on a path from `scan_in[10]`, a little under the 6 ps that the integration notes ask to leave for flat timing. Its functional ports keep +7.8 ps.
-- `signoff run --release` ran on the base revision of commit `70726c6` (run 11, SIGNOFF PASS with 30 checks passed), on the grade at commit `5d9b326` (SIGNOFF PASS with 31 checks passed, after run 16), and on the derivative at commit `d7fe1ca` (SIGNOFF PASS with 31 checks passed, on run 17's layout, which run 18 rebuilt unchanged). It was not run again on the base or the grade, whose layouts are byte-identical to those of their releases and whose checks pass in run 18. It was not run on the revision, whose cell goal is open.
+- `signoff run --release` ran on the base revision of commit `70726c6` (run 11, SIGNOFF PASS with 30 checks passed), on the grade at commit `5d9b326` (SIGNOFF PASS with 31 checks passed, after run 16), and on the derivative at commits `d7fe1ca` and `515346f` (SIGNOFF PASS with 31 checks passed each time, on run 17's layout, which run 18 rebuilt unchanged). It was not run again on the base or the grade, whose layouts are byte-identical to those of their releases and whose checks pass in run 18. It was not run on the revision, whose cell goal is open.
 - On objects whose references split into three or more pieces, the revision runs slightly under the staging buffer's rate (998 of 1,000 beats per kcycle in run 12), because a span that closes behind a split can find the builder's three-entry queue full.
 
 Each level is one flat block with no hardened partition, so flat timing across a hierarchy and a shared IR-drop budget between levels do not apply. The DRC deck runs on windows that the sign-off command draws (168 of 840 in runs 08, 11, 12, 16 and 18, and 141 of 704 on the derivative in runs 17 and 18).
