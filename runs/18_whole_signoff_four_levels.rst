@@ -87,7 +87,7 @@ The points are 41 on the base and 42 on the revision, the grade and the derivati
 Release run of the derivative
 -----------------------------
 
-After this record was first committed, ``signoff run --release`` on the derivative at commit ``515346f``, on the same routed DEF (``e099c4c7``), gave SIGNOFF PASS in 49 minutes:
+After this record was first committed, ``signoff run --release`` on the derivative at commit ``515346f``, on the same routed DEF (``e099c4c7``), gave SIGNOFF PASS:
 
 ::
 
