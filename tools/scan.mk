@@ -1,7 +1,7 @@
 # Scan shift simulation of the routed netlist
 
 SCAN_DIR := $(BUILD)/scan_shift
-SCAN_NETLIST ?= $(RESULTS)/6_final.v
+SCAN_NETLIST ?= $(FINAL_RESULTS)/6_final.v
 SCAN_CHAINS ?= $(REPORTS)/scan_chains.txt
 SCAN_BAD_RULE := tests/cases/scan_shift/broken_chain.sed
 SCAN_SEED ?= 1
