@@ -20,7 +20,15 @@ include tools/flow.mk
 # Layout in the stock flow, with this project's settings and hooks
 RESULTS := $(abspath $(BUILD))/results/asap7/$(DESIGN)/base
 REPORTS := $(abspath $(BUILD))/reports/asap7/$(DESIGN)/base
-FLOW_FILES := $(FLOW_CONFIG) $(PIN_ORDER) $(filter-out flow/global_route.tcl flow/picture.tcl flow/views.tcl flow/eco.tcl,$(wildcard flow/*.tcl)) \
+
+# The base and the derivative hand over the routed design after the hold
+# margin ECO, the speed grade its routed design as it stands.
+HOLD_ECO_LEVELS := cowes_ser cowes_ser_u60
+FINAL_VARIANT := $(if $(filter $(LEVEL),$(HOLD_ECO_LEVELS)),hold,base)
+FINAL_RESULTS := $(abspath $(BUILD))/results/asap7/$(DESIGN)/$(FINAL_VARIANT)
+FINAL_REPORTS := $(abspath $(BUILD))/reports/asap7/$(DESIGN)/$(FINAL_VARIANT)
+FLOW_FILES := $(FLOW_CONFIG) $(PIN_ORDER) $(filter-out flow/global_route.tcl flow/picture.tcl flow/views.tcl flow/eco.tcl \
+  flow/hold_eco.tcl flow/hold_timing.tcl,$(wildcard flow/*.tcl)) \
   $(wildcard constraints/*.sdc)
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(BUILD)) \
@@ -94,6 +102,7 @@ include tools/equiv.mk
 include tools/sim.mk
 include tools/scan.mk
 include flow/backend.mk
+include flow/hold_eco.mk
 include flow/views.mk
 include eco/eco.mk
 
@@ -185,12 +194,12 @@ clean:
 # Whole sign-off of every level from a clean checkout, with the
 # project's own checks of the targets that the command does not measure.
 # Every step runs even after a failure, and the run is recorded.
-SIGNOFF_STEPS := final check-final check-feed scan-shift insertion-ring xcheck equiv-final views check-models signoff-run signoff-rates \
+SIGNOFF_STEPS := hold-eco final check-final check-feed scan-shift insertion-ring xcheck equiv-final views check-models signoff-run signoff-rates \
   eco-synth eco-layout eco-netlist eco-frozen check-final-eco scan-shift-eco insertion-ring-eco equiv-eco views-eco \
   check-models-eco signoff-eco-run \
   grade-final grade-check-final grade-check-same-floorplan grade-check-feed grade-scan-shift grade-insertion-ring grade-equiv-final \
   grade-views grade-check-models grade-signoff-run grade-signoff-rates \
-  u60-final u60-check-final u60-check-feed u60-scan-shift u60-insertion-ring u60-equiv-final \
+  u60-hold-eco u60-final u60-check-final u60-check-feed u60-scan-shift u60-insertion-ring u60-equiv-final \
   u60-views u60-check-models u60-signoff-run u60-signoff-rates
 
 signoff:

@@ -87,9 +87,9 @@ $(ECO_WORK)/ref_bits.json: $(ECO_BASE_REF)
 	test -s $@
 
 eco-anchors: eco-source $(ECO_WORK)/ref_bits.json
-	@test -s $(RESULTS)/6_final.def || { echo "eco-anchors: no routed base $(RESULTS)/6_final.def"; exit 1; }
+	@test -s $(FINAL_RESULTS)/6_final.def || { echo "eco-anchors: no routed base $(FINAL_RESULTS)/6_final.def"; exit 1; }
 	python3 scripts/eco_patch.py anchors --reference $(ECO_WORK)/ref_bits.json --top $(DESIGN) \
-	  --ladder $(BUILD)/synth/stages/ladder.txt --def $(RESULTS)/6_final.def --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) \
+	  --ladder $(BUILD)/synth/stages/ladder.txt --def $(FINAL_RESULTS)/6_final.def --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) \
 	  --anchors eco/anchors.tsv --module $(ECO_MODULE) --instance u_$(ECO_MODULE) --center u_emitter.u_builder. \
 	  --table $(ECO_WORK)/anchors.json --wrapper $(ECO_WORK)/$(ECO_MODULE)_layout.sv
 
@@ -128,8 +128,8 @@ eco-netlist: eco-delta
 	  --scan-flop $(call eco_setting,COWES_SCAN_FLOP) --verilog-in $(SYNTH_NETLIST) --verilog-out $(ECO_REVISED_NETLIST)
 	test -s $(ECO_REVISED_NETLIST)
 
-# The stage reads the base's final database and writes the revision's under
-# the variant eco. Fillers are cleared this far (um) around each new cell,
+# The stage reads the base's final database, the hold margin ECO's, and
+# writes the revision's under the variant eco. Fillers are cleared this far (um) around each new cell,
 # and hold misses that repair leaves get up to this many buffers. Repair
 # holds the edits' endpoints to a hold margin of 20 ps, above the base's 8,
 # because the scan paths between new flops lost up to 23 ps from placement
@@ -137,16 +137,18 @@ eco-netlist: eco-delta
 # spares 30 um off left long wires, which cost more repair buffers than
 # the spares saved. New flops sit within 4 um of a sink of their leaf, at
 # most 4 to a leaf.
-ECO_STAGE_SETTINGS = COWES_ECO_PATCH=$(ECO_PATCH) COWES_ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) \
+ECO_STAGE_SETTINGS = COWES_ECO_BASE=$(FINAL_VARIANT) COWES_ECO_PATCH=$(ECO_PATCH) COWES_ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) \
   COWES_ECO_FILL_WINDOW=2 COWES_ECO_SPARE_REACH=10 COWES_ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R COWES_ECO_HOLD_MENDS=40 \
   COWES_ECO_LEAF_FLOPS=4 COWES_ECO_CLOCK_REACH=4 COWES_ECO_SCAN_ENABLE_FANOUT=12 COWES_ECO_SCAN_ENABLE_BUFFER=BUFx4f_ASAP7_75t_R \
   COWES_ECO_HOLD_MARGIN=20 COWES_ECO_GLOBAL_PLACE=1 COWES_ECO_IMPROVE_EFFORT=2
 
-eco-layout: eco-patch
-	@test -s $(RESULTS)/6_final.odb || { echo "eco-layout: no routed base $(RESULTS)/6_final.odb"; exit 1; }
+# The revision's own paths then get the hold margin ECO's rounds, in place.
+eco-layout: eco-patch $(HOLD_GATED_LIBS)
+	@test -s $(FINAL_RESULTS)/6_final.odb || { echo "eco-layout: no routed base $(FINAL_RESULTS)/6_final.odb"; exit 1; }
 	rm -f $(ECO_RESULTS)/6_* $(ECO_REPORTS)/eco.txt
 	$(BACKEND) $(ECO_TOOLS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_eco $(ECO_STAGE_SETTINGS)
 	test -s $(ECO_RESULTS)/6_final.def && test -s $(ECO_REPORTS)/eco.txt
+	$(call hold_rounds,$(ECO_RESULTS),$(ECO_REPORTS),eco,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.def)
 	$(ORFS) FLOW_VARIANT=eco do-gds
 	test -s $(ECO_RESULTS)/6_final.gds
 	@mkdir -p $(ECO_FINAL)

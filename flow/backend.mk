@@ -15,7 +15,7 @@ grt: $(RESULTS)/5_1_grt.def
 
 route: $(RESULTS)/5_route.def
 
-final: $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).gds
+final: $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).gds $(if $(filter hold,$(FINAL_VARIANT)),hold-eco)
 
 # Clock trees, SRAM clocks and timing repair
 $(RESULTS)/4_cts.def: $(RESULTS)/3_place.def flow/clock_tree.tcl flow/clock_tree_done.tcl \
@@ -48,12 +48,13 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 	$(BACKEND) do-gds
 	test -s $@
 
-# The files that sign-off reads
-$(FINAL)/$(DESIGN).def: $(RESULTS)/6_final.def
+# The files that sign-off reads, from the hold margin ECO where the level
+# has one
+$(FINAL)/$(DESIGN).def: $(FINAL_RESULTS)/6_final.def
 	@mkdir -p $(FINAL)
 	cp $< $@
 
-$(FINAL)/$(DESIGN).gds: $(RESULTS)/6_final.gds
+$(FINAL)/$(DESIGN).gds: $(FINAL_RESULTS)/6_final.gds
 	@mkdir -p $(FINAL)
 	cp $< $@
 
@@ -66,7 +67,7 @@ INSERTION_CASES := $(wildcard tests/cases/check_insertion/*.tsv)
 FINAL_CASES := $(wildcard tests/cases/check_final/*.def)
 
 check-final: check-final-cases $(FINAL)/$(DESIGN).def
-	$(CHECK_INSERTION) $(REPORTS)/insertion_final.tsv
+	$(CHECK_INSERTION) $(FINAL_REPORTS)/insertion_final.tsv
 	$(CHECK_FINAL) $(FINAL)/$(DESIGN).def
 
 check-final-cases:
@@ -128,15 +129,15 @@ $(REPORTS)/cowes_ser_final_scaled.png: $(FINAL)/$(DESIGN).def flow/stage_picture
 
 # The ring clock's insertion delay at every corner. The specification caps
 # only the core clock's, so this is measured and reported, not bounded.
-RING_INSERTION = $(REPORTS)/insertion_ring.tsv
+RING_INSERTION = $(FINAL_REPORTS)/insertion_ring.tsv
 CHECK_RING_INSERTION := python3 scripts/check_insertion.py $(CONFIG_ARGS) --corners slow,typ,fast \
   --kinds register --no-limit --report
 RING_INSERTION_CASE := tests/cases/check_insertion/missing_corner.tsv
 
 .PHONY: insertion-ring
-insertion-ring: $(RESULTS)/6_final.def
+insertion-ring: $(FINAL_RESULTS)/6_final.def
 	rm -f $(RING_INSERTION)
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/insertion.tcl) RUN_LOG_NAME_STEM=6_insertion_ring \
+	$(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) run RUN_SCRIPT=$(abspath flow/insertion.tcl) RUN_LOG_NAME_STEM=6_insertion_ring \
 	  CORNERS="slow typ fast" COWES_INSERTION_CLOCK=ring_clk COWES_INSERTION_REPORT=$(abspath $(RING_INSERTION))
 	$(CHECK_RING_INSERTION) $(RING_INSERTION)
 	@echo "insertion-ring: the bad case $(RING_INSERTION_CASE) must fail"

@@ -1,7 +1,7 @@
 # Page-boundary ECO on the routed base
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design ../base/6_final.odb ../base/6_final.sdc
+load_design ../$::env(COWES_ECO_BASE)/6_final.odb ../$::env(COWES_ECO_BASE)/6_final.sdc
 source [file join $::env(COWES_ROOT) flow plan.tcl]
 source [file join $::env(COWES_ROOT) flow timing_report.tcl]
 source $::env(FASTROUTE_TCL)
@@ -24,7 +24,7 @@ set filler_masters $::env(FILL_CELLS)
 
 # Builder slack of the base, on its own parasitics
 foreach scene $::env(CORNERS) {
-  read_spef -corner $scene $::env(RESULTS_DIR)/../base/6_final.spef
+  read_spef -corner $scene $::env(RESULTS_DIR)/../$::env(COWES_ECO_BASE)/6_final.spef
 }
 set base_reference [cowes_slack_from $::env(COWES_REFERENCE_REGISTERS)]
 set base_select [cowes_slack_from $::env(COWES_SELECT_REGISTERS)]

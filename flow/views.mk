@@ -1,6 +1,6 @@
 # Hand-off views of the final design
 
-VIEWS_RESULTS ?= $(RESULTS)
+VIEWS_RESULTS ?= $(FINAL_RESULTS)
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_NAME ?= views
 VIEWS_WORK = $(abspath $(BUILD))/objects/$(VIEWS_NAME)
