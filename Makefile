@@ -28,7 +28,7 @@ FINAL_VARIANT := $(if $(filter $(LEVEL),$(HOLD_ECO_LEVELS)),hold,base)
 FINAL_RESULTS := $(abspath $(BUILD))/results/asap7/$(DESIGN)/$(FINAL_VARIANT)
 FINAL_REPORTS := $(abspath $(BUILD))/reports/asap7/$(DESIGN)/$(FINAL_VARIANT)
 FLOW_FILES := $(FLOW_CONFIG) $(PIN_ORDER) $(filter-out flow/global_route.tcl flow/picture.tcl flow/views.tcl flow/eco.tcl \
-  flow/hold_eco.tcl flow/hold_timing.tcl,$(wildcard flow/*.tcl)) \
+  flow/hold_eco.tcl flow/hold_timing.tcl flow/stage_picture.tcl,$(wildcard flow/*.tcl)) \
   $(wildcard constraints/*.sdc)
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(BUILD)) \

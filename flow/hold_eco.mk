@@ -138,3 +138,11 @@ $(HOLD_REPORTS)/insertion_final.tsv: $(HOLD_RESULTS)/6_final.def
 	$(ORFS) FLOW_VARIANT=hold run RUN_SCRIPT=$(abspath flow/insertion.tcl) RUN_LOG_NAME_STEM=6_insertion \
 	  CORNERS="slow typ fast" COWES_INSERTION_REPORT=$@
 	test -s $@
+
+# Picture of the repaired design with its delay cells marked
+.PHONY: hold-eco-picture
+hold-eco-picture: $(HOLD_RESULTS)/6_final.def
+	rm -f $(HOLD_REPORTS)/cowes_ser_hold_eco.png
+	$(PICTURE) COWES_PICTURE_DEF=$(HOLD_RESULTS)/6_final.def COWES_PICTURE_PNG=$(HOLD_REPORTS)/cowes_ser_hold_eco.png \
+	  'COWES_PICTURE_MARK=hold_*_cell*' COWES_PICTURE_WIRES=0
+	test -s $(HOLD_REPORTS)/cowes_ser_hold_eco.png

@@ -27,6 +27,19 @@ if {[info exists ::env(COWES_PICTURE_CONGESTION)] && $::env(COWES_PICTURE_CONGES
   close $report
 }
 
+# Mark the cells whose names match a pattern in the same way, such as the
+# delay cells of the hold margin ECO
+if {[info exists ::env(COWES_PICTURE_MARK)] && $::env(COWES_PICTURE_MARK) ne ""} {
+  foreach inst [$block getInsts] {
+    if {![string match $::env(COWES_PICTURE_MARK) [$inst getName]]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    odb::dbObstruction_create $block $layer [expr {$x - $dbu}] [expr {$y - $dbu}] [expr {$x + $dbu}] [expr {$y + $dbu}]
+    incr marks
+  }
+}
+
 # Draw cells, macros and pins without the power grid
 set width 1200
 if {[info exists ::env(COWES_PICTURE_WIDTH)] && $::env(COWES_PICTURE_WIDTH) ne ""} {
@@ -40,4 +53,4 @@ if {[info exists ::env(COWES_PICTURE_AREA)] && $::env(COWES_PICTURE_AREA) ne ""}
   lappend view -area $::env(COWES_PICTURE_AREA)
 }
 save_image {*}$view $::env(COWES_PICTURE_PNG)
-puts "picture: $::env(COWES_PICTURE_PNG), $marks overfilled gcells marked"
+puts "picture: $::env(COWES_PICTURE_PNG), $marks gcells or cells marked"
