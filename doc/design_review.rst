@@ -343,3 +343,48 @@ The plan of the compact derivative ``cowes_ser_u60`` was reviewed in the same wa
      - minor
      - The gap is kept mostly free of cells on purpose, because it carries the builder's write bus and the banks' read data between the two rows' channels (run 08). The plan says so. 7 of the 106 overflowing tracks lie over or beside the banks.
      - run 17
+
+Hold margin ECO
+---------------
+
+The plan of the hold margin ECO (Plan, Hold margin ECO) was reviewed in the same way, by a reader who had only the statement of work and that section, with sign-off's timing of run 18 and the routed designs to work cases on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 14
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The revision is made on the repaired base and only timed afterwards. The change moves ends that it does not own: in run 18, 229 ends lost more than 1 ps against the base (``g_slot[1].beat_q[480]`` from +20.4 to +15.9 ps, restitched to a new flop's ``QN``), and 147 of the revision's ends lie between 7 and 8 ps, an SRAM pin in the change's bank channel among them (``g_bank[5]`` ``wd_in[108]``, +7.0 ps).
+     - serious
+     - The revision gets the same rounds after the change's stage, with the same 7 ps target, and their cells count in ``eco_cells``.
+     - ``make eco-layout``, run 19
+   * - H2
+     - The table counts the ends under 6 ps (57 and 56), but the stage takes those under 7 ps: 112 on the base, 109 on the revision. Its groups leave out read buffer 0, ``scan_in[5]``, the length stack's ``top_index_q`` and the ``long_q`` registers, and two shift paths between 6 and 7 ps in a descriptor bank and a staging slot.
+     - minor
+     - The plan gives the counts at 7 ps and every group with its place. Every taken end has at least 79 filler and decap cells within 3 um.
+     - run 19
+   * - H3
+     - ``BUFx2_ASAP7_75t_R`` is five sites wide, not six, and takes 42 to 47 ps at SS at the request slot's slews (44 to 49 ps derated), not about 25 ps, and 14 to 21 ps at FF. It sharpens the ``D`` slew, which raises the hold time by about 2 ps.
+     - minor
+     - Corrected. Nothing fails: the worst SS setup slack among the 112 ends is +239.9 ps in ``func``, and +253 ps on the shift paths. The stage times setup at each repaired end before and after.
+     - ``make hold-eco`` report, run 19
+   * - H4
+     - The 1.1 GHz grade reads +6.36 ps at FF, under the stage's own 7 ps.
+     - minor
+     - The grade meets the 6 ps margin at sign-off, and its release is kept byte for byte, so the stage is not run on it. The plan says so.
+     - run 16
+   * - H5
+     - The plan speaks of one copy of the register library, but the design's clock gates are SLVT (``ICGx1_ASAP7_75t_SL``) and its registers RVT.
+     - minor
+     - The sessions read copies of all three register libraries of each corner. The plan says so.
+     - ``make hold-eco``
+   * - H6
+     - TT is never timed again, where the base reads +5.4 ps and the revision +4.6 ps (``slot_q[68]`` from ``req_data[74]``).
+     - minor
+     - The specification asks for hold at SS and FF. The four TT ends under 7 ps are taken at FF, and sign-off's TT figure after the ECO is given in the run record.
+     - sign-off, run 19

@@ -705,3 +705,97 @@ Clock tree and hold
 The ``core_clk`` tree keeps the base's structure: fed from the west edge at mid-height, SLVT ``BUFx12`` buffers priced as M5 wires, 30 ps of skew at most, and the SRAM clock pins taken about 40 ps ahead of the registers that write them. The die is 25.5 um narrower and 17 um lower, so the tree's branches are shorter, but its leaves drive the same registers at a higher density. Measured on the routed derivative, its largest insertion delay is 340.4, 270.8 and 233.2 ps at SS, TT and FF, about the base's and under the 350 ps cap, and the ring clock's is 142.9 ps at SS (run 17).
 
 Hold is repaired as in the speed grade (Hold margin): the reference register of the port budgets is picked afresh before the repair after global routing and in the final report, and after detailed routing hold is repaired once more on the extracted wires to 10 ps at both corners, with the routed cells locked.
+
+Hold margin ECO
+---------------
+
+The integration notes ask you to leave 6 ps of hold slack at the top (Integration, Ports and timing), because two timings of one routed block have differed by up to 6.1 ps on input port ends (run 14) and by 3.7 ps on the worst end (run 15). The block itself keeps that margin where the chip uses it. Sign-off read +0.8 ps of hold at FF on the base, +0.9 ps on the page-boundary revision and +5.6 ps on the compact derivative in run 18, so the margin is restored on their routed databases by a timing ECO, as a stage after the route. Every macro, pin, clock tree node and routed cell stays where it is. Delay cells go into free sites beside the ends that need them, and only the nets that they split are routed again. The routed designs that the flow writes, the base's ``1860fd92`` and the derivative's ``e099c4c7``, stay as they are and are the stage's input. The 1.1 GHz grade keeps +6.4 ps and is not changed.
+
+Ends under the margin
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's timing of run 18 gives these ends under +6 ps. An end's class is that of its worst path. Paths from ``scan_in`` ports count as input port paths. Output ports, register to register paths and SRAM pins have no end under +6 ps at any corner or mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Corner and mode
+     - Input ports
+     - Shift paths
+     - Where
+   * - Base
+     - FF, ``func`` and ``shift``
+     - 42, worst +0.8 ps
+     - 15, worst +4.4 ps
+     - input ports: request slot 3 (``u_request.g_slot[3].slot_q``, from ``req_data``) at the west edge, x 3.7 to 11.8 um, y 72 to 102 um, the fetch unit's read buffers 1 and 0 (``u_walker.u_fetch.u_read.g_buffer[*].data_q``, from ``m_axi_rdata``) under the north macros, y 179 to 222 um, and ``scan_in[5]`` to ``u_walker.u_fetch.event_descend_q`` at (73, 114 um); shift paths: the fetch unit's slot registers (``g_slot[*].beat_q`` and ``long_q``), x 29 to 219 um, y 100 to 220 um, and the length stack's ``top_index_q`` at (240, 215 um)
+   * - Base
+     - SS, ``func`` and ``shift``
+     - none
+     - none
+     - worst +9.0 ps
+   * - Revision
+     - FF, ``func`` and ``shift``
+     - 42, worst +0.9 ps
+     - 14, worst +4.4 ps
+     - as the base; none of the change's own paths
+   * - Revision
+     - SS
+     - none
+     - none
+     - worst +8.4 ps
+   * - Derivative
+     - FF, ``func`` and ``shift``
+     - 1, +5.6 ps
+     - none
+     - ``scan_in[10]`` to ``u_walker.u_fetch.g_slot[10].beat_q[83]``, at the west edge (29.9, 152.8 um), outside the band north of the staging buffer
+   * - Derivative
+     - SS
+     - none
+     - none
+     - worst +18.7 ps
+
+Both modes give the same ends, because the scan flops' hold checks on ``SI`` and ``D`` do not depend on ``scan_en`` and the port budgets of the scan inputs are 0 ps early in both. The stage takes every end under 7 ps, which on the base adds 55 ends between +6 and +7 ps to those above: 112 in all (53 from input ports, 59 shift paths), among them two shift paths outside the groups above, in a descriptor bank's entries at (293, 111 um) and in a staging slot at (175, 79 um). On the revision before its own rounds there are 109, and on the derivative one. TT is not timed by the stage, because the specification asks for hold at SS and FF. Sign-off times it too. Its four ends under 7 ps on the base (+5.4 ps at worst, ``slot_q[68]`` from ``req_data[74]``) are ends that the stage takes at FF.
+
+Why the flow left them
+~~~~~~~~~~~~~~~~~~~~~~
+
+The base's layout was frozen with release 1.0, before the causes of run 14 were known. Its hold repair after global routing took the port budgets from the reference register that the tree step had picked on placement parasitics, which by then arrived 9.6 ps after the tree's mean at FF. Sign-off picks the register nearest the mean on its own extraction, one corner at a time, and every input port path loses about 3 ps of hold there (Hold margin, in the 1.1 GHz speed grade). The shift paths are short ``QN`` to ``SI`` connections, whose hold the flow reads on its own extraction and in the router's timing. Timed by the router on the routed base, with the committed SDC sourced afresh on its own extraction, the ends differ from sign-off's figures by -4.3 to +8.1 ps, and 22 ends that sign-off reads under +6.5 ps read above +7 ps there. The derivative repairs hold once more on its routed wires, to 10 ps in the router's timing, which read the path from ``scan_in[10]`` above that margin.
+
+Timing as sign-off times
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage therefore times in OpenROAD's own timer and extractor, which sign-off runs, and uses the router only to place and route. Each timing session reads the routed DEF, the kit's abstracts and one corner's Liberty, extracts the wires with the platform's rules and its via resistance per cut, reads them, sources the mode's committed SDC on them, so that the port budgets count from the register nearest this corner's mean arrival, and reads the wires again after the SDC's loads. A clock gate's output arc in the register libraries holds only while ``ENA`` or ``SE`` is 1, and the timer passes no edge through it once scan shift holds ``SE`` at 1, which would leave every register behind a gate untimed in ``shift``. The sessions read run-time copies of the RVT, LVT and SLVT register libraries of each corner without the condition, since the design's gates are ``ICGx1_ASAP7_75t_SL`` and its registers RVT. Four sessions time each design: FF and SS, each in ``func`` and ``shift``.
+
+On the routed base these sessions give sign-off's figures of run 18: +0.8 ps of hold and +210.4 ps of setup at FF in ``func``, +0.8 ps of hold at FF in ``shift``, +9.0 ps of hold and +46.7 ps of setup at SS in ``func``, with the same reference registers. On the derivative they give +5.6 ps at FF in both modes.
+
+The stage
+~~~~~~~~~
+
+``make hold-eco`` (``make LEVEL=cowes_ser_u60 hold-eco`` for the derivative) runs in rounds:
+
+1. The four sessions time the design. An end under 7 ps in any of them is taken. The 7 ps leave 1 ps above the 6 ps at sign-off, so that no end is left exactly on the margin.
+2. A delay cell is put in front of each taken end, at the end's own pin, so that no other end's path gets longer. It starts on its sink's place, the filler and decap cells within about 3 um of the sink are taken out, and the detailed placer legalizes the new cells with every other cell locked. The stage stops if any cell of the routed design moves.
+3. The two nets of each new cell are routed again: the incremental global route is opened before the edits and closed after, and the detailed router routes the nets whose wires were taken off. Antennas and the router's violations are counted, and the gaps are filled again.
+4. The new design is timed again by the four sessions. The rounds end when no end is under 7 ps, after three rounds at most.
+
+The delay cell is ``BUFx2_ASAP7_75t_R``, the cell that the flow's hold repair uses, five sites (0.270 um) wide. At the slews of the request slot's ``D`` pins (56 to 76 ps at SS) and a load of 0.6 to 0.8 fF, it takes 14 to 21 ps at FF and 42 to 47 ps at SS, 44 to 49 ps with the late derate. It sharpens the slew at the flop's ``D``, which raises the hold time by about 2 ps, so the worst end gains about 12 ps at FF. The kit's ``HB`` delay cells are on the platform's list of cells not to use. One cell covers the worst end (+0.8 ps needs 6.2 ps more), and a second round takes any end that one cell leaves short. The stage's thread count is pinned at 8, because the router's result follows it.
+
+Free sites
+~~~~~~~~~~
+
+The flow fills every free site with filler and decap cells, so the stage takes them out around each sink. Within 3 um of each end that the stage takes on the base there are at least 79 filler and decap cells, with runs of 66 free sites or more, and the ``BUFx2`` needs five. The tightest group is the read buffer under the north macros. The derivative's end lies at the west edge with 55 filler cells around it, not in the band north of the staging buffer, where the cells fill 46% of the area. Where a sink has no room, the legalizer places the cell further away. The stage reports each cell's distance from its sink and the largest, so that a cell put far from its end is seen.
+
+Setup cost
+~~~~~~~~~~
+
+A delay cell adds 44 to 49 ps at SS to its path, with the late derate. The input port ends lie on the request port (550 ps budget) and on the AXI4 read data (400 ps budget), and the worst setup slack at SS in ``func`` among the 112 ends is +239.9 ps (``slot_q[36]`` from ``req_data[42]``). The shift paths run from one scan flop's ``QN`` to the next one's ``SI``, with at least +253 ps of setup slack in ``func`` and +5,753 ps in ``shift``. The stage times setup and hold at each repaired end at SS and FF in ``func`` before and after the ECO, by class, and the four sessions give the design's worst setup at SS after it, which must stay positive.
+
+Clock tree, drop and the revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No clock net is touched, so the tree and its insertion delay stay as they are. The insertion delay is measured again at every corner on the ECO's database, as on the routed design. A ``BUFx2`` draws a few microwatts at the sustained workload, and the static drop is measured by sign-off on the ECO's database. The decap cells taken out around the sinks are put back where they fit.
+
+The page-boundary change is made on the base after its hold ECO, by the same ECO stage script as before. Its ``[frozen]`` table starts from the base's final DEF, which is now the hold ECO's, so ``eco_cells`` counts the cells that the change adds or moves against the base that you are given, and the hold ECO's cells on the base are not among them. The change moves ends that it does not own: in run 18 it restitched scan paths through its new flops and loaded bank write nets, and 229 ends lost more than 1 ps against the base (``u_walker.u_fetch.g_slot[1].beat_q[480]`` from +20.4 to +15.9 ps). The revision therefore gets the same rounds after the change's stage, in its own results folder, with the same target of 7 ps. Their cells are part of the revision and count in ``eco_cells``, whose miss is already listed (``signoff/pending``).
+
+The 1.1 GHz grade reads +6.4 ps at FF (+6.36 ps on ``u_emitter.u_staging.skid_valid_q``), which meets the 6 ps margin but lies under the stage's own 7 ps. Its layout and views are kept byte for byte as released, so the stage is not run on it.
