@@ -186,3 +186,12 @@ Each row is one run of the flow. Slacks are at the slow corner with 5% OCV and 3
      - 36, base's routes, 86, 106
      - 0
      - 18,677, 18,761, 18,902, 18,665
+   * - 19
+     - ``8068625`` to ``3740cf7``
+     - hold margin ECO on the routed base and derivative, and the revision on the repaired base (base, revision and derivative, sign-off run alone on each)
+     - +46.7 (base), +32.2 (revision), +31.4 (derivative)
+     - 0
+     - +7.0, +7.0, +7.3 (FF)
+     - base's routes
+     - 0
+     - 18,685, 18,773, 18,665
