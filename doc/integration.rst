@@ -186,19 +186,19 @@ The 1,635 signal pins stand on three edges, M5 on the north and south edges and 
 
 The outside delays are maximum delays against the mean clock arrival at the block's registers, and the inside share is what is left of the 1,000 ps period after 30 ps of setup uncertainty. The minimum delay of every port is 0 ps against the same arrival. The block meets its hold with inputs that change at the mean arrival, and its outputs change no earlier than that arrival. Your wires and your registers' own hold are on your side of that point. Every input is timed as driven by ``BUFx2_ASAP7_75t_R``, and every output as loaded with 5 fF, except ``req_ready``, which crosses the die and is loaded with 10 fF.
 
-.. list-table:: Timing of the block, run 08
+.. list-table:: Timing of the block, run 08, and hold after the hold margin ECO, run 19
    :header-rows: 1
 
    * - Figure
      - Value
    * - Setup slack, worst of both modes at SS, TT and FF
-     - +46.7 ps (``func`` at SS)
+     - +46.7 ps (``func`` at SS), unchanged by the hold margin ECO
    * - Hold slack, at SS and FF with 8 ps of uncertainty
-     - +0.8 ps at FF, +9.0 ps at SS (``func`` and ``shift``)
+     - +7.0 ps at FF, +21.5 ps at SS (``func`` and ``shift``), after the hold margin ECO (run 19); +0.8 ps at FF in the routed design before it
    * - Port skew (clock arrival at the port registers against the mean)
      - 28.0 ps
 
-Leave at least 6 ps of hold slack at the top on every path into and out of the block. The margin is set from how far two timings of the same routed block have differed, because a flat run of the chip extracts the block's wires and picks its clock arrivals on its own. At FF, sign-off reads the base's worst hold end 1.9 ps under the flow's final report (+0.8 against +2.7 ps), and input port ends among its 50 worst 1.5 to 6.1 ps under the flow (run 14, "The 1.1 GHz grade's first layout, and the base's hold at sign-off", section Hold at sign-off). On the grade it reads the worst end 3.7 ps under the flow's figure after the repair on the routed wires (+6.4 against +10.1 ps, run 15, "The grade's hold repaired against what sign-off sees"). The block's own hold slack at FF is +0.8 ps (run 08), so a flat run of the chip can show hold misses inside the block that its own sign-off does not. Cowes-SER has not been timed flat inside a chip, and no run measures how much worse a flat run reads.
+Leave at least 6 ps of hold slack at the top on every path into and out of the block. The margin is set from how far two timings of the same routed block have differed, because a flat run of the chip extracts the block's wires and picks its clock arrivals on its own. At FF, sign-off reads the base's worst hold end 1.9 ps under the flow's final report (+0.8 against +2.7 ps), and input port ends among its 50 worst 1.5 to 6.1 ps under the flow (run 14, "The 1.1 GHz grade's first layout, and the base's hold at sign-off", section Hold at sign-off). On the grade it reads the worst end 3.7 ps under the flow's figure after the repair on the routed wires (+6.4 against +10.1 ps, run 15, "The grade's hold repaired against what sign-off sees"). The block keeps that margin itself. After the hold margin ECO its hold slack at sign-off is +7.0 ps at FF on the base and on the page-boundary revision and +7.3 ps on the compact derivative, in both modes (run 19), and +6.4 ps on the 1.1 GHz grade (run 15). A flat run of the chip that reads up to 6 ps less than the block's sign-off therefore shows no hold miss inside the block. Cowes-SER has not been timed flat inside a chip, and no run measures how much worse a flat run reads.
 
 Register ring
 -------------
@@ -337,7 +337,7 @@ Page-boundary revision
 
 The bench measures the revision's rates on the base's workloads, where no reference crosses a boundary, as 1,000 inline beats, 1,000 references and 8,000 scalar fields per kcycle, and the first descriptor after 12 cycles (run 10). On objects of four references the bench's page rate run measures 500 references and 1,000 descriptors per kcycle when each reference crosses one boundary, and 572 references when three in four do, as Interface gives (run 10). On objects that mix fixed64 fields with crossing references, the rates follow the busiest of the staging buffer and the descriptor writes, as Interface, Page-boundary revision derives: 500 inline beats and 3,000 scalar fields per kcycle when the four references of a four-beat object cross 0, 1, 0 and 3 boundaries, and 998 beats and 5,985 fields against 1,000 and 6,000 when one reference crosses 0, 1 or 3 (run 12). The revision's new state resets with ``core_rst_n``, and the reset sequence above holds for both revisions. A pattern shifts for 1,792 cycles, three more than on the base.
 
-The clock tree, the ports and their budgets are the base's, so you time the revision as the base. Its builder keeps 123.8 ps of setup slack on the reference stage and 88.6 ps on the write select at SS in the flow's routed report (run 11), against 454.9 ps and 207.5 ps on the base, and the block's worst setup and hold are given in the README. The new flops' clock pins see at most 33.5 ps of slew at the slow corner, within the base's 36.3 ps, and the insertion delay is the base's, 339.1 ps at SS, 265.4 ps at TT and 227.4 ps at FF (run 12).
+The clock tree, the ports and their budgets are the base's, so you time the revision as the base. It is made on the base after the hold margin ECO, and keeps +7.0 ps of hold at FF and +21.7 ps at SS in both modes, and +32.2 ps of setup at SS (run 19). Its builder keeps 128.3 ps of setup slack on the reference stage and 72.5 ps on the write select at SS in the ECO stage's routed report (run 19), against 468.1 ps and 217.3 ps on the repaired base in the same report, and the block's worst setup and hold are given in the README. The new flops' clock pins see at most 33.5 ps of slew at the slow corner, within the base's 36.3 ps, and the insertion delay is the base's, 339.1 ps at SS, 265.4 ps at TT and 227.4 ps at FF (run 12).
 
 1.1 GHz speed grade
 -------------------
@@ -360,10 +360,10 @@ The clock tree, the ports and their budgets are the base's, so you time the revi
      - +46.7 ps
      - +21.1 ps, ``desc_ready`` into the output stage's clock gate
    * - Hold slack at FF, both modes
-     - +0.8 ps
+     - +7.0 ps after the hold margin ECO (run 19)
      - +6.4 ps
    * - Hold slack at SS
-     - +9.0 ps
+     - +21.5 ps after the hold margin ECO (run 19)
      - +19.8 ps
    * - Mean arrival of ``core_clk`` at the registers, SS
      - 313.1 ps
@@ -389,7 +389,7 @@ The clock tree, the ports and their budgets are the base's, so you time the revi
 
 Both power and drop are estimates, as for the base. The grade's tree is built on its own placement, and reaches the registers about 22 ps earlier than the base's. Balance the fabric router port and the DMA engine to the grade's own arrival when you use it, because the port budgets count from it.
 
-The grade's hold is repaired once more on its extracted routed wires, with the port budgets taken from a register at the routed tree's mean, as sign-off takes them. It therefore keeps +6.4 ps at FF at sign-off, where the base keeps +0.8 ps, and so meets the 6 ps that Ports and timing asks you to leave for flat timing at the top. The base's margin is thinner than that, and its layout is frozen with release 1.0, so time the base flat in the chip before tape-out.
+The grade's hold is repaired once more on its extracted routed wires, with the port budgets taken from a register at the routed tree's mean, as sign-off takes them. It therefore keeps +6.4 ps at FF at sign-off, and so meets the 6 ps that Ports and timing asks you to leave for flat timing at the top. The base and the derivative reach +7.0 and +7.3 ps by the hold margin ECO on their routed databases (run 19). The grade's layout is kept as released, without that ECO.
 
 The grade's timing models are read back against its routed design by ``make grade-check-models``. No figure of the models is more than 0.61 ps optimistic at SS (0.26 ps at TT, 0.23 ps at FF).
 
@@ -428,9 +428,9 @@ Compact derivative
    * - Setup slack at SS, worst
      - +46.7 ps
      - +31.4 ps, the length stack's pop-and-add
-   * - Hold slack at FF and at SS, both modes
-     - +0.8 ps and +9.0 ps
-     - +5.6 ps and +18.7 ps
+   * - Hold slack at FF and at SS, both modes, after the hold margin ECO (run 19)
+     - +7.0 ps and +21.5 ps
+     - +7.3 ps and +18.7 ps
    * - Largest insertion delay of ``core_clk``, SS, TT and FF
      - 339.1, 265.4 and 227.4 ps
      - 340.4, 270.8 and 233.2 ps
@@ -452,7 +452,7 @@ Compact derivative
 
 The pin positions of every port are in ``views/cowes_ser_u60/cowes_ser_pins.tsv``, in the base's order. The feed points that the drop was computed with are in ``signoff/cowes_ser_u60_feed.toml``: the chip's grid must reach the block's M9 straps at least that densely. Power and drop are estimates, as for the base, and the drop is closer to the limit on VSS, at the length store by the north edge, where the chip's supply should not be thinned.
 
-The derivative's hold is repaired once more on its extracted routed wires, with the port budgets taken from the routed tree, as the grade's is. Sign-off reads +5.6 ps at FF on its worst end, a path from ``scan_in[10]``, where the flow's repair left 10 ps, so it keeps a little less than the 6 ps that Ports and timing asks you to leave at the top. Its functional ports keep more (+7.8 ps on ``m_axi_rresp[1]``), and register paths +7.3 ps. Its tree is built on its own placement, and its mean arrival of ``core_clk`` at the registers is 305.2 ps at SS, against the base's 313.1 ps. Balance the fabric router port and the DMA engine to it when you use the derivative, because the port budgets count from it.
+The derivative's hold is repaired once more on its extracted routed wires, with the port budgets taken from the routed tree, as the grade's is. The flow's repair left the path from ``scan_in[10]`` at +5.6 ps at FF as sign-off reads it, and the hold margin ECO put one delay cell in front of it (run 19). The derivative then keeps +7.3 ps at FF and +18.7 ps at SS in both modes, more than the 6 ps that Ports and timing asks you to leave at the top. Its tree is built on its own placement, and its mean arrival of ``core_clk`` at the registers is 305.2 ps at SS, against the base's 313.1 ps. Balance the fabric router port and the DMA engine to it when you use the derivative, because the port budgets count from it.
 
 The derivative's timing models are read back against its routed design by ``make u60-check-models``. No figure of the models is more than 0.49 ps optimistic at SS (0.30 ps at TT, 0.31 ps at FF).
 
@@ -483,6 +483,6 @@ What was not checked
    * - Function
      - Checked in simulation against the reference model, with the bench's limits listed in Verification (Known weaknesses). There is no silicon.
    * - Compact derivative
-     - Signed off in the whole ``make signoff`` of every level from a clean checkout (run 18), and ``signoff run --release`` passed on the same layout at commits ``d7fe1ca`` and ``515346f``. Its global route ends 106 tracks over the adjusted capacity, and detailed routing ends clean.
+     - Signed off in the whole ``make signoff`` of every level from a clean checkout (run 18), and ``signoff run --release`` passed on the same layout at commits ``d7fe1ca`` and ``515346f``. Its global route ends 106 tracks over the adjusted capacity, and detailed routing ends clean. After the hold margin ECO (run 19) its sign-off ran alone, not in a whole ``make signoff``.
    * - Page-boundary revision
-     - Made on the routed base with 747 cells added against a goal of 400 (runs 11 and 12). On objects whose references split into three or more pieces, it runs slightly under the staging buffer's rate (998 of 1,000 inline beats per kcycle, run 12).
+     - Made on the repaired base with 816 cells added against a goal of 400 (run 19, 747 on the base before the hold margin ECO in runs 11 and 12). On objects whose references split into three or more pieces, it runs slightly under the staging buffer's rate (998 of 1,000 inline beats per kcycle, run 12).
