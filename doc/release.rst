@@ -57,7 +57,7 @@ Release 1.2 adds the compact derivative ``cowes_ser_u60``, which is the base rev
 Hold margin ECO, after release 1.2
 ----------------------------------
 
-Release 1.2 left +0.8 ps of hold at FF on the base, +0.9 ps on the page-boundary revision and +5.6 ps on the derivative at sign-off, where the integration notes ask you to leave 6 ps at the top. The hold margin ECO (``make hold-eco``, doc/plan.rst, Hold margin ECO) now follows the route of the base and the derivative, on their routed databases, and the page-boundary change is made on the repaired base. Run 19 recorded it: the base got 112 delay cells and the derivative one, with every routed cell, pin, macro and clock net in place, and the stage's timing, which gives sign-off's figures, reads +7.0 ps at FF on the base and the revision and +7.3 ps on the derivative, in both modes. Sign-off of the repaired base read the same hold. The routed designs that the flow writes before the ECO are unchanged (DEFs ``1860fd92`` and ``e099c4c7``), and the grade is not changed. The revision made on the repaired base adds 816 cells, where it added 747. Release 1.3 is not declared: the whole ``make signoff`` of the four levels with these layouts has not run.
+Release 1.2 left +0.8 ps of hold at FF on the base, +0.9 ps on the page-boundary revision and +5.6 ps on the derivative at sign-off, where the integration notes ask you to leave 6 ps at the top. The hold margin ECO (``make hold-eco``, doc/plan.rst, Hold margin ECO) now follows the route of the base and the derivative, on their routed databases, and the page-boundary change is made on the repaired base. Run 19 recorded it: the base got 112 delay cells and the derivative one, with every routed cell, pin, macro and clock net in place, and the stage's timing, which gives sign-off's figures, reads +7.0 ps at FF on the base and the revision and +7.3 ps on the derivative, in both modes. Sign-off of the repaired base and of the derivative read the same hold, with SIGNOFF PASS on each. The routed designs that the flow writes before the ECO are unchanged (DEFs ``1860fd92`` and ``e099c4c7``), and the grade is not changed. The revision made on the repaired base adds 816 cells, where it added 747. Release 1.3 is not declared: the whole ``make signoff`` of the four levels with these layouts has not run.
 
 Frozen base
 -----------

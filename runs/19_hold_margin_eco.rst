@@ -99,14 +99,25 @@ The picture shows the base's 112 delay cells as small squares, without the wires
 
 .. image:: images/19_hold_eco_base.png
 
-Sign-off of the repaired base (``make signoff-run``, commit ``3740cf7`` with the views of this run):
+Sign-off
+--------
+
+Each level's sign-off command ran alone with ``--record`` (``make signoff-run``, ``make u60-signoff-run``), from commit ``3740cf7`` with the views of this run. The first run on the base was killed by the kernel for memory after 20 minutes, while two proofs and two read-backs of the timing models ran beside it, and was run again alone. Sign-off reads the stage's figures:
 
 ::
 
-   func FF  worst max 0.210382  worst min 0.007002
-   func SS  worst max 0.046748  worst min 0.021536
-   func TT  worst max 0.160070  worst min 0.013674
-   shift FF worst max 0.714792  worst min 0.007002
+   SIGNOFF PASS cowes_ser: 30 passed; not applicable: frozen, antenna, levels, record
+   SIGNOFF PASS cowes_ser_u60: 30 passed; not applicable: frozen, antenna, levels, record
+
+   cowes_ser     func FF  worst max 0.210382  worst min 0.007002
+   cowes_ser     func SS  worst max 0.046748  worst min 0.021536
+   cowes_ser     func TT  worst max 0.160070  worst min 0.013674
+   cowes_ser     shift FF worst max 0.714792  worst min 0.007002
+   cowes_ser     drop/VDD 2.4724 %, drop/VSS 1.7423 %, power 110.156 mW
+   cowes_ser_u60 hold_slack_ns 0.00728, setup_slack_ns 0.031389
+   cowes_ser_u60 drop/VDD 1.9874 %, drop/VSS 2.7146 %, power 110.782 mW
+
+Against run 18, the base's hold at FF rose from +0.8 to +7.0 ps and the derivative's from +5.6 to +7.3 ps. Setup, skew (47.4 and 69.5 ps), clock pin slew (26.8 and 28.0 ps), port skew (28.0 and 38.1 ps) and the drop are unchanged, and the base's power rose from 110.148 to 110.156 mW. Both levels' views were written again, and the timing models read back within 0.47 ps at SS, 0.23 ps at TT and 0.19 ps at FF on the base, and within 0.49, 0.30 and 0.31 ps on the derivative. Every scan chain shifts through both routed netlists, and both are proved equal to the frozen RTL (``make equiv-final``, bad cases found unequal).
 
 Placement, routing and the tree
 -------------------------------
