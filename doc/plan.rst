@@ -755,7 +755,7 @@ Sign-off's timing of run 18 gives these ends under +6 ps. An end's class is that
      - none
      - worst +18.7 ps
 
-Both modes give the same ends, because the scan flops' hold checks on ``SI`` and ``D`` do not depend on ``scan_en`` and the port budgets of the scan inputs are 0 ps early in both. The stage takes every end under 7 ps, which on the base adds 55 ends between +6 and +7 ps to those above: 112 in all (53 from input ports, 59 shift paths), among them two shift paths outside the groups above, in a descriptor bank's entries at (293, 111 um) and in a staging slot at (175, 79 um). On the revision before its own rounds there are 109, and on the derivative one. TT is not timed by the stage, because the specification asks for hold at SS and FF. Sign-off times it too. Its four ends under 7 ps on the base (+5.4 ps at worst, ``slot_q[68]`` from ``req_data[74]``) are ends that the stage takes at FF.
+Both modes give the same ends, because the scan flops' hold checks on ``SI`` and ``D`` do not depend on ``scan_en`` and the port budgets of the scan inputs are 0 ps early in both. The stage takes every end under 7 ps, which on the base adds 55 ends between +6 and +7 ps to those above: 112 in all (53 from input ports, 59 shift paths), among them two shift paths outside the groups above, in a descriptor bank's entries at (293, 111 um) and in a staging slot at (175, 79 um). Run 18's revision, made on the base before the ECO, had 109, and the derivative has one. TT is not timed by the stage, because the specification asks for hold at SS and FF. Sign-off times it too. Its four ends under 7 ps on the base (+5.4 ps at worst, ``slot_q[68]`` from ``req_data[74]``) are ends that the stage takes at FF.
 
 Why the flow left them
 ~~~~~~~~~~~~~~~~~~~~~~
