@@ -337,7 +337,7 @@ Page-boundary revision
 
 The bench measures the revision's rates on the base's workloads, where no reference crosses a boundary, as 1,000 inline beats, 1,000 references and 8,000 scalar fields per kcycle, and the first descriptor after 12 cycles (run 10). On objects of four references the bench's page rate run measures 500 references and 1,000 descriptors per kcycle when each reference crosses one boundary, and 572 references when three in four do, as Interface gives (run 10). On objects that mix fixed64 fields with crossing references, the rates follow the busiest of the staging buffer and the descriptor writes, as Interface, Page-boundary revision derives: 500 inline beats and 3,000 scalar fields per kcycle when the four references of a four-beat object cross 0, 1, 0 and 3 boundaries, and 998 beats and 5,985 fields against 1,000 and 6,000 when one reference crosses 0, 1 or 3 (run 12). The revision's new state resets with ``core_rst_n``, and the reset sequence above holds for both revisions. A pattern shifts for 1,792 cycles, three more than on the base.
 
-The clock tree, the ports and their budgets are the base's, so you time the revision as the base. It is made on the base after the hold margin ECO, and keeps +7.0 ps of hold at FF and +21.7 ps at SS in both modes, and +32.2 ps of setup at SS (run 19). Its builder keeps 128.3 ps of setup slack on the reference stage and 72.5 ps on the write select at SS in the ECO stage's routed report (run 19), against 468.1 ps and 217.3 ps on the repaired base in the same report, and the block's worst setup and hold are given in the README. The new flops' clock pins see at most 33.5 ps of slew at the slow corner, within the base's 36.3 ps, and the insertion delay is the base's, 339.1 ps at SS, 265.4 ps at TT and 227.4 ps at FF (run 12).
+The clock tree, the ports and their budgets are the base's, so you time the revision as the base. It is made on the base after the hold margin ECO, and sign-off reads +7.0 ps of hold at FF and +21.7 ps at SS in both modes, and +32.2 ps of setup at SS (run 19). Its builder keeps 128.3 ps of setup slack on the reference stage and 72.5 ps on the write select at SS in the ECO stage's routed report (run 19), against 468.1 ps and 217.3 ps on the repaired base in the same report, and the block's worst setup and hold are given in the README. The new flops' clock pins see at most 33.5 ps of slew at the slow corner, within the base's 36.3 ps, and the insertion delay is the base's, 339.1 ps at SS, 265.4 ps at TT and 227.4 ps at FF (run 12).
 
 1.1 GHz speed grade
 -------------------

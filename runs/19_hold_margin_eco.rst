@@ -135,7 +135,17 @@ The change's stage ran unchanged on the repaired base. Its new logic was placed 
    eco: timing routed: slow design setup 24.1 ps, hold 29.2 ps
    hold-eco: round 0 leaves 0 endpoints under 7 ps
 
-The hold rounds that follow the change found no end under 7 ps, so they added nothing. The revision keeps +7.0 ps of hold at FF and +21.7 ps at SS in both modes in the stage's sessions, and +32.2 ps of setup at SS, where run 18 had +46.0 ps. Its worst setup path runs from the staging buffer's ``clear_beat_q`` into the aligner's ``dat_ready_q``. ``eco_cells`` is counted against the repaired base, which is the revision's ``[frozen]`` start, and stays missed at 816 against 400.
+The hold rounds that follow the change found no end under 7 ps, so they added nothing. The revision keeps +7.0 ps of hold at FF and +21.7 ps at SS in both modes, and +32.2 ps of setup at SS, where run 18 had +46.0 ps. Its worst setup path runs from the staging buffer's ``clear_beat_q`` into the aligner's ``dat_ready_q``. ``eco_cells`` is counted against the repaired base, which is the revision's ``[frozen]`` start, and stays missed at 816 against 400. Its sign-off (``make signoff-eco-run``) ran alone after the base's:
+
+::
+
+   OPEN  goals        5 of 6 items passed
+           fail eco_cells: 816 (at most 400)
+   SIGNOFF OPEN cowes_ser_eco (not signed off): 28 passed; open: goals; not applicable: lock, antenna, rebuilt, levels, record
+   cowes_ser_eco func FF worst min 0.007000, func SS worst max 0.032205 worst min 0.021711
+   cowes_ser_eco drop/VDD 2.4751 %, drop/VSS 1.743 %, power 110.375 mW
+
+The revision's views were written and read back (within 0.47 ps at SS), its routed netlist is proved equal to the changed RTL (``make equiv-eco``), and every chain shifts through it.
 
 Not run
 -------

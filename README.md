@@ -22,9 +22,9 @@ Every figure names its run. Run 18 is the whole `make signoff` of commit `4ec95b
 | Outline | 3:2, long edges north and south, die at most 78,900 um2 | 343.0 x 230.0 um (78,893 um2), run 18 | the base's, run 18 | the base's, run 18 | 317.4 x 213.0 um (67,618 um2, its own limit 68,400 um2), run 18 |
 | Edges and pin order | AXI4 master north, slave and descriptors south, requests and ring west | 1,635 pins in order, run 18 | the base's, run 18 | the base's, run 18 | 1,635 pins in the base's order, run 18 |
 | Signal layers | M1 to M7, M8 and M9 for power | M2 to M7, run 18 | M2 to M7, run 18 | M2 to M7, run 18 | M2 to M7, run 18 |
-| Static IR drop | at most 3% per rail, fed at 50 um points on M9 | 2.47% VDD, 1.74% VSS (estimate), run 19 | 2.48% VDD, 1.74% VSS (estimate), run 18 | 2.65% VDD, 1.87% VSS (estimate), run 18 | 1.99% VDD, 2.71% VSS (estimate), run 19 |
-| DRC, router violations, LVS | no class of error beyond a stock block's, none | clean on 168 sampled windows, none, pass, run 19 | clean on 168 sampled windows, none, pass, run 18 | clean on 168 sampled windows, none, pass, run 18 | clean on 141 sampled windows, none, pass, run 19 |
-| Clock skew, clock pin slew, port skew | sign-off's limits | 47.4, 26.8, 28.0 ps, run 19 | 47.4, 27.2, 27.9 ps, run 18 | 49.2, 27.4, 32.0 ps, run 18 | 69.5, 28.0, 38.1 ps, run 19 |
+| Static IR drop | at most 3% per rail, fed at 50 um points on M9 | 2.47% VDD, 1.74% VSS (estimate), run 19 | 2.48% VDD, 1.74% VSS (estimate), run 19 | 2.65% VDD, 1.87% VSS (estimate), run 18 | 1.99% VDD, 2.71% VSS (estimate), run 19 |
+| DRC, router violations, LVS | no class of error beyond a stock block's, none | clean on 168 sampled windows, none, pass, run 19 | clean on 168 sampled windows, none, pass, run 19 | clean on 168 sampled windows, none, pass, run 18 | clean on 141 sampled windows, none, pass, run 19 |
+| Clock skew, clock pin slew, port skew | sign-off's limits | 47.4, 26.8, 28.0 ps, run 19 | 47.4, 26.8, 27.9 ps, run 19 | 49.2, 27.4, 32.0 ps, run 18 | 69.5, 28.0, 38.1 ps, run 19 |
 | Global route | no overflow before detailed routing | 36 tracks over (missed), run 08 | the base's routes, run 18 | 86 tracks over (missed), runs 14 and 15 | 106 tracks over (missed), run 17 |
 | SRAM pin access | every pin routed, no router violation | 4,776 pins, no violation, run 08 | the base's, run 18 | 4,776 pins, no violation, run 18 | 4,776 pins, no violation, run 18 |
 | Builder slack kept for the page-boundary change | 300 ps reference stage, 150 ps write select, at SS | 454.9 ps, 207.5 ps, run 18 | 128.3 ps, 72.5 ps left after the change, run 19 | 444 ps, 215 ps (not asked), run 18 | 487.0 ps, 228.8 ps (not asked), run 18 |
@@ -33,12 +33,12 @@ Every figure names its run. Run 18 is the whole `make signoff` of commit `4ec95b
 | Cells added or moved by the page-boundary ECO | at most 400 | | 816 (missed), run 19 | does not apply | does not apply |
 | Hold margin ECO | at least 6 ps of hold at sign-off, every cell and net of the routed design kept | 112 delay cells, 224 nets routed again, run 19 | no cell after the change, run 19 | not run | 1 delay cell, run 19 |
 | Equivalence with the RTL | proved | proved, run 19 | proved, run 19 | proved, after run 18 | proved, run 19 |
-| Power | sustained workload | 110.2 mW (estimate), run 19 | 110.4 mW (estimate), run 18 | 119.7 mW (estimate), run 18 | 110.8 mW (estimate), run 19 |
+| Power | sustained workload | 110.2 mW (estimate), run 19 | 110.4 mW (estimate), run 19 | 119.7 mW (estimate), run 18 | 110.8 mW (estimate), run 19 |
 | Coverage, mutants | 90% of lines and branches | 99.9%, 99.2%, mutants 100%, run 18 | 99.9%, 99.2%, mutants 100%, run 18 | as the base, run 18 | as the base, run 18 |
 
 ## Status
 
-Run 18, the whole `make signoff` of release 1.2, built every level to GDS and ran sign-off on each, and every step passed. Run 19 then added the hold margin ECO after the route of the base and the derivative, and made the page-boundary change on the repaired base. Each of those levels was signed off alone in run 19: the base revision and the compact derivative give SIGNOFF PASS, and the page-boundary revision is given in [runs/19_hold_margin_eco.rst](runs/19_hold_margin_eco.rst). The 1.1 GHz grade is unchanged since run 18 and gives SIGNOFF PASS there. The routed netlist of every level is proved equal to its RTL. The full list of what is closed is in [doc/release.rst](doc/release.rst).
+Run 18, the whole `make signoff` of release 1.2, built every level to GDS and ran sign-off on each, and every step passed. Run 19 then added the hold margin ECO after the route of the base and the derivative, and made the page-boundary change on the repaired base. Each of those levels was signed off alone in run 19: the base revision and the compact derivative give SIGNOFF PASS, and the page-boundary revision passes every check but its cell goal, so it gives SIGNOFF OPEN and is not signed off. The 1.1 GHz grade is unchanged since run 18 and gives SIGNOFF PASS there. The routed netlist of every level is proved equal to its RTL. The full list of what is closed is in [doc/release.rst](doc/release.rst).
 
 Open, with the causes in [doc/release.rst](doc/release.rst):
 
