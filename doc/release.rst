@@ -341,6 +341,6 @@ For any level, ``make views-commit`` copies the level's views into ``views/``, a
 Whole sign-off run
 ------------------
 
-``make signoff`` rebuilds the base to GDS and runs the project's own checks, the proof of its routed netlist, its views and their read-back, and the whole sign-off command with ``--record``. It then makes the page-boundary revision on that database and does the same for it in the patched copy. After that it builds the 1.1 GHz grade and the compact derivative to GDS and does the same for each. It ends with a line ``N passed, M failed`` and one line for each level's verdict.
+``make signoff`` rebuilds the base to GDS, through the hold margin ECO, and runs the project's own checks, the proof of its routed netlist, its views and their read-back, and the whole sign-off command with ``--record``. It then makes the page-boundary revision on that database and does the same for it in the patched copy. After that it builds the 1.1 GHz grade and the compact derivative to GDS and does the same for each. It ends with a line ``N passed, M failed`` and one line for each level's verdict.
 
-In run 18, from a clean checkout on 8 threads, it took 225 minutes. Rebuilding each level's layout took 4 to 5 minutes. The sign-off command took 43 minutes on the base, 49 on the revision, 44 on the grade and 43 on the derivative, and the rest went to the views and the models' read-back. The proofs of the routed netlists were added after run 18 and take about 5 minutes more a level. The run needs about 30 GB of memory, so run no other large job beside it.
+In run 18, from a clean checkout on 8 threads, it took 225 minutes. Rebuilding each level's layout took 4 to 5 minutes. The sign-off command took 43 minutes on the base, 49 on the revision, 44 on the grade and 43 on the derivative, and the rest went to the views and the models' read-back. The proofs of the routed netlists were added after run 18 and take about 5 minutes more a level. The hold margin ECO took about 17 minutes on the base and on the derivative in run 19, mostly in its OpenROAD timing sessions, four side by side. The run needs about 30 GB of memory, so run no other large job beside it.

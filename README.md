@@ -65,7 +65,7 @@ The test command, which CI runs, is:
 
 It runs the bench and the sign-off command's early checks, then places the base, the grade and the derivative and gives each an early sign-off and a floorplan check. It ends with a line `N passed, M failed`, and the build goes to `build/`.
 
-`make signoff` rebuilds every level to GDS, runs the project's own checks, the proof of the routed netlist and the whole sign-off command on each, and prints one verdict line a level. In run 18 it took 225 minutes on 8 threads, and the proofs added since take about 5 minutes more a level. It needs about 30 GB of memory, so run no other large job beside it. Every make target is listed in [doc/release.rst](doc/release.rst).
+`make signoff` rebuilds every level to GDS, runs the project's own checks, the proof of the routed netlist and the whole sign-off command on each, and prints one verdict line a level. In run 18 it took 225 minutes on 8 threads. The proofs added since take about 5 minutes more a level, and the hold margin ECO about 17 minutes on the base and on the derivative (run 19). It needs about 30 GB of memory, so run no other large job beside it. Every make target is listed in [doc/release.rst](doc/release.rst).
 
 ## Documents
 
