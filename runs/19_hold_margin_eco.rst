@@ -122,7 +122,7 @@ Against run 18, the base's hold at FF rose from +0.8 to +7.0 ps and the derivati
 Placement, routing and the tree
 -------------------------------
 
-No cell of the routed design moved. Comparing the DEFs, 113 nets changed their wires, the 112 nets that the cells split and one beside them, and 112 nets are new. No clock net and no special net changed. The filler and decap cells taken out around the sinks were put back where they fit: 64 fewer ``DECAPx10`` (of 68,584) and more of the smaller decaps and fillers. The insertion delay, measured on the same extraction before and after, is equal at every one of the 80,532 sink and corner pairs within 0.1 ps. Measured on the stage's own extraction, which counts the vias, it reads 341.3, 268.4 and 230.8 ps at SS, TT and FF on the base (339.1, 265.4 and 227.4 ps on the flow's extraction in run 18), and 343.5, 273.9 and 236.5 ps on the derivative, all under 350 ps. Run again from the same inputs, the repair round wrote a byte-identical DEF (``7e4e4c2e``).
+No cell of the routed design moved. Comparing the DEFs, 113 nets changed their wires, the 112 nets that the cells split and one beside them, and 112 nets are new. No clock net and no special net changed. The filler and decap cells taken out around the sinks were put back where they fit: 64 fewer ``DECAPx10`` (of 68,584) and more of the smaller decaps and fillers. The insertion delay, measured on the same extraction before and after, is equal at every one of the 80,532 sink and corner pairs within 0.1 ps. Measured on the stage's own extraction, which counts the vias, it reads 341.3, 268.4 and 230.8 ps at SS, TT and FF on the base (339.1, 265.4 and 227.4 ps on the flow's extraction in run 18), and 343.5, 273.9 and 236.5 ps on the derivative, all under 350 ps. Run again from the same inputs, the repair round wrote a byte-identical DEF (``7e4e4c2e``). ``make final`` and ``make u60-final`` in a clean checkout of commit ``5edb9d1``, both levels side by side, rebuilt the routed designs (``1860fd92``, ``e099c4c7``) and the ECO's final DEFs (``7e4e4c2e``, ``195b1886``) byte for byte, and the GDS with equal digests once the dates are zeroed (``24b577e3``, ``26e5b237``), in 21 minutes.
 
 The page-boundary revision
 --------------------------
@@ -150,4 +150,4 @@ The revision's views were written and read back (within 0.47 ps at SS), its rout
 Not run
 -------
 
-``make signoff`` as one whole run from a clean checkout was not run for these layouts. The stage and the steps after it ran one by one in the existing build, with the sign-off command on each level. TT is not timed by the stage. Sign-off reads +13.7 ps there on the base.
+``make signoff`` as one whole run from a clean checkout was not run for these layouts, so release 1.3 is not declared. The stage and the steps after it ran one by one in the existing build, with the sign-off command on each level, and only ``make final`` of the base and the derivative was repeated in a clean checkout. ``signoff run --release`` did not run on them. TT is not timed by the stage. Sign-off reads +13.7 ps there on the base.
