@@ -104,7 +104,7 @@ The ``ring_clk`` tree reaches 740 registers. Its largest insertion delay is 145.
 
 Either reset may assert at any time, and each must stay low for at least 100 ns, alone or together with the other. Both clocks must run while a reset is low, because each reset is synchronized into both domains and the logic resets synchronously. The 100 ns covers the two synchronizers of the other domain (20 ns at 100 MHz), the port closing and the reset pipeline.
 
-From the third rising edge of its domain's clock after a reset falls, the domain's handshake outputs are low (``req_ready``, ``m_axi_arvalid``, ``m_axi_rready``, ``s_axi_arready``, ``s_axi_rvalid`` and ``desc_valid`` in the core, ``ring_out_valid`` in the ring). They change only on clock edges. The scheduler, the router, the DMA engine and the next ring node therefore see no asynchronous edge. The logic resets one cycle later. The scheduler does not need to reset with the block.
+As a peer samples them, a domain's handshake outputs (``req_ready``, ``m_axi_arvalid``, ``m_axi_rready``, ``s_axi_arready``, ``s_axi_rvalid`` and ``desc_valid`` in the core, ``ring_out_valid`` in the ring) are low from the fourth rising edge of the domain's clock after its reset falls, so that a transfer at edges 1 to 3 can still complete. They change only on clock edges. The scheduler, the router, the DMA engine and the next ring node therefore see no asynchronous edge. The logic resets at that fourth edge. The scheduler does not need to reset with the block.
 
 After a reset rises, the ports open on the edges below. Edge 1 is the first rising edge of the domain's clock after the release. A peer may hold a transfer valid from edge 1.
 

@@ -31,8 +31,8 @@ Each reset is synchronized, on both edges, into its own domain by two flops, and
 
 A reset asserts in this order in its own domain:
 
-#. The synchronized reset closes the domain's handshake outputs. From the third rising edge of the domain's clock after the reset falls, ``req_ready``, ``m_axi_arvalid``, ``m_axi_rready``, ``s_axi_arready``, ``s_axi_rvalid`` and ``desc_valid`` (core), or ``ring_out_valid`` (ring), are low. They change only at clock edges, so a peer's flops never see an edge between two of its clock edges.
-#. One cycle later the logic behind the ports resets.
+#. The synchronized reset closes the domain's handshake outputs. As a peer samples them, ``req_ready``, ``m_axi_arvalid``, ``m_axi_rready``, ``s_axi_arready``, ``s_axi_rvalid`` and ``desc_valid`` (core), or ``ring_out_valid`` (ring), are low from the fourth rising edge of the domain's clock after the reset falls, so that a transfer at edges 1 to 3 can still complete. They change only at clock edges, so a peer's flops never see an edge between two of its clock edges.
+#. The logic behind the ports resets at that fourth edge.
 
 On release, the logic leaves reset at the third edge of the domain's clock and the ports open one edge later. The table gives the edges, counted from the release, so that edge 1 is the first rising edge of the domain's clock after the reset rises. A peer may hold a transfer valid from edge 1, and it is then taken at the edge given.
 
@@ -72,7 +72,7 @@ A core reset alone:
 
 The fabric router port and the DMA engine reset with ``core_rst_n`` and drop their outstanding transfers.
 
-A ring reset alone clears the ring node, including a half-written schema row, empties the crossing FIFO with the same loss of taken writes, and holds ``ring_out_valid`` low. The core goes on serving requests with its threshold and schema table as they were. Software that resets either domain must write again every register write that it cannot show was applied, and every half row that it sent since the last complete row.
+A ring reset alone clears the ring node, including a half-written schema row, empties the crossing FIFO with the same loss of taken writes, and holds ``ring_out_valid`` low. The core goes on serving requests with its threshold and schema table as they were. An open schema update stays open, and the intake stays closed until ``SCHEMA_END`` is applied. Software that resets either domain must write again every register write that it cannot show was applied, and every half row that it sent since the last complete row.
 
 Work requests
 -------------
@@ -112,7 +112,7 @@ Work requests
      -
      - Ignored.
 
-The intake holds up to four accepted requests. ``req_ready`` is low while that queue is full, while a schema update holds the intake, and while the core is in reset. Objects are walked, and their bytes written to the staging buffer, in the order in which their requests were accepted. The threshold in force when a request is accepted applies to the whole object.
+The intake holds up to four accepted requests. The walker takes up to eight objects from it, so up to twelve accepted requests can be unfinished. ``req_ready`` is low while that queue is full, while a schema update holds the intake, and while the core is in reset. Objects are walked, and their bytes written to the staging buffer, in the order in which their requests were accepted. The threshold in force when a request is accepted applies to the whole object.
 
 Schema table
 ------------
@@ -163,7 +163,7 @@ The schema table has 256 rows of 128 bits. Entry ``i`` (0 to 7) of a row is bits
    * - 3
      - sint64
      - 8 bytes
-     - 0, varint of the zigzag value ``(v << 1) ^ (v >>> 63)``
+     - 0, varint of the zigzag value ``(v << 1) ^ (v >> 63)``, where ``>>`` is an arithmetic shift
    * - 4
      - bool
      - 1 byte
@@ -288,7 +288,7 @@ A write to a bank and a read from it can meet in one cycle. The read goes first,
 Staging buffer and AXI4 read slave
 ----------------------------------
 
-The staging buffer holds 128 beats of 64 bytes, used as a ring from beat 0 to 127. Beat ``b`` is at byte address ``64 b`` of the read slave, whose window is 8 KB.
+The staging buffer holds 128 beats of 64 bytes, used as a ring from beat 0 to 127. The first span after a core reset starts at beat 0. Beat ``b`` is at byte address ``64 b`` of the read slave, whose window is 8 KB.
 
 .. list-table::
    :header-rows: 1
@@ -450,9 +450,9 @@ A flit whose state is not 0 is passed on unchanged. A flit in state 0 with ``hop
      - W
      - Half ``h`` of schema row ``r``: h = 0 writes row bits 63:0, h = 1 bits 127:64.
 
-Reads of any other address return zero. Writes to other addresses are taken and do nothing.
+Reads of a W register or of any other address return zero. A write to ``STATUS`` or to any other address is taken and does nothing.
 
-A write is refused while the core is in reset, while the crossing FIFO is full, and under the row rule below. Taken writes reach the core through a four-entry crossing FIFO and are applied there in the order taken.
+A write is refused while the core is in reset, while the crossing FIFO is full, and under the row rule below. Taken writes reach the core through a four-entry crossing FIFO and are applied there in the order taken. A row write keeps its entry while it waits for the objects in flight, so three more writes are taken behind it.
 
 A schema row is written in two halves, low first. Once a low half is taken, the node takes only the high half of the same row and refuses every other write to this node; the row then goes to the core as one write. A high half with no low half waiting is refused. Either reset drops a waiting low half.
 
@@ -482,7 +482,7 @@ In functional mode ``scan_en`` must be 0. In scan shift both clock ports carry t
 Rates and latency
 -----------------
 
-Rates are counted per 1,000 ``core_clk`` cycles over a steady-state window of at least 4,000 cycles, with ``desc_ready`` and ``s_axi`` always ready and the fabric returning one beat a cycle.
+Rates are counted per 1,000 ``core_clk`` cycles over a steady-state window of at least 4,000 cycles, with ``desc_ready`` and ``s_axi`` always ready and the fabric returning the first R beat 8 cycles after the AR transfer and one beat a cycle after that. At longer latencies the rates fall, because the root structs that the master reads ahead no longer cover a round trip.
 
 .. list-table::
    :header-rows: 1
@@ -492,18 +492,18 @@ Rates are counted per 1,000 ``core_clk`` cycles over a steady-state window of at
      - Target
    * - ``inline_beats_per_kcycle``
      - Staging beats written and read, on four-beat objects of 32 fixed64 fields (four rows)
-     - 1,000
+     - 1,000 at ``NUM_LANES`` = 8, 625 at 4
    * - ``references_per_kcycle``
      - References written, on one-beat objects of five byte fields above the threshold
      - 1,000
    * - ``scalar_fields_per_kcycle``
      - Scalar fields encoded, on one-beat objects of 64 bool fields in eight rows
-     - 1,000 times ``NUM_LANES``
+     - 1,000 times ``NUM_LANES`` at 4 or 8 lanes, 4,000 at 5 to 7
    * - ``first_descriptor_cycles``
      - Cycles from a request's transfer to its first descriptor's transfer, less the fabric's latency from AR to the first R beat, for unnested one-beat objects of 1 to 64 fields with the block idle
      - at most 13
    * - ``root_read_cycles``
-     - Cycles from a request's transfer to the AR transfer of its root struct, on four-beat objects of 32 fixed64 fields (four rows) at a fabric latency of 8 cycles from AR to the first R beat. The requests are sent 5 to 12 cycles apart, or are the three that follow a request whose root struct the fabric holds back.
+     - Cycles from a request's transfer to the AR transfer of its root struct, on four-beat objects of 32 fixed64 fields (four rows) at a fabric latency of 8 cycles from AR to the first R beat. The requests are sent 5 to 12 cycles apart at ``NUM_LANES`` = 8 (8 to 12 below, where each object takes 8 lane cycles), or are the three that follow a request whose root struct the fabric holds back.
      - at most 6
 
 On an idle block the root struct is read three cycles after the request's transfer (request register, schema read, address register). While older objects are walked or wait for their structs, the master reads the root structs of later objects ahead, up to 12 beats of them in all. The other four beats of its 16-beat struct buffer are kept for the oldest object's child structs and the reread of its parent. Three four-beat roots are therefore read ahead, and a fourth waits until the oldest object ends. The first row of a new object is read on the schema port that the object ahead uses while it is encoded, one row a cycle after its first row, so a four-row object ahead can hold the struct read back by three cycles more.
@@ -573,7 +573,7 @@ The builder writes one descriptor a cycle into the banks, and that rate is share
 
 These rates are counted over a window of 4,000 cycles under the conditions of Rates and latency, and hold within 2 per kcycle. The figure ``references_per_kcycle`` of Rates and latency counts descriptors that carry a reference, pieces included, so its target of 1,000 holds in both revisions.
 
-On objects that mix inline fields with references, the staging buffer, the descriptor writes, the lanes, the fabric and the schema table work at the same time, so the busiest of them sets the rate. Per object, the staging buffer takes a cycle for each beat of its spans (each span starts on a new beat), the descriptor writes a cycle for each descriptor, pieces included, the lanes a cycle for each ``NUM_LANES`` scalar fields, and the fabric and the schema table a cycle for each struct beat and each row. The block then encodes 1,000 objects per kcycle divided by the largest of these counts. The table gives the figures for two workloads of four-beat objects in four rows, with entry ``i`` at offset ``8 i``, so that row ``r`` lies in beat ``r``. Each byte field goes by reference and is followed by a none entry.
+On objects that mix inline fields with references, the staging buffer, the descriptor writes, the lanes, the fabric and the schema table work at the same time, so the busiest of them sets the rate. Per object, the staging buffer takes a cycle for each beat of its spans (each span starts on a new beat), the descriptor writes a cycle for each descriptor, pieces included, the lanes ``ceil(k / NUM_LANES)`` cycles for each row of ``k`` fields (a lane group holds fields of one row, and a byte field's length prefix counts as a field), and the fabric and the schema table a cycle for each struct beat and each row. The block then encodes 1,000 objects per kcycle divided by the largest of these counts. The table gives the figures for two workloads of four-beat objects in four rows, with entry ``i`` at offset ``8 i``, so that row ``r`` lies in beat ``r``. Each byte field goes by reference and is followed by a none entry.
 
 .. list-table:: Inline beats and scalar fields per kcycle on mixed objects, ``NUM_LANES`` = 8
    :header-rows: 1
@@ -584,17 +584,17 @@ On objects that mix inline fields with references, the staging buffer, the descr
      - Scalar fields per kcycle
      - Limited by
    * - In each row, six fixed64 fields and a reference; the four references cross 0, 1, 0 and 3 boundaries
-     - Staging buffer 4 (one span of one beat a row), descriptor writes 8, lanes 3 (24 fields), fabric and schema table 4
+     - Staging buffer 4 (one span of one beat a row), descriptor writes 8, lanes 4 (one a row), fabric and schema table 4
      - 500
      - 3,000
      - Descriptor writes
    * - 30 fixed64 fields, then one reference in the last row, which crosses 0, 1 and 3 boundaries in turn
-     - Staging buffer 5 (a first span of 64 bytes, then one of four beats), descriptor writes 2, 3 or 5, lanes 3.75 (30 fields), fabric and schema table 4
+     - Staging buffer 5 (a first span of 64 bytes, then one of four beats), descriptor writes 2, 3 or 5, lanes 4 (one a row), fabric and schema table 4
      - 1,000
      - 6,000
      - Staging beats
 
-In the base revision the first workload takes 4 cycles an object of the staging buffer, the descriptor writes, the fabric and the schema table alike, so the split about halves its inline beat and scalar field rates, and its reference rate of 500 per kcycle is ``1,000 / (1 + mean n)`` with a mean ``n`` of 1. The second keeps the base's rates, because even a reference that crosses three boundaries takes no more descriptor cycles than the object's five beats. The lanes limit neither workload at ``NUM_LANES`` of 6 or more. These rates are counted over a window of 4,000 cycles under the conditions of Rates and latency, and hold within 1%. While a split of three or more pieces is written, a span that closes behind it can stop the staging buffer for a cycle, so the second workload runs about 0.2% below its figure, at 998 beats and 5,985 fields per kcycle.
+In the base revision the first workload takes 4 cycles an object of the staging buffer, the descriptor writes, the fabric and the schema table alike, so the split about halves its inline beat and scalar field rates, and its reference rate of 500 per kcycle is ``1,000 / (1 + mean n)`` with a mean ``n`` of 1. The second keeps the base's rates, because even a reference that crosses three boundaries takes no more descriptor cycles than the object's five beats. The lanes limit neither workload at ``NUM_LANES`` = 8. With fewer lanes a row of eight fields takes two cycles, and the second workload runs at 625 beats per kcycle at 4 or 6 lanes. These rates are counted over a window of 4,000 cycles under the conditions of Rates and latency, and hold within 1%. While a split of three or more pieces is written, a span that closes behind it can stop the staging buffer for a cycle, so the second workload runs about 0.2% below its figure, at 998 beats and 5,985 fields per kcycle.
 
 Bank back-pressure
 ~~~~~~~~~~~~~~~~~~
