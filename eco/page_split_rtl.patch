@@ -12,7 +12,17 @@ diff -ruN a/design.json b/design.json
 diff -ruN a/rtl/cowes_builder.sv b/rtl/cowes_builder.sv
 --- a/rtl/cowes_builder.sv
 +++ b/rtl/cowes_builder.sv
-@@ -39,6 +39,10 @@
+@@ -23,7 +23,8 @@
+   // Bank write
+   input  logic [7:0]   bank_room,
+   output logic [7:0]   bank_push,
+-  output logic [127:0] bank_data
++  output logic [127:0] bank_data,
++  output logic         split_end
+ );
+ 
+   logic [2:0]  entry_valid_q;
+@@ -39,6 +40,10 @@
    logic [2:0]  write_ptr_q;
    logic [2:0]  read_ptr_q;
    logic        release_head;
@@ -23,7 +33,7 @@ diff -ruN a/rtl/cowes_builder.sv b/rtl/cowes_builder.sv
  
    assign queue_free = !(&entry_valid_q);
  
-@@ -122,13 +126,12 @@
+@@ -122,13 +127,12 @@
      end
    end
  
@@ -41,7 +51,7 @@ diff -ruN a/rtl/cowes_builder.sv b/rtl/cowes_builder.sv
                        head_last,
                        head_queue,
                        head_ref ? head_ref_bytes : 32'd0,
-@@ -136,12 +139,29 @@
+@@ -136,12 +140,30 @@
                        head_bytes,
                        head_beat};
  
@@ -56,6 +66,7 @@ diff -ruN a/rtl/cowes_builder.sv b/rtl/cowes_builder.sv
 +    .entry_length    ({entry_ref_bytes_q[2], entry_ref_bytes_q[1], entry_ref_bytes_q[0]}),
 +    .head_data       (head_data),
 +    .more_pieces     (more_pieces),
++    .split_end       (split_end),
 +    .piece_data      (piece_data)
 +  );
 +
@@ -72,7 +83,7 @@ diff -ruN a/rtl/cowes_builder.sv b/rtl/cowes_builder.sv
    end
  
    always_ff @(posedge clk) begin
-@@ -153,7 +173,7 @@
+@@ -153,7 +175,7 @@
        logic [2:0] valid_next;
  
        valid_next = entry_valid_q;
@@ -81,10 +92,70 @@ diff -ruN a/rtl/cowes_builder.sv b/rtl/cowes_builder.sv
          valid_next = valid_next & ~read_ptr_q;
          read_ptr_q <= {read_ptr_q[1:0], read_ptr_q[2]};
        end
+diff -ruN a/rtl/cowes_emitter.sv b/rtl/cowes_emitter.sv
+--- a/rtl/cowes_emitter.sv
++++ b/rtl/cowes_emitter.sv
+@@ -167,6 +167,7 @@
+   logic [7:0]   bank_room;
+   logic [7:0]   bank_push;
+   logic [127:0] bank_data;
++  logic         split_end;
+ 
+   cowes_builder u_builder (
+     .clk             (clk),
+@@ -186,7 +187,8 @@
+     .queue_after     (queue_after),
+     .bank_room       (bank_room),
+     .bank_push       (bank_push),
+-    .bank_data       (bank_data)
++    .bank_data       (bank_data),
++    .split_end       (split_end)
+   );
+ 
+   // Descriptor banks, one per queue
+@@ -214,6 +216,29 @@
+     );
+   end
+ 
++  // Count the references that cross a page, from the aligner's intake to
++  // their last piece. A split holds the builder for a cycle a piece, so an
++  // inline data read waits until none is owed.
++  logic       group_splits;
++  logic [2:0] splits_owed_q;
++
++  assign group_splits = grp_valid && grp_ready && grp_ref &&
++                        ({21'd0, grp_ref_addr[11:0]} + {1'b0, grp_ref_bytes} > 33'd4096);
++
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      splits_owed_q <= 3'd0;
++    end else begin
++      splits_owed_q <= splits_owed_q + {2'd0, group_splits} - {2'd0, split_end};
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (!rst && split_end) begin
++      split_was_owed: assert (splits_owed_q != 3'd0);
++    end
++  end
++
+   // Every bank keeps room for the descriptors of the inline data in flight
+   logic desc_spare_q;
+ 
+@@ -221,7 +246,7 @@
+     if (rst) begin
+       desc_spare_q <= 1'b0;
+     end else begin
+-      desc_spare_q <= &bank_spare;
++      desc_spare_q <= &bank_spare && splits_owed_q == 3'd0 && !group_splits;
+     end
+   end
+ 
 diff -ruN a/rtl/cowes_page_split.sv b/rtl/cowes_page_split.sv
 --- a/rtl/cowes_page_split.sv
 +++ b/rtl/cowes_page_split.sv
-@@ -0,0 +1,113 @@
+@@ -0,0 +1,115 @@
 +// Page split of the head reference
 +module cowes_page_split (
 +  input  logic         clk,
@@ -97,6 +168,7 @@ diff -ruN a/rtl/cowes_page_split.sv b/rtl/cowes_page_split.sv
 +  input  logic [95:0]  entry_length,
 +  input  logic [119:0] head_data,
 +  output logic         more_pieces,
++  output logic         split_end,
 +  output logic [119:0] piece_data
 +);
 +
@@ -153,6 +225,7 @@ diff -ruN a/rtl/cowes_page_split.sv b/rtl/cowes_page_split.sv
 +  assign last_target = {!end_carry && !end_inside, end_carry ^ end_inside};
 +  assign split_last  = count_q == {18'd0, last_target};
 +  assign more_pieces = split_q ? !split_last : crosses;
++  assign split_end   = release_head && split_q && split_last;
 +  assign piece_page  = split_q ? page_q : head_data[50:30];
 +
 +  // Count the trailing ones of page bits 51:21

@@ -39,6 +39,7 @@ module cowes_aligner #(
   output logic                    beat_valid,
   output logic [6:0]              beat_index,
   output logic [511:0]            beat_data,
+  output logic [7:0]              stage_free,
 
   // Closed span to the builder
   output logic                    span_valid,
@@ -448,7 +449,7 @@ module cowes_aligner #(
     end else if (merge) begin
       window_load = 1'b1;
 
-      if (prev_span) begin
+      if (prev_span && !(beat0_out && !desc0_valid)) begin
         // Send the earlier span alone and keep this chunk's beats
         span_valid    = 1'b1;
         span_beat     = span_beat_q;
@@ -466,12 +467,14 @@ module cowes_aligner #(
         wait1_bytes_d = desc1_bytes;
         pending_d     = {1'b0, beat0_out} + {1'b0, beat1_out};
       end else if (beat0_out) begin
-        // Send beat 0 with its span
+        // Send beat 0 with its span, or with the earlier span when beat 0
+        // closes none. Holding the beat back would stop the data stream for
+        // a cycle at every span limit.
         beat_valid    = 1'b1;
-        span_valid    = desc0_valid;
-        span_beat     = base_beat;
-        span_bytes    = desc0_bytes;
-        span_event    = desc0_event;
+        span_valid    = prev_span || desc0_valid;
+        span_beat     = prev_span ? span_beat_q : base_beat;
+        span_bytes    = prev_span ? {span_full_q, 6'd0} : desc0_bytes;
+        span_event    = !prev_span && desc0_event;
         window_d      = merged1;
         tail_d        = merged2;
         wait0_valid_d = desc1_valid;
@@ -581,6 +584,27 @@ module cowes_aligner #(
     closing_queue_q     <= chunk_queue_q;
   end
 
+  // Count the free beats ahead of the write beat. Only the aligner sets a held
+  // bit, so a beat found free stays free until it is written.
+  logic [7:0] free_count_q;
+  logic [6:0] scan_beat_q;
+  logic       scan_one;
+  logic       scan_two;
+
+  assign scan_one   = !held[scan_beat_q] && free_count_q != 8'd128;
+  assign scan_two   = scan_one && !held[scan_beat_q + 7'd1] && free_count_q < 8'd127;
+  assign stage_free = free_count_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_count_q <= 8'd0;
+      scan_beat_q  <= 7'd0;
+    end else begin
+      free_count_q <= free_count_q + {7'd0, scan_one} + {7'd0, scan_two} - {7'd0, beat_valid};
+      scan_beat_q  <= scan_beat_q + {6'd0, scan_one} + {6'd0, scan_two};
+    end
+  end
+
   // Drive the item. The event fields are picked by a flop alone, so that the
   // path into the builder's reference registers stays short.
   assign beat_index      = write_beat_q;
@@ -627,6 +651,9 @@ module cowes_aligner #(
   always_ff @(posedge clk) begin
     if (!rst && merge) begin
       merge_into_free_window: assert (pending_q == 2'd0 && emit_ok_now);
+    end
+    if (!rst && beat_valid) begin
+      beat_counted_free: assert (free_count_q != 8'd0 || scan_one);
     end
     if (!rst && dat_fire && !dat_error) begin
       data_beat_in_range: assert (dat_count != 7'd0 &&

@@ -8,6 +8,7 @@ module cowes_desc_bank (
   input  logic         push,
   input  logic [127:0] push_data,
   output logic         room,
+  output logic         spare,
 
   // Read for the output
   input  logic         take,
@@ -32,6 +33,7 @@ module cowes_desc_bank (
   logic         buffer_pop;
 
   assign room      = buffer_count_q != 2'd2 && total_q != 9'd256;
+  assign spare     = total_q <= 9'd176;
   assign avail     = avail_q;
   assign from_ram  = ram_count_q != 9'd0;
 

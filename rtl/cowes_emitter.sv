@@ -49,7 +49,11 @@ module cowes_emitter #(
   // Descriptor stream
   output logic                     desc_valid,
   input  logic                     desc_ready,
-  output logic [127:0]             desc_data
+  output logic [127:0]             desc_data,
+
+  // Room for inline data reads
+  output logic [7:0]               stage_free,
+  output logic                     desc_spare
 );
 
   // Encoder lanes
@@ -119,6 +123,7 @@ module cowes_emitter #(
     .beat_valid      (beat_valid),
     .beat_index      (beat_index),
     .beat_data       (beat_data),
+    .stage_free      (stage_free),
     .span_valid      (span_valid),
     .span_beat       (span_beat),
     .span_bytes      (span_bytes),
@@ -185,6 +190,7 @@ module cowes_emitter #(
   );
 
   // Descriptor banks, one per queue
+  logic [7:0]   bank_spare;
   logic [7:0]   bank_take;
   logic [7:0]   bank_avail;
   logic [7:0]   bank_from_ram;
@@ -199,6 +205,7 @@ module cowes_emitter #(
       .push      (bank_push[q]),
       .push_data (bank_data),
       .room      (bank_room[q]),
+      .spare     (bank_spare[q]),
       .take      (bank_take[q]),
       .avail     (bank_avail[q]),
       .from_ram  (bank_from_ram[q]),
@@ -206,6 +213,19 @@ module cowes_emitter #(
       .read_data (bank_read[q])
     );
   end
+
+  // Every bank keeps room for the descriptors of the inline data in flight
+  logic desc_spare_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      desc_spare_q <= 1'b0;
+    end else begin
+      desc_spare_q <= &bank_spare;
+    end
+  end
+
+  assign desc_spare = desc_spare_q;
 
   // Descriptor output
   cowes_desc_out u_out (

@@ -33,6 +33,8 @@ module cowes_fetch (
   output logic [5:0]   dat_offset,
   output logic [6:0]   dat_count,
   output logic         dat_error,
+  input  logic [7:0]   stage_free,
+  input  logic         desc_spare,
 
   output logic         row_valid,
   input  logic         row_ready,
@@ -588,7 +590,9 @@ module cowes_fetch (
     .dat_data       (dat_data),
     .dat_offset     (dat_offset),
     .dat_count      (dat_count),
-    .dat_error      (dat_error)
+    .dat_error      (dat_error),
+    .stage_free     (stage_free),
+    .desc_spare     (desc_spare)
   );
 
   // Schema row reader

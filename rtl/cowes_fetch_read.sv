@@ -45,7 +45,10 @@ module cowes_fetch_read #(
   output logic [511:0] dat_data,
   output logic [5:0]   dat_offset,
   output logic [6:0]   dat_count,
-  output logic         dat_error
+  output logic         dat_error,
+
+  input  logic [7:0]   stage_free,
+  input  logic         desc_spare
 );
 
   localparam int TRACK_BITS = $clog2(TRACKS);
@@ -96,8 +99,10 @@ module cowes_fetch_read #(
   logic [3:0]  ar_len_q;
   logic        ar_is_data;
 
-  assign ar_is_data = data_go;
-  assign ar_load = ~ar_valid_q & track_room & (data_go | struct_valid);
+  logic        data_room_q;
+
+  assign ar_is_data = data_go & data_room_q;
+  assign ar_load = ~ar_valid_q & track_room & (ar_is_data | struct_valid);
   assign struct_ready = ar_load & ~ar_is_data;
   assign burst_load = field_start | (ar_load & ar_is_data);
 
@@ -424,6 +429,22 @@ module cowes_fetch_read #(
   logic [27:0] pending_next;
 
   assign pending_next = data_pending_q + ((ar_load & ar_is_data) ? {21'd0, data_len} : 28'd0) - 28'(data_beat_done);
+
+  // Issue an inline data read only when the staging buffer and every
+  // descriptor bank keep a place for each of its beats, whatever the DMA
+  // does meanwhile. The aligner's own contents take up to 9 staging beats
+  // and the count arrives a cycle late, hence the 12 beyond a whole burst.
+  logic [8:0] stage_need;
+
+  assign stage_need = pending_next[8:0] + 9'd28;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      data_room_q <= 1'b0;
+    end else begin
+      data_room_q <= (pending_next <= 28'd32) && ({1'b0, stage_free} >= stage_need) && desc_spare;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

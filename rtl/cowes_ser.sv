@@ -166,6 +166,8 @@ module cowes_ser #(
   logic [5:0]               dat_offset;
   logic [6:0]               dat_count;
   logic                     dat_error;
+  logic [7:0]               stage_free;
+  logic                     desc_spare;
 
   cowes_walker #(
     .NUM_LANES (NUM_LANES)
@@ -212,7 +214,9 @@ module cowes_ser #(
     .dat_data       (dat_data),
     .dat_offset     (dat_offset),
     .dat_count      (dat_count),
-    .dat_error      (dat_error)
+    .dat_error      (dat_error),
+    .stage_free     (stage_free),
+    .desc_spare     (desc_spare)
   );
 
   // Encoder lanes, aligner, staging buffer, builder and banks
@@ -258,7 +262,9 @@ module cowes_ser #(
     .s_axi_rid      (s_axi_rid),
     .desc_valid     (desc_valid),
     .desc_ready     (desc_ready),
-    .desc_data      (desc_data)
+    .desc_data      (desc_data),
+    .stage_free     (stage_free),
+    .desc_spare     (desc_spare)
   );
 
   // Scan chains are stitched after placement

@@ -164,7 +164,7 @@ module cowes_staging (
                          s_axi_arburst != 2'd1 || s_axi_araddr[5:0] != 6'd0;
 
   assign head_ok = !burst_bad_q[0] && held[burst_beat_q[0]];
-  assign issue   = burst_valid_q[0] && read_room && !read_hit;
+  assign issue   = burst_valid_q[0] && read_room && !read_hit && (block_q != 2'b00 || burst_bad_q[0]);
   assign pop     = issue && burst_left_q[0] == 8'd0;
 
   for (genvar b = 0; b < 2; b++) begin : g_issue
@@ -191,7 +191,14 @@ module cowes_staging (
   end
 
   // Flag the head burst's bank a cycle ahead, whether or not its beat is
-  // held, so the write side never waits on the held lookup.
+  // held, so the write side never waits on the held lookup. The flag is set
+  // only while the read can expect room in the return registers, because a
+  // bank closed to writes behind a DMA that holds rready low would stop the
+  // aligner, and with it the fabric's R channel. A read issues only under
+  // its flag.
+  logic [1:0] out_count_d;
+  logic       room_expected;
+
   assign read_block = block_q;
 
   always_ff @(posedge clk) begin
@@ -202,7 +209,7 @@ module cowes_staging (
     end else begin
       burst_valid_q <= burst_valid_d;
       ar_ready_q    <= !(&burst_valid_d);
-      block_q       <= (burst_valid_d[0] && !head_bad_d) ? (head_bank_d ? 2'b10 : 2'b01) : 2'b00;
+      block_q       <= (burst_valid_d[0] && !head_bad_d && room_expected) ? (head_bank_d ? 2'b10 : 2'b01) : 2'b00;
     end
   end
 
@@ -320,6 +327,11 @@ module cowes_staging (
   assign out_load  = out_take && (skid_valid_q || arrive_valid_q);
   assign skid_load = arrive_valid_q && (skid_valid_q || !out_take);
 
+  // Return registers after this cycle, and whether a read can issue next
+  assign out_count_d   = {1'b0, out_take ? (skid_valid_q || arrive_valid_q) : out_valid_q} +
+                         {1'b0, skid_load || (skid_valid_q && !out_take)} + {1'b0, issue};
+  assign room_expected = out_count_d <= 2'd1 || (out_count_d == 2'd2 && s_axi_rready);
+
   // Issue a read only when its beat is sure of a place two edges on. The
   // counts come from flops, so rready is two gates from the macro enable.
   logic room_now;
@@ -384,7 +396,7 @@ module cowes_staging (
     if (!rst) begin
       written_once: assert ((slot_written & ~slot_valid_q) == 3'b000);
       read_blocks_write: assert ((read_issue & bank_write) == 2'b00);
-      head_flags_match: assert (!burst_valid_q[0] || burst_bad_q[0] ||
+      head_flags_match: assert (!burst_valid_q[0] || burst_bad_q[0] || read_block == 2'b00 ||
                                 read_block == (burst_beat_q[0][0] ? 2'b10 : 2'b01));
     end
   end

@@ -49,7 +49,9 @@ module cowes_walker #(
   output logic [511:0]            dat_data,
   output logic [5:0]              dat_offset,
   output logic [6:0]              dat_count,
-  output logic                    dat_error
+  output logic                    dat_error,
+  input  logic [7:0]              stage_free,
+  input  logic                    desc_spare
 );
 
   // Rows from fetch to sizing
@@ -140,6 +142,8 @@ module cowes_walker #(
     .dat_offset         (dat_offset),
     .dat_count          (dat_count),
     .dat_error          (dat_error),
+    .stage_free         (stage_free),
+    .desc_spare         (desc_spare),
     .row_valid          (row_valid),
     .row_ready          (row_ready),
     .row_synthetic      (row_synthetic),

@@ -1383,6 +1383,8 @@ module cowes_ser_tb;
     u_work.b.define_references(8);
     u_work.b.define_fixed64(0);
     u_work.b.define_fixed64_row(16);
+    u_work.b.set_entry(24, 0, make_entry(TYPE_UINT64, 0, 0));
+    u_work.b.set_entry(24, 1, make_entry(TYPE_BYTES, 16, 1));
     load_rows();
     settle();
     for (int i = 0; i < 64; i++) pool.push_back(u_work.b.reference_object(8));
@@ -1448,6 +1450,37 @@ module cowes_ser_tb;
                                                    held_beats));
     u_dma.hold_reads = 0;
     drain();
+
+    // Inline data reads are issued while the DMA holds its R channel in
+    // mid-burst with staging beats free, then while the staging buffer fills,
+    // and the fabric model fails any R beat that the block leaves waiting
+    phase("inline data reads behind a held R channel");
+    set_threshold(2000);
+    settle();
+    u_dma.read_stall_percent = 100;
+    for (int i = 0; i < 3; i++) begin
+      longint unsigned base = u_work.b.new_struct(24);
+      u_work.b.put_bytes(base + 16, 1000);
+      enqueue(base, 24, i % 8);
+    end
+    wait_cycles(2000);
+    u_dma.read_stall_percent = 0;
+    drain();
+
+    phase("inline data reads behind held staging reads");
+    u_dma.hold_reads = 1;
+    for (int i = 0; i < 12; i++) begin
+      longint unsigned base = u_work.b.new_struct(24);
+      u_work.b.put_bytes(base + 16, 1000);
+      enqueue(base, 24, i % 8);
+    end
+    wait_cycles(2000);
+    $display("[%0d] %s: %0d offered R beats left waiting while the DMA holds its reads", cycle, test_name,
+             u_fabric.held_beats);
+    u_dma.hold_reads = 0;
+    drain();
+    set_threshold(RESET_THRESHOLD);
+    settle();
 
     phase("stalls on every port");
     u_fabric.latency = 30;

@@ -37,6 +37,7 @@ module cowes_tb_fabric
   burst_t log[$];
   int unsigned beat_index = 0;
   int unsigned failures = 0;
+  longint unsigned held_beats = 0;
 
   function automatic void fail(string message);
     failures++;
@@ -73,6 +74,14 @@ module cowes_tb_fabric
       m_axi_rresp <= #100ps 2'b00;
       m_axi_rlast <= #100ps 1'b0;
     end else begin
+      // Every beat of an issued read is taken when offered, so the fabric
+      // never holds R beats for the block
+      if (m_axi_rvalid && !m_axi_rready) begin
+        if (held_beats == 0) fail($sformatf("m_axi_rready low with the R beat of the read at %h offered",
+                                            outstanding[0].address));
+        held_beats++;
+      end
+
       // Retire a returned beat
       if (m_axi_rvalid && m_axi_rready) begin
         if (logging && beat_index == 0) begin
