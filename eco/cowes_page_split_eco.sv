@@ -17,10 +17,18 @@ module cowes_page_split_eco (
   output logic [2:0]   entry_valid_d,
   input  logic         span_valid,
   input  logic         queue_ok_base,
-  output logic         queue_ok
+  output logic         queue_ok,
+  input  logic         group_valid,
+  input  logic         group_ready,
+  input  logic         group_reference,
+  input  logic [11:0]  group_offset,
+  input  logic [31:0]  group_length,
+  input  logic         spare_d_base,
+  output logic         spare_d
 );
 
   logic more_pieces;
+  logic split_end;
   logic hold_head;
   logic hold_state;
 
@@ -35,6 +43,7 @@ module cowes_page_split_eco (
     .entry_length    (entry_length),
     .head_data       (bank_data_base),
     .more_pieces     (more_pieces),
+    .split_end       (split_end),
     .piece_data      (bank_data)
   );
 
@@ -59,5 +68,23 @@ module cowes_page_split_eco (
   assign all_valid  = &entry_valid_q;
   assign queue_full = hold_head && (span_valid ? two_valid : all_valid);
   assign queue_ok   = queue_ok_base && !queue_full;
+
+  // Count the references that cross a page, from the aligner's intake to
+  // their last piece, and hold inline data reads while one is owed
+  logic       group_splits;
+  logic [2:0] splits_owed_q;
+
+  assign group_splits = group_valid && group_ready && group_reference &&
+                        ({21'd0, group_offset} + {1'b0, group_length} > 33'd4096);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      splits_owed_q <= 3'd0;
+    end else begin
+      splits_owed_q <= splits_owed_q + {2'd0, group_splits} - {2'd0, split_end};
+    end
+  end
+
+  assign spare_d = spare_d_base && splits_owed_q == 3'd0 && !group_splits;
 
 endmodule

@@ -95,7 +95,7 @@ diff -ruN a/rtl/cowes_builder.sv b/rtl/cowes_builder.sv
 diff -ruN a/rtl/cowes_emitter.sv b/rtl/cowes_emitter.sv
 --- a/rtl/cowes_emitter.sv
 +++ b/rtl/cowes_emitter.sv
-@@ -167,6 +167,7 @@
+@@ -169,6 +169,7 @@
    logic [7:0]   bank_room;
    logic [7:0]   bank_push;
    logic [127:0] bank_data;
@@ -103,7 +103,7 @@ diff -ruN a/rtl/cowes_emitter.sv b/rtl/cowes_emitter.sv
  
    cowes_builder u_builder (
      .clk             (clk),
-@@ -186,7 +187,8 @@
+@@ -188,7 +189,8 @@
      .queue_after     (queue_after),
      .bank_room       (bank_room),
      .bank_push       (bank_push),
@@ -113,7 +113,7 @@ diff -ruN a/rtl/cowes_emitter.sv b/rtl/cowes_emitter.sv
    );
  
    // Descriptor banks, one per queue
-@@ -214,6 +216,29 @@
+@@ -217,6 +219,29 @@
      );
    end
  
@@ -143,7 +143,7 @@ diff -ruN a/rtl/cowes_emitter.sv b/rtl/cowes_emitter.sv
    // Every bank keeps room for the descriptors of the inline data in flight
    logic desc_spare_q;
  
-@@ -221,7 +246,7 @@
+@@ -224,7 +249,7 @@
      if (rst) begin
        desc_spare_q <= 1'b0;
      end else begin

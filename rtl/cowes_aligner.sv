@@ -40,6 +40,7 @@ module cowes_aligner #(
   output logic [6:0]              beat_index,
   output logic [511:0]            beat_data,
   output logic [7:0]              stage_free,
+  output logic                    data_due,
 
   // Closed span to the builder
   output logic                    span_valid,
@@ -584,6 +585,17 @@ module cowes_aligner #(
     closing_queue_q     <= chunk_queue_q;
   end
 
+  // Flag inline bytes still due on the data stream
+  logic data_due_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      data_due_q <= 1'b0;
+    end else begin
+      data_due_q <= remain_d != 32'd0;
+    end
+  end
+
   // Count the free beats ahead of the write beat. Only the aligner sets a held
   // bit, so a beat found free stays free until it is written.
   logic [7:0] free_count_q;
@@ -594,6 +606,7 @@ module cowes_aligner #(
   assign scan_one   = !held[scan_beat_q] && free_count_q != 8'd128;
   assign scan_two   = scan_one && !held[scan_beat_q + 7'd1] && free_count_q < 8'd127;
   assign stage_free = free_count_q;
+  assign data_due   = data_due_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin

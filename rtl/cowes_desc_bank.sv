@@ -9,6 +9,7 @@ module cowes_desc_bank (
   input  logic [127:0] push_data,
   output logic         room,
   output logic         spare,
+  input  logic         data_due,
 
   // Read for the output
   input  logic         take,
@@ -34,7 +35,10 @@ module cowes_desc_bank (
 
   assign room      = buffer_count_q != 2'd2 && total_q != 9'd256;
   assign spare     = total_q <= 9'd176;
-  assign avail     = avail_q;
+  // While inline data is due, offer no read from the macro while a write
+  // waits in the buffer. A bank read every cycle would otherwise hold its
+  // writes back, and with them the builder, the aligner and the data beats.
+  assign avail     = avail_q && !(data_due && buffer_count_q != 2'd0 && ram_count_q != 9'd0);
   assign from_ram  = ram_count_q != 9'd0;
 
   // Each byte of the head has its own copy of the read pointer, so the

@@ -81,6 +81,7 @@ module cowes_emitter #(
   logic [6:0]   beat_index;
   logic [511:0] beat_data;
   logic         span_valid;
+  logic         data_due;
   logic [6:0]   span_beat;
   logic [10:0]  span_bytes;
   logic         span_event;
@@ -124,6 +125,7 @@ module cowes_emitter #(
     .beat_index      (beat_index),
     .beat_data       (beat_data),
     .stage_free      (stage_free),
+    .data_due        (data_due),
     .span_valid      (span_valid),
     .span_beat       (span_beat),
     .span_bytes      (span_bytes),
@@ -206,6 +208,7 @@ module cowes_emitter #(
       .push_data (bank_data),
       .room      (bank_room[q]),
       .spare     (bank_spare[q]),
+      .data_due  (data_due),
       .take      (bank_take[q]),
       .avail     (bank_avail[q]),
       .from_ram  (bank_from_ram[q]),

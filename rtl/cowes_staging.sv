@@ -37,6 +37,8 @@ module cowes_staging (
   logic [511:0] slot_data_q [3];
   logic [2:0]   slot_alloc;
   logic [2:0]   slot_written;
+  logic [2:0]   slot_valid_d;
+  logic         slots_calm;
 
   // Read bursts, head in entry 0
   logic        ar_ready_q;
@@ -124,11 +126,17 @@ module cowes_staging (
     end
   end
 
+  // Let the writes go first once two slots wait, so that a DMA reading one
+  // bank every cycle cannot fill the third slot and stop the aligner
+  assign slot_valid_d = (slot_valid_q & ~slot_written) | (beat_valid ? slot_alloc : 3'b000);
+  assign slots_calm   = slot_valid_d == 3'b000 || slot_valid_d == 3'b001 || slot_valid_d == 3'b010 ||
+                        slot_valid_d == 3'b100;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_valid_q <= 3'b000;
     end else begin
-      slot_valid_q <= (slot_valid_q & ~slot_written) | (beat_valid ? slot_alloc : 3'b000);
+      slot_valid_q <= slot_valid_d;
     end
   end
 
@@ -209,7 +217,8 @@ module cowes_staging (
     end else begin
       burst_valid_q <= burst_valid_d;
       ar_ready_q    <= !(&burst_valid_d);
-      block_q       <= (burst_valid_d[0] && !head_bad_d && room_expected) ? (head_bank_d ? 2'b10 : 2'b01) : 2'b00;
+      block_q       <= (burst_valid_d[0] && !head_bad_d && room_expected && slots_calm) ?
+                       (head_bank_d ? 2'b10 : 2'b01) : 2'b00;
     end
   end
 
