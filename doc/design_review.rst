@@ -388,3 +388,53 @@ The plan of the hold margin ECO (Plan, Hold margin ECO) was reviewed in the same
      - minor
      - The specification asks for hold at SS and FF. The four TT ends under 7 ps are taken at FF, and sign-off's TT figure after the ECO is given in the run record.
      - sign-off, run 19
+
+Inline data reads
+-----------------
+
+The plan's section on inline data reads (Plan, Streams between walker and emitter) and the revision's page-crossing counter were reviewed in the same way, by a reader who had only the statement of work, those sections and the interface's sections on descriptors, staging and the read master.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 14
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Queue 0 alone. ``desc_ready`` is held low until bank 0 holds 150 descriptors, then high. References fill the write buffer and the builder's entries while bank 0 is read every cycle, and an inline field's 16-beat read issued meanwhile arrives with the aligner stopped, so ``m_axi_rready`` falls for about 140 cycles.
+     - serious
+     - While inline bytes are due, a bank offers no read from its macro while a write waits in its buffer.
+     - no run drains one bank every cycle with inline data due
+   * - D2
+     - The DMA reads single-beat bursts of even beats, one a cycle, while the aligner writes an issued field's beats. The writes to the even bank wait, the three write slots fill within 4 cycles and the aligner stops.
+     - serious
+     - A bank is closed to writes only while at most one write slot is in use after the cycle.
+     - no run reads one staging bank every cycle
+   * - D3
+     - In the revision, a crossing reference's group that enters the aligner after an inline field's group would hold the field's read, while the reference's span waits for the field's bytes.
+     - none
+     - The walker holds every group while a field is in flight, so no group enters between a field's group and its last data beat. The plan says so.
+     - ``page_split``
+   * - D4
+     - The plan gave no bound on the groups inside the aligner. Five groups of 66 bytes in flight would complete 12 beats, not 9, and 12 crossing references would overflow a 3-bit counter.
+     - minor
+     - The aligner holds at most two unmerged groups, so the 9 beats and the count of at most six stand. The plan says so.
+     - ``strings``, ``stalls``, ``page_split``
+   * - D5
+     - The plan's last paragraph read as two beats written in one cycle, which would make the one-cycle age of the free count worth 2 beats.
+     - minor
+     - The aligner writes at most one beat a cycle. The plan says so.
+     - ``stalls``
+   * - D6
+     - 48 beats were said to close at most 49 spans, but a beat can end a span and its object at once.
+     - minor
+     - The beats in flight belong to one field and close at most 6 spans. The budget counts one a beat and still needs only 63 of the 80 entries kept.
+     - ``strings``
+   * - D7
+     - A core reset closes ``m_axi_rready`` while beats of earlier reads may still be offered, and the age of the revision's counter at the master was not given.
+     - minor
+     - The fabric router port resets with ``core_rst_n`` and drops its outstanding transfers (Interface, Clocks and resets). The plan gives the counter's path of two cycles.
+     - ``reset_core``, ``page_split``

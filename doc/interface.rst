@@ -283,7 +283,7 @@ Descriptor stream
 
 Each queue has a bank of 256 descriptors. Descriptors of one queue leave in the order in which they were written, so objects of one queue complete in request order. Between queues the output takes the non-empty banks in turn (round robin), and the order is free. When an object's bank is full, the whole builder waits until the bank has room.
 
-A write to a bank and a read from it can meet in one cycle. The read goes first, and the write waits in a two-entry buffer per bank; when the bank is empty, the oldest waiting descriptor goes straight to the output. A queue whose DMA stalls for k cycles therefore loses k cycles and no more.
+A write to a bank and a read from it can meet in one cycle. The read goes first, and the write waits in a two-entry buffer per bank; when the bank is empty, the oldest waiting descriptor goes straight to the output. A queue whose DMA stalls for k cycles therefore loses k cycles and no more. While an inline byte field's data is due from the fabric, a waiting write goes first instead, and the bank offers no descriptor in that cycle, so that the builder never holds back the field's R beats.
 
 Staging buffer and AXI4 read slave
 ----------------------------------
@@ -334,7 +334,7 @@ Bursts are answered in order, beat ``b`` to ``b + arlen``, with the beat index t
 
 The DMA must read every beat of every span that it receives, including the spans of an object that ends in error, exactly once. The aligner waits while the next beat that it would write is still held, so a DMA that leaves beats unread eventually stops the block. A second read of a beat returns SLVERR while the beat has not been written again; once the aligner has written it again, the second read takes the new data and the DMA's own fault is not seen.
 
-A DMA read of a beat and the aligner's write of another beat may meet in one staging bank. The read goes first and the write waits in a two-beat buffer, so the order of such a pair is free to the DMA.
+A DMA read of a beat and the aligner's write of another beat may meet in one staging bank. The read goes first and the write waits in a buffer, so the order of such a pair is free to the DMA. Once two writes wait, the read waits a cycle and the writes go first, and a read that waits on ``s_axi_rready`` closes the bank to no write.
 
 AXI4 read master
 ----------------
@@ -367,7 +367,7 @@ AXI4 read master
      - in
      - Last beat of the burst.
 
-Every burst is INCR of 64-byte beats (the AXI4 defaults of ARBURST and ARSIZE for a 512-bit port, which therefore has no such signals) with one ID, and responses come back in order. No burst crosses a 4 KB boundary. The master reads each struct whole, and each inline byte field from the beat holding its first byte to the beat holding its last. It issues a read only when every beat of it has a place reserved downstream, so ``m_axi_rready`` never waits on data that a later read must deliver first, and the fabric need not hold R beats for it. After a read error, the rest of that object's outstanding beats are taken and dropped.
+Every burst is INCR of 64-byte beats (the AXI4 defaults of ARBURST and ARSIZE for a 512-bit port, which therefore has no such signals) with one ID, and responses come back in order. No burst crosses a 4 KB boundary. The master reads each struct whole, and each inline byte field from the beat holding its first byte to the beat holding its last. It issues a read only when every beat of it has a place reserved downstream, so ``m_axi_rready`` never waits on data that a later read must deliver first, and the fabric need not hold R beats for it. ``m_axi_rready`` is high for every beat of an issued read. When the DMA leaves staging beats unread or descriptors untaken, the master stops issuing inline data reads, and struct reads go on while the struct pool has room. After a read error, the rest of that object's outstanding beats are taken and dropped.
 
 A child message is walked twice, once to size it and every message below it, and once to encode them, so every struct below the root is read at least twice. A parent's struct may be read again when the walk returns to it from a child. Each byte field read inline, and each child struct, costs a fabric round trip, because its address is in a struct beat that must arrive first.
 
@@ -601,7 +601,7 @@ Bank back-pressure
 
 When the bank of the object's queue is full, the builder waits between two pieces until the bank has room, just as it waits before any descriptor (see Descriptor stream). A split holds the builder's head, so descriptors of every other queue wait behind it, even when their own banks have room. No piece is dropped or reordered.
 
-A bank is a single-port macro behind a two-entry write buffer, and the output read goes first, so while its queue is being read the bank takes a piece only in cycles without a read, and a split of ``n`` boundaries can take up to ``2(n + 1)`` cycles. With ``desc_ready`` held low, the bank fills, and the rest of the reference waits in the builder with every object behind it. Once ``desc_ready`` rises, the bank gives one descriptor a cycle while the builder refills it, and the other queues' descriptors reach their banks only after the last piece. A reference of many pages therefore delays every queue by about one cycle per piece.
+A bank is a single-port macro behind a two-entry write buffer, and the output read goes first (Descriptor stream), so while its queue is being read the bank takes a piece only in cycles without a read, and a split of ``n`` boundaries can take up to ``2(n + 1)`` cycles. With ``desc_ready`` held low, the bank fills, and the rest of the reference waits in the builder with every object behind it. Once ``desc_ready`` rises, the bank gives one descriptor a cycle while the builder refills it, and the other queues' descriptors reach their banks only after the last piece. A reference of many pages therefore delays every queue by about one cycle per piece.
 
 Base revision
 ~~~~~~~~~~~~~

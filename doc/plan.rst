@@ -83,6 +83,33 @@ The walker hands the emitter two valid/ready streams. A group carries up to ``NU
 
 The emitter adds the closing points that depend only on bytes (1,024 bytes, the end of beat 127, 64 bytes in the first span) and merges closing points that fall at one place.
 
+Inline data reads
+~~~~~~~~~~~~~~~~~
+
+The fabric need not hold R beats for the block (Interface, AXI4 read master), so every beat of an issued read must be taken when it is offered. Struct beats have slots kept for them in the struct pool. A data beat goes through the two-entry R buffer to the aligner, and the aligner stops whenever the DMA leaves staging beats unread, holds ``desc_ready`` low until a bank fills, or holds ``s_axi_rready`` low in mid-burst. A data burst is therefore issued only when the places that its beats need are kept for them downstream, and a read that must wait for the DMA waits before its AR.
+
+The walker starts a field's data reads only after the field's group has entered the aligner, and holds every later group until the field's last data beat has been taken. From then until the field's last beat, the aligner writes only bytes that it already holds and the field's data. It holds at most two groups that it has not merged (its intake and chunk registers, 96 bytes each at eight lanes), a partial beat and two complete beats, and the data in flight belongs to one field. A core reset ends every read with the fabric's, because the fabric router port resets with ``core_rst_n`` (Interface, Clocks and resets). The master issues a burst of up to 16 beats when all of the following hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Derivation
+   * - The free beats ahead of the aligner's write beat number at least the data beats in flight plus 28
+     - One whole burst is 16 beats. The aligner's intake, chunk, window and two pending beats can complete up to 9 beats, because they hold at most 383 bytes and each of two closing points can end a beat early. The count is one cycle old when the master reads it, and the aligner writes at most one beat a cycle, so 1 more beat covers the age and 2 are kept spare.
+   * - At most 32 data beats are in flight before the burst, so never more than 48
+     - Bounds the descriptors that the data can close, below.
+   * - Every descriptor bank holds at most 176 of its 256 entries
+     - The 48 beats of one field close a span at most at each 16-beat limit, at beat 127, at the first span's end and at the object's end, so 6 spans. Counted as one span a beat, with the aligner's contents (up to 9), the builder's queue (3) and the flag's age of two cycles, at most 63 entries of the 80 kept can be needed.
+
+The aligner counts the free beats ahead of its write beat with a scan pointer that steps over up to two free beats a cycle. Only the aligner sets a held bit, so a beat that the scan has passed stays free until the aligner writes it, and the count never overstates the room. After a core reset the count rises from 0 to 128 in 64 cycles, which is less than the time to the first inline field.
+
+A DMA read and an aligner write can meet in one staging bank. The bank is closed to writes a cycle ahead only while the head read can expect room in the staging buffer's return registers and at most one of the three write slots is in use, and the read issues only under that flag. A DMA that holds ``s_axi_rready`` low fills the return registers within two cycles, and the writes to both banks then go on. A DMA that reads one bank every cycle, for example single-beat bursts of even beats, makes its read wait a cycle whenever two slots are in use, so the aligner, which stops only when a third slot would be needed, never waits for it.
+
+A descriptor bank's read goes first, so a DMA that drains one bank every cycle holds its writes back, and the builder behind them. While the aligner has inline bytes due, a bank therefore offers no read from its macro while a write waits in its buffer, and the writes go on at one a cycle. Without inline data due the read goes first, so the descriptor stream of Interface, Descriptor stream, is unchanged.
+
+The aligner writes the first beat of a chunk in the same cycle as the span that a limit at the previous beat end left open, unless that beat closes a span of its own. It still writes one beat and sends one span a cycle. Otherwise the data stream would stop for a cycle at every 16-beat limit and at beat 127, and the two-entry R buffer would fill behind it.
+
 Memories
 --------
 
@@ -287,7 +314,7 @@ Eight clusters of 24 spare gates (4 ``INVx1``, 5 ``NAND2x1``, 5 ``NOR2x1``, 4 ``
 Page-boundary revision
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The revision ``cowes_ser_eco`` makes the split at the builder's head entry, as the head is released into its bank. The entries, the aligner and the banks are unchanged.
+The revision ``cowes_ser_eco`` makes the split at the builder's head entry, as the head is released into its bank. The entries, the aligner and the banks are unchanged, and the emitter gains one counter.
 
 A head entry whose reference is valid, at address ``A`` with length ``L`` (``L`` > 0), crosses a boundary when ``L[31:13]`` is not zero or ``L[12:0]`` > ``4096 - A[11:0]``, a 13-bit test. A crossing reference becomes ``n + 1`` descriptors, with ``S = A[11:0] + L`` (33 bits) and ``n = (S - 1) >> 12``. A 21-bit piece counter ``k`` counts the descriptors already written for the head:
 
@@ -318,6 +345,8 @@ A head entry whose reference is valid, at address ``A`` with length ``L`` (``L``
 Every piece keeps the entry's queue and status. The head is released to its bank once per piece, each time only when the bank has room, and the entry is freed with the last piece, so a full bank stalls the split between pieces and never drops or reorders one. An entry without a reference, or with a zero-length one, is not crossing and passes as before. A reference that starts on a boundary has ``A[11:0] = 0``, and one that ends on a boundary has ``S[11:0] = 0``, so neither gets an empty piece.
 
 A reference that crosses ``n`` boundaries holds the builder's head for at least ``n + 1`` cycles. When its bank is being read at the same time, the single-port macro takes a write only in cycles without a read, so the split can take up to ``2(n + 1)`` cycles. The other queues' descriptors wait behind the head, and once the builder's entries and the staging buffer fill, the aligner and the walker stall too, so the inline beat and field rates fall with the reference rate on a workload of crossing references. Interface gives the resulting rates.
+
+While a split holds the builder, the aligner stops as soon as the builder's three entries are full, and an inline data read issued behind the split would leave its beats waiting in the R channel. The emitter therefore counts the references that cross a page from the group that enters the aligner (``A[11:0] + L`` above 4096, a 33-bit compare) to the last piece of their split, in a 3-bit counter, and the master issues no inline data read while the count is above zero or such a group enters. At most six such references are counted at once (the aligner's intake and chunk, its closing event and the builder's three entries). The counter and the group test reach the master through the emitter's flag register and the master's own, two cycles, and a field's data read can issue no earlier than two cycles after the last group ahead of it entered, because the walker holds every group while a field is in flight. Inline data then waits for the split before its AR. The mixed workloads of Interface carry no inline byte field, so their rates do not change.
 
 A first version left the page add behind the head select, so the write select lost about 235 ps and the reference stage about 400 ps in synthesis. A second version computed the boundary test, the first and last lengths and a count target on the aligner's side and stored them with each entry (101 flops). It grew the builder by 553 cells, and on the routed base its patch took 1,925 cells (Run 09).
 

@@ -81,9 +81,11 @@ Checks in every run
      - Descriptor stream, Staging buffer and AXI4 read slave
    * - Fabric reads are 64-byte aligned, of at most 16 beats, inside one 4 KB page, and only of struct or inline field beats
      - AXI4 read master
+   * - ``m_axi_rready`` is high in every cycle in which the fabric model offers an R beat, so the block never leaves a beat of an issued read waiting. The fabric model fails the run at the first such beat and counts the rest
+     - AXI4 read master
    * - Every flit leaves one ring cycle after it arrives. It is passed unchanged when its state is not 0, passed with ``hops`` less one when ``hops`` is not 0, and answered when it is for this node. Reads of unused addresses return zero, and STATUS uses bits 2:0 only
      - Register ring
-   * - From the third edge after a reset falls, the domain's handshake outputs are low
+   * - From the fourth edge after a reset falls, as a peer samples them, the domain's handshake outputs are low
      - Clocks and resets
    * - After ``core_rst_n`` rises, the core's handshake outputs are low up to and including ``core_clk`` edge 4, and ``req_ready``, ``s_axi_arready`` and ``m_axi_rready`` are high at edge 5
      - Clocks and resets
@@ -137,7 +139,7 @@ Runs
      - Core, ring and both resets of 100 ns at each of six ring cycles of a row write crossing into the core. After each, a threshold write and, after a core reset, a request and a DMA read are held from the first edge after the release. Then traffic.
      - Each row ends either old or new, never mixed, and STATUS is clear after the reset. Each held transfer is taken at the edge that Clocks and resets gives and at no edge before, so the write is taken at ``ring_clk`` edge 3 or 4 after a core reset alone and at edge 4 otherwise (Clocks and resets, Register ring).
    * - ``+test=stalls``
-     - One queue with 25% ``desc_ready`` stalls, then all banks filled while ``desc_ready`` is low, then 72 one-row objects sent 10 to 30 cycles apart while the DMA holds its reads, then stalls on every port
+     - One queue with 25% ``desc_ready`` stalls, then all banks filled while ``desc_ready`` is low, then 72 one-row objects sent 10 to 30 cycles apart while the DMA holds its reads. Then inline byte fields of 1,000 bytes at unaligned addresses, read at a threshold of 2,000: three objects while the DMA issues its staging reads but holds ``s_axi_rready`` low for 2,000 cycles, and twelve objects while the DMA takes every descriptor and issues no staging read, so that the staging buffer fills with inline data reads still to come. Then stalls on every port
      - Descriptors leave in every cycle that ``desc_ready`` is high, and banks leave in turn once all hold descriptors (Descriptor stream). While reads are held, the descriptors describe at most 128 span beats, because the aligner must wait on a held beat (Staging buffer and AXI4 read slave).
 
 Coverage and mutants
