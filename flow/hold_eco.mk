@@ -126,8 +126,11 @@ $(HOLD_RESULTS)/6_final.def: $(RESULTS)/6_final.def flow/hold_eco.tcl flow/hold_
 	rm -f $(HOLD_RESULTS)/6_final.*
 	$(call hold_rounds,$(HOLD_RESULTS),$(HOLD_REPORTS),hold,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.def)
 
+# A design that needs no delay cell has no stage log, so its log folder is
+# made here for the GDS merge
 $(HOLD_RESULTS)/6_final.gds: $(HOLD_RESULTS)/6_final.def
 	rm -f $@
+	mkdir -p $(abspath $(BUILD))/logs/asap7/$(DESIGN)/hold
 	$(ORFS) FLOW_VARIANT=hold do-gds
 	test -s $@
 
