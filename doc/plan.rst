@@ -314,7 +314,7 @@ Eight clusters of 24 spare gates (4 ``INVx1``, 5 ``NAND2x1``, 5 ``NOR2x1``, 4 ``
 Page-boundary revision
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The revision ``cowes_ser_eco`` makes the split at the builder's head entry, as the head is released into its bank. The entries, the aligner and the banks are unchanged, and the emitter gains one counter.
+The revision ``cowes_ser_eco`` makes the split at the builder's head entry, as the head is released into its bank. The entries, the aligner and the banks are unchanged, and the builder gains a counter of page-crossing references.
 
 A head entry whose reference is valid, at address ``A`` with length ``L`` (``L`` > 0), crosses a boundary when ``L[31:13]`` is not zero or ``L[12:0]`` > ``4096 - A[11:0]``, a 13-bit test. A crossing reference becomes ``n + 1`` descriptors, with ``S = A[11:0] + L`` (33 bits) and ``n = (S - 1) >> 12``. A 21-bit piece counter ``k`` counts the descriptors already written for the head:
 
@@ -346,7 +346,7 @@ Every piece keeps the entry's queue and status. The head is released to its bank
 
 A reference that crosses ``n`` boundaries holds the builder's head for at least ``n + 1`` cycles. When its bank is being read at the same time, the single-port macro takes a write only in cycles without a read, so the split can take up to ``2(n + 1)`` cycles. The other queues' descriptors wait behind the head, and once the builder's entries and the staging buffer fill, the aligner and the walker stall too, so the inline beat and field rates fall with the reference rate on a workload of crossing references. Interface gives the resulting rates.
 
-While a split holds the builder, the aligner stops as soon as the builder's three entries are full, and an inline data read issued behind the split would leave its beats waiting in the R channel. The emitter therefore counts the references that cross a page from the group that enters the aligner (``A[11:0] + L`` above 4096, a 33-bit compare) to the last piece of their split, in a 3-bit counter, and the master issues no inline data read while the count is above zero or such a group enters. At most six such references are counted at once (the aligner's intake and chunk, its closing event and the builder's three entries). The counter and the group test reach the master through the emitter's flag register and the master's own, two cycles, and a field's data read can issue no earlier than two cycles after the last group ahead of it entered, because the walker holds every group while a field is in flight. Inline data then waits for the split before its AR. The mixed workloads of Interface carry no inline byte field, so their rates do not change.
+While a split holds the builder, the aligner stops as soon as the builder's three entries are full, and an inline data read issued behind the split would leave its beats waiting in the R channel. The builder therefore counts the references that cross a page from the group that enters the aligner (``A[11:0] + L`` above 4096, a 33-bit compare in the emitter) to the last piece of their split, in a 3-bit counter, and the master issues no inline data read while the count is above zero or such a group enters. At most six such references are counted at once (the aligner's intake and chunk, its closing event and the builder's three entries). The counter and the group test reach the master through the emitter's flag register and the master's own, two cycles, and a field's data read can issue no earlier than two cycles after the last group ahead of it entered, because the walker holds every group while a field is in flight. Inline data then waits for the split before its AR. The mixed workloads of Interface carry no inline byte field, so their rates do not change.
 
 A first version left the page add behind the head select, so the write select lost about 235 ps and the reference stage about 400 ps in synthesis. A second version computed the boundary test, the first and last lengths and a count target on the aligner's side and stored them with each entry (101 flops). It grew the builder by 553 cells, and on the routed base its patch took 1,925 cells (Run 09).
 

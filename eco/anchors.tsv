@@ -25,10 +25,8 @@ entry_valid_d	output	d	u_emitter.u_builder.entry_valid_q	3	0
 span_valid	input	net	u_emitter.span_valid	1	0
 queue_ok_base	input	net	u_emitter.u_aligner.queue_ok	1	0
 queue_ok	output	net	u_emitter.u_aligner.queue_ok	1	0
-group_valid	input	net	u_emitter.grp_valid	1	0
-group_ready	input	q	u_emitter.u_aligner.grp_ready_q	1	0
-group_reference	input	net	u_emitter.grp_ref	1	0
-group_offset	input	net	u_emitter.grp_ref_addr	12	0
-group_length	input	net	u_emitter.grp_ref_bytes	32	0
+group_reference	input	d	u_emitter.u_aligner.intake_ref_q	1	0
+group_offset	input	d	u_emitter.u_aligner.intake_ref_addr_q	12	0
+group_length	input	d	u_emitter.u_aligner.intake_ref_bytes_q	32	0
 spare_d_base	input	d	u_emitter.desc_spare_q	1	0
 spare_d	output	d	u_emitter.desc_spare_q	1	0

@@ -18,8 +18,6 @@ module cowes_page_split_eco (
   input  logic         span_valid,
   input  logic         queue_ok_base,
   output logic         queue_ok,
-  input  logic         group_valid,
-  input  logic         group_ready,
   input  logic         group_reference,
   input  logic [11:0]  group_offset,
   input  logic [31:0]  group_length,
@@ -74,7 +72,7 @@ module cowes_page_split_eco (
   logic       group_splits;
   logic [2:0] splits_owed_q;
 
-  assign group_splits = group_valid && group_ready && group_reference &&
+  assign group_splits = group_reference &&
                         ({21'd0, group_offset} + {1'b0, group_length} > 33'd4096);
 
   always_ff @(posedge clk) begin

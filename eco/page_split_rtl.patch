@@ -12,28 +12,30 @@ diff -ruN a/design.json b/design.json
 diff -ruN a/rtl/cowes_builder.sv b/rtl/cowes_builder.sv
 --- a/rtl/cowes_builder.sv
 +++ b/rtl/cowes_builder.sv
-@@ -23,7 +23,8 @@
+@@ -23,7 +23,9 @@
    // Bank write
    input  logic [7:0]   bank_room,
    output logic [7:0]   bank_push,
 -  output logic [127:0] bank_data
 +  output logic [127:0] bank_data,
-+  output logic         split_end
++  input  logic         group_splits,
++  output logic         split_owed
  );
  
    logic [2:0]  entry_valid_q;
-@@ -39,6 +40,10 @@
+@@ -39,6 +41,11 @@
    logic [2:0]  write_ptr_q;
    logic [2:0]  read_ptr_q;
    logic        release_head;
 +  logic        more_pieces;
++  logic        split_end;
 +  logic        pop_head;
 +  logic [119:0] head_data;
 +  logic [119:0] piece_data;
  
    assign queue_free = !(&entry_valid_q);
  
-@@ -122,13 +127,12 @@
+@@ -122,13 +129,12 @@
      end
    end
  
@@ -51,7 +53,7 @@ diff -ruN a/rtl/cowes_builder.sv b/rtl/cowes_builder.sv
                        head_last,
                        head_queue,
                        head_ref ? head_ref_bytes : 32'd0,
-@@ -136,12 +140,30 @@
+@@ -136,12 +142,30 @@
                        head_bytes,
                        head_beat};
  
@@ -83,7 +85,7 @@ diff -ruN a/rtl/cowes_builder.sv b/rtl/cowes_builder.sv
    end
  
    always_ff @(posedge clk) begin
-@@ -153,7 +175,7 @@
+@@ -153,7 +177,7 @@
        logic [2:0] valid_next;
  
        valid_next = entry_valid_q;
@@ -92,39 +94,14 @@ diff -ruN a/rtl/cowes_builder.sv b/rtl/cowes_builder.sv
          valid_next = valid_next & ~read_ptr_q;
          read_ptr_q <= {read_ptr_q[1:0], read_ptr_q[2]};
        end
-diff -ruN a/rtl/cowes_emitter.sv b/rtl/cowes_emitter.sv
---- a/rtl/cowes_emitter.sv
-+++ b/rtl/cowes_emitter.sv
-@@ -169,6 +169,7 @@
-   logic [7:0]   bank_room;
-   logic [7:0]   bank_push;
-   logic [127:0] bank_data;
-+  logic         split_end;
- 
-   cowes_builder u_builder (
-     .clk             (clk),
-@@ -188,7 +189,8 @@
-     .queue_after     (queue_after),
-     .bank_room       (bank_room),
-     .bank_push       (bank_push),
--    .bank_data       (bank_data)
-+    .bank_data       (bank_data),
-+    .split_end       (split_end)
-   );
- 
-   // Descriptor banks, one per queue
-@@ -217,6 +219,29 @@
-     );
+@@ -165,8 +189,26 @@
+     end
    end
  
 +  // Count the references that cross a page, from the aligner's intake to
 +  // their last piece. A split holds the builder for a cycle a piece, so an
 +  // inline data read waits until none is owed.
-+  logic       group_splits;
 +  logic [2:0] splits_owed_q;
-+
-+  assign group_splits = grp_valid && grp_ready && grp_ref &&
-+                        ({21'd0, grp_ref_addr[11:0]} + {1'b0, grp_ref_bytes} > 33'd4096);
 +
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
@@ -134,21 +111,57 @@ diff -ruN a/rtl/cowes_emitter.sv b/rtl/cowes_emitter.sv
 +    end
 +  end
 +
-+  always_ff @(posedge clk) begin
++  assign split_owed = splits_owed_q != 3'd0;
++
+   // Checks
+   always_ff @(posedge clk) begin
 +    if (!rst && split_end) begin
 +      split_was_owed: assert (splits_owed_q != 3'd0);
 +    end
-+  end
+     if (!rst && span_valid) begin
+       span_has_entry: assert ((entry_valid_q & write_ptr_q) == 3'd0);
+     end
+diff -ruN a/rtl/cowes_emitter.sv b/rtl/cowes_emitter.sv
+--- a/rtl/cowes_emitter.sv
++++ b/rtl/cowes_emitter.sv
+@@ -169,6 +169,7 @@
+   logic [7:0]   bank_room;
+   logic [7:0]   bank_push;
+   logic [127:0] bank_data;
++  logic         split_owed;
+ 
+   cowes_builder u_builder (
+     .clk             (clk),
+@@ -188,7 +189,9 @@
+     .queue_after     (queue_after),
+     .bank_room       (bank_room),
+     .bank_push       (bank_push),
+-    .bank_data       (bank_data)
++    .bank_data       (bank_data),
++    .group_splits    (group_splits),
++    .split_owed      (split_owed)
+   );
+ 
+   // Descriptor banks, one per queue
+@@ -217,6 +220,12 @@
+     );
+   end
+ 
++  // A reference that crosses a page enters the aligner
++  logic group_splits;
++
++  assign group_splits = grp_valid && grp_ready && grp_ref &&
++                        ({21'd0, grp_ref_addr[11:0]} + {1'b0, grp_ref_bytes} > 33'd4096);
 +
    // Every bank keeps room for the descriptors of the inline data in flight
    logic desc_spare_q;
  
-@@ -224,7 +249,7 @@
+@@ -224,7 +233,7 @@
      if (rst) begin
        desc_spare_q <= 1'b0;
      end else begin
 -      desc_spare_q <= &bank_spare;
-+      desc_spare_q <= &bank_spare && splits_owed_q == 3'd0 && !group_splits;
++      desc_spare_q <= &bank_spare && !split_owed && !group_splits;
      end
    end
  
