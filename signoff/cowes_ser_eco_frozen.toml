@@ -5,6 +5,7 @@
 start = "build/cowes_ser/final/cowes_ser.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
+  "u_emitter.u_builder.splits_owed_q*$_DFF_P_",
   "u_emitter.u_builder.u_page_split.count_q*$_DFF_P_",
   "u_emitter.u_builder.u_page_split.page_carry_q$_DFF_P_",
   "u_emitter.u_builder.u_page_split.page_ones_q*$_DFF_P_",
