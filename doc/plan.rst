@@ -360,7 +360,7 @@ Synthesized alone for area, the module and these gates take 530 cells (48 flops)
 1.1 GHz speed grade
 -------------------
 
-The speed grade ``cowes_ser_1100`` is the base revision run with ``core_clk`` at 909 ps, the controller clock of the chip's DDR5-8800 part. It keeps the base's frozen RTL (commit ``783b708``), macros, die, core, pins, pin order, power grid and clock tree structure, and every other target of the base. The port budgets stay in picoseconds, because the neighbours' delays and the wires to them do not shrink with the clock, so each port path loses the full 91 ps of the shorter period.
+The speed grade ``cowes_ser_1100`` is the base revision run with ``core_clk`` at 909 ps, the controller clock of the chip's DDR5-8800 part. It keeps the base's RTL (commit ``1276d35``), macros, die, core, pins, pin order, power grid and clock tree structure, and every other target of the base. The port budgets stay in picoseconds, because the neighbours' delays and the wires to them do not shrink with the clock, so each port path loses the full 91 ps of the shorter period.
 
 .. list-table::
    :header-rows: 1
@@ -526,7 +526,7 @@ Both steps are settings of the grade and leave the base's layout unchanged. In r
 Compact derivative
 ------------------
 
-The compact derivative ``cowes_ser_u60`` is the base revision at 60% utilization, for a chip that carries four copies of the block. It keeps the base's frozen RTL (commit ``783b708``) and netlist, its 18 macros, clocks, modes, port budgets, edges, pin order, routing layers, static drop limit, insertion delay cap, SLVT share, rates and first-descriptor bound. Only the outline, the macro places and channels that follow from it, and the pin positions differ. Its limits are the base's with a die of at most 68,400 um2, the base's die scaled by 52/60.
+The compact derivative ``cowes_ser_u60`` is the base revision at 60% utilization, for a chip that carries four copies of the block. It keeps the base's RTL (commit ``1276d35``) and netlist, its 18 macros, clocks, modes, port budgets, edges, pin order, routing layers, static drop limit, insertion delay cap, SLVT share, rates and first-descriptor bound. Only the outline, the macro places and channels that follow from it, and the pin positions differ. Its limits are the base's with a die of at most 68,400 um2, the base's die scaled by 52/60.
 
 The derivative is built by the same scripts with ``make LEVEL=cowes_ser_u60`` (or ``make u60-TARGET``) into ``build/cowes_ser_u60``. Its settings stand in ``flow/cowes_ser_u60.mk``, read over the base's, and its pin file ``flow/pin_order_u60.tsv`` is written by ``scripts/pin_order.py`` from the ports and its own outline. No RTL change is needed, because the worst setup slack at SS stays positive at every stage (run 17).
 
@@ -738,7 +738,8 @@ Hold is repaired as in the speed grade (Hold margin): the reference register of 
 Hold margin ECO
 ---------------
 
-The integration notes ask you to leave 6 ps of hold slack at the top (Integration, Ports and timing), because two timings of one routed block have differed by up to 6.1 ps on input port ends (run 14) and by 3.7 ps on the worst end (run 15). The block itself keeps that margin where the chip uses it. Sign-off read +0.8 ps of hold at FF on the base, +0.9 ps on the page-boundary revision and +5.6 ps on the compact derivative in run 18, so the margin is restored on their routed databases by a timing ECO, as a stage after the route. Every macro, pin, clock tree node and routed cell stays where it is. Delay cells go into free sites beside the ends that need them, and only the nets that they split are routed again. The routed designs that the flow writes, the base's ``1860fd92`` and the derivative's ``e099c4c7``, stay as they are and are the stage's input. The 1.1 GHz grade keeps +6.4 ps and is not changed.
+The integration notes ask you to leave 6 ps of hold slack at the top (Integration, Ports and timing), because two timings of one routed block have differed by up to 6.1 ps on input port ends (run 14) and by 3.7 ps on the worst end (run 15). The block itself keeps that margin where the chip uses it. The stage was planned on the layouts of run 18, whose figures this section gives. On the layouts of the mended RTL (run 20) the flow leaves 137 ends under 7 ps at FF on the base, 134 shift paths and 3 register paths at +2.1 ps and above, and none on the derivative, which keeps +7.1 ps, and the stage runs unchanged on both.
+Sign-off read +0.8 ps of hold at FF on the base, +0.9 ps on the page-boundary revision and +5.6 ps on the compact derivative in run 18, so the margin is restored on their routed databases by a timing ECO, as a stage after the route. Every macro, pin, clock tree node and routed cell stays where it is. Delay cells go into free sites beside the ends that need them, and only the nets that they split are routed again. The routed designs that the flow writes stay as they are and are the stage's input (in run 20 the base's ``8a79d831`` and the derivative's ``dfa9d7f6``). The 1.1 GHz grade keeps +6.4 ps and is not changed.
 
 Ends under the margin
 ~~~~~~~~~~~~~~~~~~~~~
