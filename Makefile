@@ -111,6 +111,9 @@ include eco/eco.mk
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 SIGNOFF_OUT := build/signoff
 SIGNOFF_ACCEPT := PASS OPEN PARTIAL
+# Cores of a whole sign-off run, all of them unless SIGNOFF_JOBS is set
+SIGNOFF_JOBS ?=
+SIGNOFF_CORES = $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 PLACED_DEF := $(BUILD)/results/asap7/$(DESIGN)/base/3_place.def
 # The speed grade's own runs and logs end in its tag
 LEVEL_TAG := $(subst cowes_ser,,$(LEVEL))
@@ -229,7 +232,7 @@ signoff:
 signoff-run: $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).gds
 	@echo "signoff: every check of $(SIGNOFF_CONFIG)"
 	bash scripts/signoff_step.sh $(SIGNOFF_OUT)/$(LEVEL).log "PASS OPEN" \
-	  run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT)/$(LEVEL)
+	  run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT)/$(LEVEL) $(SIGNOFF_CORES)
 
 signoff-rates:
 	$(MAKE) --no-print-directory rates RATES_REPORT=$(SIGNOFF_OUT)/$(LEVEL)/report.json
@@ -249,7 +252,7 @@ signoff-eco-run:
 	rm -rf $(ECO_SOURCE)/build && ln -sfn $(ECO_LINKS) $(ECO_SOURCE)/build
 	cp signoff/*.toml $(ECO_SOURCE)/signoff/
 	cd $(ECO_SOURCE) && bash $(CURDIR)/scripts/signoff_step.sh $(abspath $(SIGNOFF_OUT))/cowes_ser_eco.log "PASS OPEN" \
-	  run $(ECO_CONFIG) --record --out $(abspath $(SIGNOFF_OUT))/cowes_ser_eco; status=$$?; \
+	  run $(ECO_CONFIG) --record --out $(abspath $(SIGNOFF_OUT))/cowes_ser_eco $(SIGNOFF_CORES); status=$$?; \
 	  { grep -v "^cowes_ser_eco," $(CURDIR)/runs/signoff.csv; grep "^cowes_ser_eco," $(ECO_SOURCE)/runs/signoff.csv; } > $(ECO_SOURCE)/record.csv && \
 	  mv $(ECO_SOURCE)/record.csv $(CURDIR)/runs/signoff.csv && echo "signoff: the revision's recorded figures copied to runs/signoff.csv"; \
 	  exit $$status
