@@ -1,9 +1,9 @@
 Integration notes
 =================
 
-Cowes-SER is delivered as a hard block for the transmit offload chip, one instance per transmit engine. It is one flat level in ASAP7 of about 90,000 cells after synthesis (109,678 once laid out in run 08) and 18 SRAM macros, with a core clock of 1.0 GHz and a register ring clock of 100 MHz. Two revisions share one outline, one pin order and one clock tree. The base revision writes every reference as one descriptor, and the page-boundary revision ``cowes_ser_eco`` splits references at 4 KB boundaries. You choose the revision by the IOMMU of your platform.
+Cowes-SER is delivered as a hard block for the transmit offload chip, one instance per transmit engine. It is one flat level in ASAP7 of about 90,000 cells after synthesis (113,625 once laid out in run 20) and 18 SRAM macros, with a core clock of 1.0 GHz and a register ring clock of 100 MHz. Two revisions share one outline, one pin order and one clock tree. The base revision writes every reference as one descriptor, and the page-boundary revision ``cowes_ser_eco`` splits references at 4 KB boundaries. You choose the revision by the IOMMU of your platform.
 
-Figures come from run 08, the sign-off run of the frozen base revision (commit ``5c06de1``), unless a row names another run. Runs 11 and 12 rebuilt the base byte for byte and gave the same figures. Those of the page-boundary revision come from run 11 (commit ``70726c6``), and run 12 (commit ``55589ca``) repeated them and added the rows that name it.
+Figures come from run 20, the layouts of the mended RTL (commit ``1276d35``), unless a row names another run. In the mended RTL the read master takes every R beat of the reads that it has issued, so ``m_axi_rready`` is high whenever the fabric offers a beat. Run 20 laid out and signed off every level again from it, the page-boundary revision on the base after its hold margin ECO. No whole sign-off run from a clean checkout has been made on the mended RTL yet, so release 1.2 stays the release in force (Release record, Mended read master, after release 1.2).
 
 Hand-off views
 --------------
@@ -45,7 +45,7 @@ The PDK's extraction rules hold one model, and one SPEF serves every corner, as 
 
 Each Liberty model is written in a session that loads only its own corner, because with several corners loaded the fast model took the slow clock-to-output. The models are written from the ``func`` constraints without ``set_driving_cell``, because a driving cell on the clock port is counted into every arc, which adds about 25 ps on this PDK and makes hold at the top read better than it is. The models carry the block's clock tree and no source latency. Time the ``shift`` mode with the netlist, the SPEF and ``cowes_ser_shift.sdc``.
 
-The abstract, the three models and the pin order of the base revision are also committed under ``views/cowes_ser/``, as copies that ``make views-commit`` makes from ``build/cowes_ser/views/``, and sign-off's ``rebuilt`` check fails when they differ from the views just built. ``make check-models`` reads each model back against the routed design. For each corner it times the model alone in sta and the routed DEF with the views' SPEF in openroad, both under the constraints that the models were written from, and compares the setup and hold requirement of every input and the clock-to-output at max and min of every output against the clock port. A model figure may be optimistic by at most 2 ps, the rounding and interpolation of its tables, and pessimistic by at most 2% of its clock period, which costs margin at the top but never a failure. On the base no figure is more than 0.5 ps optimistic, and the input checks are up to 13.9 ps pessimistic at SS (10.0 ps at TT, 7.7 ps at FF), because the layout tool's timer, which wrote the models, and openroad differ by that much on some input paths. The models carry the constraints' 5% derate in their setup and hold arcs but not in their clock-to-output arcs, which take your own derate like the delay arcs of any cell. The resets are not compared, because their 1 ns bound ignores the clock tree and the models turn it into a setup arc against the tree.
+The abstract, the three models and the pin order of the base revision are also committed under ``views/cowes_ser/``, as copies that ``make views-commit`` makes from ``build/cowes_ser/views/``, and sign-off's ``rebuilt`` check fails when they differ from the views just built. ``make check-models`` reads each model back against the routed design. For each corner it times the model alone in sta and the routed DEF with the views' SPEF in openroad, both under the constraints that the models were written from, and compares the setup and hold requirement of every input and the clock-to-output at max and min of every output against the clock port. A model figure may be optimistic by at most 2 ps, the rounding and interpolation of its tables, and pessimistic by at most 2% of its clock period, which costs margin at the top but never a failure. On the base no figure is more than 0.64 ps optimistic at SS (0.31 ps at TT, 0.27 ps at FF), and the input checks are up to 14.98 ps pessimistic at SS (10.08 ps at TT, 7.75 ps at FF), because the layout tool's timer, which wrote the models, and openroad differ by that much on some input paths. The models carry the constraints' 5% derate in their setup and hold arcs but not in their clock-to-output arcs, which take your own derate like the delay arcs of any cell. The resets are not compared, because their 1 ns bound ignores the clock tree and the models turn it into a setup arc against the tree.
 
 For simulation of the netlists, use the SRAM models in ``tb/models/``. The PDK ships no model of ``fakeram7_64x256``, and its models of the other three OR each write into the stored word.
 
@@ -84,23 +84,23 @@ Clocks and resets
    * - ``ring_rst_n``
      - The reset of the ring node, active low.
 
-The ``core_clk`` tree is fed from the west edge at mid-height and reaches 26,826 registers and 18 SRAM clock pins. Its insertion delay must stay at or below 350 ps at every corner, and the SRAM clock pins are taken from the tree about 40 ps ahead of the registers that write them.
+The ``core_clk`` tree is fed from the west edge at mid-height and reaches 26,844 registers and 18 SRAM clock pins. Its insertion delay must stay at or below 350 ps at every corner, and the SRAM clock pins are taken from the tree about 40 ps ahead of the registers that write them.
 
-.. list-table:: Largest insertion delay of ``core_clk`` to any sink, run 08
+.. list-table:: Largest insertion delay of ``core_clk`` to any sink, run 20
    :header-rows: 1
 
    * - SS
      - TT
      - FF
      - Limit
-   * - 339.1 ps
-     - 265.4 ps
-     - 227.4 ps
+   * - 343.2 ps
+     - 273.4 ps
+     - 236.2 ps
      - 350 ps
 
-Sign-off reports a clock latency of 313.1 ps at SS, a skew of 47.4 ps and a clock pin slew of 26.8 ps (run 08). The mean arrival at the registers is 313.1 ps at SS, 244.0 ps at TT and 206.5 ps at FF for ``core_clk``, and 141.9, 108.2 and 89.5 ps for ``ring_clk`` (run 08). The view SDCs name a register clocked at that mean as the reference of every port budget, and the Liberty models include the tree in their arcs, so you can check the balance at each corner with either.
+Sign-off reports a skew of 46.5 ps and a clock pin slew of 26.8 ps (run 20). The mean arrival at the registers is 311.7 ps at SS, 241.8 ps at TT and 203.8 ps at FF for ``core_clk``, and 143.5, 109.2 and 90.2 ps for ``ring_clk`` (run 20). The view SDCs name a register clocked at that mean as the reference of every port budget, and the Liberty models include the tree in their arcs, so you can check the balance at each corner with either.
 
-The ``ring_clk`` tree reaches 740 registers. Its largest insertion delay is 145.6 ps at SS, 111.2 ps at TT and 92.2 ps at FF on the base and on the page-boundary revision (run 14, ``make insertion-ring`` and ``make insertion-ring-eco``). The specification sets no cap on it. Its ports have budgets of 5 ns against the tree's mean arrival, so balance the ring's neighbours to these figures as you do for the core clock.
+The ``ring_clk`` tree reaches 740 registers. Its largest insertion delay is 145.4 ps at SS, 111.8 ps at TT and 93.5 ps at FF on the base and on the page-boundary revision (run 20, ``make insertion-ring`` and ``make insertion-ring-eco``). The specification sets no cap on it. Its ports have budgets of 5 ns against the tree's mean arrival, so balance the ring's neighbours to these figures as you do for the core clock.
 
 Either reset may assert at any time, and each must stay low for at least 100 ns, alone or together with the other. Both clocks must run while a reset is low, because each reset is synchronized into both domains and the logic resets synchronously. The 100 ns covers the two synchronizers of the other domain (20 ns at 100 MHz), the port closing and the reset pipeline.
 
@@ -186,19 +186,19 @@ The 1,635 signal pins stand on three edges, M5 on the north and south edges and 
 
 The outside delays are maximum delays against the mean clock arrival at the block's registers, and the inside share is what is left of the 1,000 ps period after 30 ps of setup uncertainty. The minimum delay of every port is 0 ps against the same arrival. The block meets its hold with inputs that change at the mean arrival, and its outputs change no earlier than that arrival. Your wires and your registers' own hold are on your side of that point. Every input is timed as driven by ``BUFx2_ASAP7_75t_R``, and every output as loaded with 5 fF, except ``req_ready``, which crosses the die and is loaded with 10 fF.
 
-.. list-table:: Timing of the block, run 08, and hold after the hold margin ECO, run 19
+.. list-table:: Timing of the block after the hold margin ECO, run 20
    :header-rows: 1
 
    * - Figure
      - Value
    * - Setup slack, worst of both modes at SS, TT and FF
-     - +46.7 ps (``func`` at SS), unchanged by the hold margin ECO
+     - +17.2 ps (``func`` at SS)
    * - Hold slack, at SS and FF with 8 ps of uncertainty
-     - +7.0 ps at FF, +21.5 ps at SS (``func`` and ``shift``), after the hold margin ECO (run 19); +0.8 ps at FF in the routed design before it
+     - +7.0 ps at FF (``func`` and ``shift``) and +30.4 ps at SS (``func``), after the hold margin ECO. The routed design read +2.1 ps at FF before it.
    * - Port skew (clock arrival at the port registers against the mean)
-     - 28.0 ps
+     - 32.0 ps
 
-Leave at least 6 ps of hold slack at the top on every path into and out of the block. The margin is set from how far two timings of the same routed block have differed, because a flat run of the chip extracts the block's wires and picks its clock arrivals on its own. At FF, sign-off reads the base's worst hold end 1.9 ps under the flow's final report (+0.8 against +2.7 ps), and input port ends among its 50 worst 1.5 to 6.1 ps under the flow (run 14, "The 1.1 GHz grade's first layout, and the base's hold at sign-off", section Hold at sign-off). On the grade it reads the worst end 3.7 ps under the flow's figure after the repair on the routed wires (+6.4 against +10.1 ps, run 15, "The grade's hold repaired against what sign-off sees"). The block keeps that margin itself. After the hold margin ECO its hold slack at sign-off is +7.0 ps at FF on the base and on the page-boundary revision and +7.3 ps on the compact derivative, in both modes (run 19), and +6.4 ps on the 1.1 GHz grade (run 15). A flat run of the chip that reads up to 6 ps less than the block's sign-off therefore shows no hold miss inside the block. Cowes-SER has not been timed flat inside a chip, and no run measures how much worse a flat run reads.
+Leave at least 6 ps of hold slack at the top on every path into and out of the block. The margin is set from how far two timings of the same routed block have differed, because a flat run of the chip extracts the block's wires and picks its clock arrivals on its own. At FF, sign-off read the base's worst hold end 1.9 ps under the flow's final report (+0.8 against +2.7 ps), and input port ends among its 50 worst 1.5 to 6.1 ps under the flow (run 14, "The 1.1 GHz grade's first layout, and the base's hold at sign-off", section Hold at sign-off). On the grade it read the worst end 3.7 ps under the flow's figure after the repair on the routed wires (+6.4 against +10.1 ps, run 15, "The grade's hold repaired against what sign-off sees"). The block keeps that margin itself. After the hold margin ECO its hold slack at sign-off is +7.0 ps at FF in both modes on the base, which took 139 delay cells, and +7.1 ps on the compact derivative, which took none. It is +7.0 ps on the page-boundary revision and +7.8 ps on the 1.1 GHz grade, which gets no hold margin ECO (run 20). A flat run of the chip that reads up to 6 ps less than the block's sign-off therefore shows no hold miss inside the block. Cowes-SER has not been timed flat inside a chip, and no run measures how much worse a flat run reads.
 
 Register ring
 -------------
@@ -237,14 +237,14 @@ Your grid must reach the block at least that densely. At a coarser pitch the dro
      - Value
      - Run
    * - Power on the sustained workload (``+test=workload``, ``func`` mode)
-     - 110.1 mW
-     - 08
+     - 112.9 mW
+     - 20
    * - Static drop on VDD at the feed points above (limit 3%)
-     - 2.47% (17.3 mV)
-     - 08
+     - 2.49% (17.4 mV)
+     - 20
    * - Static drop on VSS at the feed points above (limit 3%)
-     - 1.74%
-     - 08
+     - 1.76% (12.3 mV)
+     - 20
 
 Both power and drop are estimates (see Hand-off views).
 
@@ -288,19 +288,19 @@ The block has 16 scan chains of ``SDFHx1`` flops, stitched by location after pla
    * - 0 to 14
      - ``scan_in[14:0]``, ``scan_out[14:0]``
      - ``core_clk``
-     - 1,788 or 1,789
+     - 1,789 or 1,790
    * - 15
      - ``scan_in[15]``, ``scan_out[15]``
      - ``ring_clk``
      - 738
 
-The lengths are those of the plan, from 27,562 scan flops. The layout's chain report gives the length of each chain, and in run 08 every chain of the routed netlist shifted through with the lengths of its report.
+The chains are balanced as the plan sets out, over the 27,580 scan flops of the mended RTL. The layout's chain report gives the length of each chain, and in run 20 every chain of the routed netlist shifted through with the lengths of its report.
 
 In the ``shift`` mode, drive both clock ports from one 100 MHz tester clock and hold ``scan_en`` high. The clock gates take ``scan_en`` on their SE input, so every gated clock runs while it is high. Drop ``scan_en`` for the capture cycle. In functional mode ``scan_en`` must be low. The shift run held both resets low.
 
-Every ``SDFHx1`` has only an inverted output, and each flop's QN drives the next flop's scan input. A chain therefore gives at ``scan_out`` the bit that entered at ``scan_in`` exactly its length in cycles earlier, complemented when its length is odd. The chains of 1,789 flops invert, and those of 1,788 and 738 flops do not.
+Every ``SDFHx1`` has only an inverted output, and each flop's QN drives the next flop's scan input. A chain therefore gives at ``scan_out`` the bit that entered at ``scan_in`` exactly its length in cycles earlier, complemented when its length is odd. The chains of 1,789 flops invert, and those of 1,790 and 738 flops do not.
 
-A pattern shifts for 1,789 cycles of 10 ns and captures in one more cycle with ``scan_en`` low. It takes 17.9 us, because the unload of one pattern overlaps the load of the next. In ``shift`` the scan ports are budgeted 4 ns in and out of the 10 ns cycle, against the mean clock arrival. In ``func`` the ports of chains 0 to 14 are budgeted 500 ps of ``core_clk``, and the ports of chain 15 get 5 ns of ``ring_clk``.
+A pattern shifts for 1,790 cycles of 10 ns and captures in one more cycle with ``scan_en`` low. It takes 17.9 us, because the unload of one pattern overlaps the load of the next. In ``shift`` the scan ports are budgeted 4 ns in and out of the 10 ns cycle, against the mean clock arrival. In ``func`` the ports of chains 0 to 14 are budgeted 500 ps of ``core_clk``, and the ports of chain 15 get 5 ns of ``ring_clk``.
 
 Page-boundary revision
 ----------------------
@@ -329,15 +329,15 @@ Page-boundary revision
      - One cycle
      - ``n + 1`` cycles, or up to ``2(n + 1)`` while its bank is read, with every queue waiting behind it
    * - Layout
-     - The routed design of run 08
-     - 747 cells added around the builder (562 logic, 48 flops, 137 repair, hold and scan enable buffers, 22 spare gates used), none moved, against a goal of 400. The new flops sit on 14 free-running leaves of ``core_clk``, each within 4 um of a flop of its leaf, and in the core scan chains, which hold 1,791 or 1,792 flops
+     - The routed design of run 20, after the hold margin ECO
+     - 779 cells added around the builder (612 logic, 51 flops, 112 repair buffers and 4 hold delay cells, with 32 spare gates used), none moved, against a goal of 400. The new flops sit on 14 free-running leaves of ``core_clk``, each within 4 um of a flop of its leaf, and in the core scan chains, which hold 1,792 or 1,793 flops
    * - Views
      - ``build/cowes_ser/views/``
      - ``build/cowes_ser/views_eco/``, with the same file and cell names
 
-The bench measures the revision's rates on the base's workloads, where no reference crosses a boundary, as 1,000 inline beats, 1,000 references and 8,000 scalar fields per kcycle, and the first descriptor after 12 cycles (run 10). On objects of four references the bench's page rate run measures 500 references and 1,000 descriptors per kcycle when each reference crosses one boundary, and 572 references when three in four do, as Interface gives (run 10). On objects that mix fixed64 fields with crossing references, the rates follow the busiest of the staging buffer and the descriptor writes, as Interface, Page-boundary revision derives: 500 inline beats and 3,000 scalar fields per kcycle when the four references of a four-beat object cross 0, 1, 0 and 3 boundaries, and 998 beats and 5,985 fields against 1,000 and 6,000 when one reference crosses 0, 1 or 3 (run 12). The revision's new state resets with ``core_rst_n``, and the reset sequence above holds for both revisions. A pattern shifts for 1,792 cycles, three more than on the base.
+The bench measures the revision's rates on the base's workloads, where no reference crosses a boundary, as 1,000 inline beats, 1,000 references and 8,000 scalar fields per kcycle, and the first descriptor after 12 cycles (run 10). On objects of four references the bench's page rate run measures 500 references and 1,000 descriptors per kcycle when each reference crosses one boundary, and 572 references when three in four do, as Interface gives (run 10). On objects that mix fixed64 fields with crossing references, the rates follow the busiest of the staging buffer and the descriptor writes, as Interface, Page-boundary revision derives: 500 inline beats and 3,000 scalar fields per kcycle when the four references of a four-beat object cross 0, 1, 0 and 3 boundaries, and 998 beats and 5,985 fields against 1,000 and 6,000 when one reference crosses 0, 1 or 3 (run 12). Run 20 measured the same rates on the mended RTL. The revision's new state resets with ``core_rst_n``, and the reset sequence above holds for both revisions. A pattern shifts for 1,793 cycles, three more than on the base.
 
-The clock tree, the ports and their budgets are the base's, so you time the revision as the base. It is made on the base after the hold margin ECO, and sign-off reads +7.0 ps of hold at FF and +21.7 ps at SS in both modes, and +32.2 ps of setup at SS (run 19). Its builder keeps 128.3 ps of setup slack on the reference stage and 72.5 ps on the write select at SS in the ECO stage's routed report (run 19), against 468.1 ps and 217.3 ps on the repaired base in the same report, and the block's worst setup and hold are given in the README. The new flops' clock pins see at most 33.5 ps of slew at the slow corner, within the base's 36.3 ps, and the insertion delay is the base's, 339.1 ps at SS, 265.4 ps at TT and 227.4 ps at FF (run 12).
+The clock tree, the ports and their budgets are the base's, so you time the revision as the base. It is made on the base after the hold margin ECO. The ECO stage's timing reads +15.0 ps of setup at SS, +7.0 ps of hold at FF and +30.4 ps at SS, and sign-off reads +15.0 ps of setup at SS, +7.0 ps of hold at FF and +30.4 ps at SS (run 20). Its builder keeps 140.1 ps and 52.6 ps of setup slack on the reference stage and the write select at SS in the ECO stage's routed report, against 529.3 ps and 255.7 ps on the base in the same report (run 20), and the block's worst setup and hold are given in the README. The new flops' clock pins see at most 29.6 ps of slew at the slow corner, within the base's 36.2 ps. The largest insertion delay of ``core_clk`` is 344.3 ps at SS, 274.4 ps at TT and 237.1 ps at FF, against the base's 343.2, 273.4 and 236.2 ps (run 20).
 
 1.1 GHz speed grade
 -------------------
@@ -349,7 +349,7 @@ The clock tree, the ports and their budgets are the base's, so you time the revi
 
    * - Item
      - Base
-     - 1.1 GHz grade (run 15)
+     - 1.1 GHz grade
    * - ``core_clk`` period
      - 1,000 ps
      - 909 ps
@@ -357,41 +357,41 @@ The clock tree, the ports and their budgets are the base's, so you time the revi
      - 400, 450 and 550 ps, ring 5 ns
      - The same, so each port path inside the block has 91 ps less
    * - Setup slack at SS, worst
-     - +46.7 ps
-     - +21.1 ps, ``desc_ready`` into the output stage's clock gate
+     - +17.2 ps
+     - +25.3 ps
    * - Hold slack at FF, both modes
-     - +7.0 ps after the hold margin ECO (run 19)
-     - +6.4 ps
+     - +7.0 ps after the hold margin ECO
+     - +7.8 ps, without the hold margin ECO
    * - Hold slack at SS
-     - +21.5 ps after the hold margin ECO (run 19)
-     - +19.8 ps
+     - +30.4 ps after the hold margin ECO
+     - +33.8 ps
    * - Mean arrival of ``core_clk`` at the registers, SS
-     - 313.1 ps
-     - 290.8 ps
+     - 311.7 ps
+     - not measured, sign-off unfinished
    * - Largest insertion delay of ``core_clk``, SS, TT and FF
-     - 339.1, 265.4 and 227.4 ps
-     - 318.0, 249.7 and 213.4 ps
+     - 343.2, 273.4 and 236.2 ps
+     - 341.9, 265.1 and 222.9 ps
    * - Largest insertion delay of ``ring_clk``, SS, TT and FF
-     - 145.6, 111.2 and 92.2 ps
-     - 153.1, 117.2 and 99.0 ps
+     - 145.4, 111.8 and 93.5 ps
+     - 146.3, 112.0 and 93.0 ps
    * - Clock skew, port skew
-     - 47.4 ps, 28.0 ps
-     - 49.2 ps, 32.0 ps
+     - 46.5 ps, 32.0 ps
+     - not measured, sign-off unfinished
    * - SLVT share
-     - 5.5%
-     - 9.8%
+     - 19.7%
+     - 11.7%
    * - Power on the sustained workload at its own clock
-     - 110.1 mW
-     - 119.7 mW, 2.6 mW of it leakage at TT
+     - 112.9 mW
+     - not measured, sign-off unfinished
    * - Static drop on VDD and VSS at the same feed points
-     - 2.47% and 1.74%
-     - 2.65% (18.6 mV) and 1.87% (13.1 mV)
+     - 2.49% and 1.76%
+     - 2.64% and 1.86%
 
-Both power and drop are estimates, as for the base. The grade's tree is built on its own placement, and reaches the registers about 22 ps earlier than the base's. Balance the fabric router port and the DMA engine to the grade's own arrival when you use it, because the port budgets count from it.
+Both power and drop are estimates, as for the base. The grade's tree is built on its own placement, so its mean arrival at the registers differs from the base's 311.7 ps at SS, and sign-off's figure of it was not reached in run 20. Balance the fabric router port and the DMA engine to the grade's own arrival when you use it, because the port budgets count from it.
 
-The grade's hold is repaired once more on its extracted routed wires, with the port budgets taken from a register at the routed tree's mean, as sign-off takes them. It therefore keeps +6.4 ps at FF at sign-off, and so meets the 6 ps that Ports and timing asks you to leave for flat timing at the top. The base and the derivative reach +7.0 and +7.3 ps by the hold margin ECO on their routed databases (run 19). The grade's layout is kept as released, without that ECO.
+The grade's hold is repaired once more on its extracted routed wires, with the port budgets taken from a register at the routed tree's mean, as sign-off takes them. After that repair the flow's own timing reads +9.8 ps at FF and +34.4 ps at SS, and sign-off reads +7.8 ps at FF and +33.8 ps at SS, against the 6 ps that Ports and timing asks you to leave for flat timing at the top. The grade gets no hold margin ECO. On their routed databases that ECO takes the base to +7.0 ps with 139 delay cells, and the derivative keeps +7.1 ps without one (run 20).
 
-The grade's timing models are read back against its routed design by ``make grade-check-models``. No figure of the models is more than 0.61 ps optimistic at SS (0.26 ps at TT, 0.23 ps at FF).
+The grade's timing models are read back against its routed design by ``make grade-check-models``. No figure of the models is more than 0.63 ps optimistic at SS (0.32 ps at TT, 0.35 ps at FF).
 
 Compact derivative
 ------------------
@@ -403,7 +403,7 @@ Compact derivative
 
    * - Item
      - Base
-     - Compact derivative (runs 17 and 18)
+     - Compact derivative
    * - Die (um)
      - 342.954 x 230.040 (78,893 um2)
      - 317.412 x 213.030 (67,618 um2)
@@ -411,8 +411,8 @@ Compact derivative
      - 2.160 to 340.794, 2.160 to 227.880
      - 2.160 to 315.252, 2.160 to 210.870
    * - Utilization
-     - 51.3%
-     - 60.0%
+     - 52.0%
+     - 60.4%
    * - ``m_axi_*`` pins, north edge (um)
      - 7.2 to 241.2
      - 7.2 to 214.8
@@ -426,35 +426,35 @@ Compact derivative
      - 4.2 to 225.9
      - 4.2 to 208.9
    * - Setup slack at SS, worst
-     - +46.7 ps
-     - +31.4 ps, the length stack's pop-and-add
-   * - Hold slack at FF and at SS, both modes, after the hold margin ECO (run 19)
-     - +7.0 ps and +21.5 ps
-     - +7.3 ps and +18.7 ps
+     - +17.2 ps
+     - +44.1 ps
+   * - Hold slack at FF (both modes) and at SS (``func``), after the hold margin ECO
+     - +7.0 ps and +30.4 ps
+     - +7.1 ps and +34.7 ps
    * - Largest insertion delay of ``core_clk``, SS, TT and FF
-     - 339.1, 265.4 and 227.4 ps
-     - 340.4, 270.8 and 233.2 ps
+     - 343.2, 273.4 and 236.2 ps
+     - 349.4, 283.1 and 247.7 ps
    * - Largest insertion delay of ``ring_clk``, SS, TT and FF
-     - 145.6, 111.2 and 92.2 ps
-     - 142.9, 108.6 and 90.0 ps
+     - 145.4, 111.8 and 93.5 ps
+     - 141.2, 110.0 and 92.7 ps
    * - Clock skew, port skew
-     - 47.4 ps, 28.0 ps
-     - 69.5 ps, 38.1 ps
+     - 46.5 ps, 32.0 ps
+     - 54.1 ps, 35.0 ps
    * - SLVT share
-     - 5.5%
-     - 7.7%
+     - 19.7%
+     - 4.7%
    * - Power on the sustained workload
-     - 110.1 mW
-     - 110.8 mW, 2.5 mW of it leakage at TT
+     - 112.9 mW
+     - 111.0 mW, 2.5 mW of it leakage at TT
    * - Static drop on VDD and VSS at feed points 50 um apart, centred on the die
-     - 2.47% and 1.74%
-     - 1.99% (13.9 mV) and 2.71% (19.0 mV)
+     - 2.49% and 1.76%
+     - 2.00% (14.0 mV) and 2.71% (19.0 mV)
 
 The pin positions of every port are in ``views/cowes_ser_u60/cowes_ser_pins.tsv``, in the base's order. The feed points that the drop was computed with are in ``signoff/cowes_ser_u60_feed.toml``: the chip's grid must reach the block's M9 straps at least that densely. Power and drop are estimates, as for the base, and the drop is closer to the limit on VSS, at the length store by the north edge, where the chip's supply should not be thinned.
 
-The derivative's hold is repaired once more on its extracted routed wires, with the port budgets taken from the routed tree, as the grade's is. The flow's repair left the path from ``scan_in[10]`` at +5.6 ps at FF as sign-off reads it, and the hold margin ECO put one delay cell in front of it (run 19). The derivative then keeps +7.3 ps at FF and +18.7 ps at SS in both modes, more than the 6 ps that Ports and timing asks you to leave at the top. Its tree is built on its own placement, and its mean arrival of ``core_clk`` at the registers is 305.2 ps at SS, against the base's 313.1 ps. Balance the fabric router port and the DMA engine to it when you use the derivative, because the port budgets count from it.
+The derivative's hold is repaired once more on its extracted routed wires, with the port budgets taken from the routed tree, as the grade's is. The flow's repair leaves no end under 7 ps at FF, so the hold margin ECO adds no cell. The derivative keeps +7.1 ps at FF in both modes and +34.7 ps at SS in ``func``, more than the 6 ps that Ports and timing asks you to leave at the top. Its tree is built on its own placement, and its mean arrival of ``core_clk`` at the registers is 315.7 ps at SS, against the base's 311.7 ps. Balance the fabric router port and the DMA engine to it when you use the derivative, because the port budgets count from it.
 
-The derivative's timing models are read back against its routed design by ``make u60-check-models``. No figure of the models is more than 0.49 ps optimistic at SS (0.30 ps at TT, 0.31 ps at FF).
+The derivative's timing models are read back against its routed design by ``make u60-check-models``. No figure of the models is more than 0.76 ps optimistic at SS (0.69 ps at TT, 0.57 ps at FF).
 
 What was not checked
 --------------------
@@ -465,7 +465,7 @@ What was not checked
    * - Item
      - State
    * - DRC
-     - ASAP7 has no sign-off deck. The flow's KLayout deck ran on 168 of 840 windows of 10 um (run 08) and counts as errors only the rules that stock ASAP7 blocks do not break. ASAP7 has no antenna rules.
+     - ASAP7 has no sign-off deck. The flow's KLayout deck ran on 168 of 840 windows of 10 um (run 20) and counts as errors only the rules that stock ASAP7 blocks do not break. ASAP7 has no antenna rules.
    * - LVS
      - The check holds each cell's layout to its library and traces the metal to every pin. It extracts no device, and the SRAM macros are black boxes.
    * - SRAM macros
@@ -473,7 +473,7 @@ What was not checked
    * - Flat timing
      - Not run. The block has been timed alone.
    * - Equivalence
-     - Sign-off's comparison of each routed netlist with the RTL settles 41 or 42 of about 86,000 compare points (registers of the fetch unit) by 20,000 random cycles only (run 18). ``make equiv-final`` proves every level's routed netlist equal to its RTL with the equivalence checker, with ``scan_en`` held at 0. Neither compares the design in scan mode.
+     - Sign-off's comparison of each routed netlist with the synthesized netlist proves all 27,584 registers, 822 outputs and 2,494 macro inputs on the base and the derivative (run 20), and ``make equiv-final`` proves every level's routed netlist equal to its RTL with the equivalence checker. Both hold ``scan_en`` at 0, so neither compares the design in scan mode.
    * - Views
      - Sign-off compares the committed views of the base, the grade and the compact derivative with the views just built, and ``make check-models`` reads each model back against the routed design. The page-boundary revision's views are written and read back in ``make signoff`` but not committed, because the revision is not released.
    * - Scan
@@ -481,8 +481,8 @@ What was not checked
    * - Power and drop
      - Static drop only. Dynamic drop, current density and glitch power are not analysed.
    * - Function
-     - Checked in simulation against the reference model, with the bench's limits listed in Verification (Known weaknesses). There is no silicon.
+     - Checked in simulation against the reference model, with the bench's limits listed in Verification (Known weaknesses). Cases D1 and D2 of Design review (Inline data reads), a DMA that drains one descriptor bank or reads one staging bank every cycle while inline data is due, are mended in the RTL, but no testbench run makes them. There is no silicon.
    * - Compact derivative
-     - Signed off in the whole ``make signoff`` of every level from a clean checkout (run 18), and ``signoff run --release`` passed on the same layout at commits ``d7fe1ca`` and ``515346f``. Its global route ends 106 tracks over the adjusted capacity, and detailed routing ends clean. After the hold margin ECO (run 19) its sign-off ran alone, not in a whole ``make signoff``.
+     - The layout of the mended RTL gives SIGNOFF PASS in a sign-off run of its own (run 20), not in a whole ``make signoff`` from a clean checkout, and ``signoff run --release`` has not run on it. Release 1.2's layout of the earlier RTL passed both (run 18, and commits ``d7fe1ca`` and ``515346f``). Its global route ends 317 tracks over the adjusted capacity, and detailed routing ends clean.
    * - Page-boundary revision
-     - Made on the repaired base with 816 cells added against a goal of 400 (run 19, 747 on the base before the hold margin ECO in runs 11 and 12). On objects whose references split into three or more pieces, it runs slightly under the staging buffer's rate (998 of 1,000 inline beats per kcycle, run 12).
+     - Made on the repaired base with 779 cells added against a goal of 400 (run 20). It added 816 on the repaired base of the earlier RTL (run 19), and 747 on that base before the hold margin ECO (runs 11 and 12). On objects whose references split into three or more pieces, it runs slightly under the staging buffer's rate (998 of 1,000 inline beats per kcycle, runs 12 and 20).

@@ -52,22 +52,27 @@ Release 1.2
 
 Release 1.2 adds the compact derivative ``cowes_ser_u60``, which is the base revision at 60% utilization in a die of 67,618 um2. It is declared at commit ``4ec95bd``, whose ``make signoff`` from a clean checkout is run 18. The derivative gives **SIGNOFF PASS**. The base, the page-boundary revision and the grade rebuild byte for byte, with routed DEFs ``1860fd92``, ``adea16d1`` and ``f75854a7``, and give their release verdicts (PASS, OPEN and PASS). The derivative's global route ends 106 tracks over the adjusted capacity, which is listed in ``signoff/pending``.
 
-``signoff run --release`` on the derivative gave SIGNOFF PASS with 31 checks passed, among them the lock, rebuilt and record checks. It ran at commit ``d7fe1ca`` on the same layout (DEF ``e099c4c7``), and again at commit ``515346f`` after run 18. Later commits add the full proof of each routed netlist (``make equiv-final``, on run 18's layouts), documents and run records.
+``signoff run --release`` on the derivative gave SIGNOFF PASS with 31 checks passed, among them the lock, rebuilt and record checks. It ran at commit ``d7fe1ca`` on the same layout (DEF ``e099c4c7``), and again at commit ``515346f`` after run 18. Later commits add the full proof of each routed netlist (``make equiv-final``, on run 18's layouts), documents and run records, and after them the mended RTL (Mended read master, after release 1.2).
 
 Hold margin ECO, after release 1.2
 ----------------------------------
 
-Release 1.2 left +0.8 ps of hold at FF on the base, +0.9 ps on the page-boundary revision and +5.6 ps on the derivative at sign-off, where the integration notes ask you to leave 6 ps at the top. The hold margin ECO (``make hold-eco``, doc/plan.rst, Hold margin ECO) now follows the route of the base and the derivative, on their routed databases, and the page-boundary change is made on the repaired base. Run 19 recorded it: the base got 112 delay cells and the derivative one, with every routed cell, pin, macro and clock net in place, and the stage's timing, which gives sign-off's figures, reads +7.0 ps at FF on the base and the revision and +7.3 ps on the derivative, in both modes. Sign-off of the repaired base and of the derivative read the same hold, with SIGNOFF PASS on each. The routed designs that the flow writes before the ECO are unchanged (DEFs ``1860fd92`` and ``e099c4c7``), and the grade is not changed. The revision made on the repaired base adds 816 cells, where it added 747. Release 1.3 is not declared: the whole ``make signoff`` of the four levels with these layouts has not run.
+Release 1.2 left +0.8 ps of hold at FF on the base, +0.9 ps on the page-boundary revision and +5.6 ps on the derivative at sign-off, where the integration notes ask you to leave 6 ps at the top. The hold margin ECO (``make hold-eco``, doc/plan.rst, Hold margin ECO) now follows the route of the base and the derivative, on their routed databases, and the page-boundary change is made on the repaired base. Run 19 recorded it: the base got 112 delay cells and the derivative one, with every routed cell, pin, macro and clock net in place, and the stage's timing, which gives sign-off's figures, read +7.0 ps at FF on the base and the revision and +7.3 ps on the derivative, in both modes. Sign-off of the repaired base and of the derivative read the same hold, with SIGNOFF PASS on each. The routed designs that the flow wrote before the ECO were unchanged (DEFs ``1860fd92`` and ``e099c4c7``), and the grade was not changed. The revision made on the repaired base added 816 cells, where it had added 747. Release 1.3 was not declared on these layouts, because the whole ``make signoff`` of the four levels with them did not run.
+
+Mended read master, after release 1.2
+-------------------------------------
+
+The mended RTL (commit ``1276d35``) takes every R beat of the reads that the AXI4 read master has issued, so ``m_axi_rready`` is high whenever the fabric offers a beat. The locked testbench gained a check for this, which the ``strings``, ``stalls`` and ``page_split`` runs failed on the RTL of release 1.2. On the mended RTL every run passes on both revisions, with the rates of release 1.2. Run 20 laid out all four levels again from the mended RTL, with the layout scripts of release 1.2 and two flow commits (``452faa5`` and ``bd89d06``), and ran the sign-off command on each of them. The base and the compact derivative give SIGNOFF PASS. The grade's and the revision's sign-off runs had not ended when this record was committed, so they give no verdict yet (22 and 20 checks passed, none failed, with the clock, DRC, mutant and constraint checks still to run). The steps ran one by one in one build that started empty, and ``signoff run --release`` did not run on these layouts. Release 1.3 is therefore not declared, and release 1.2 stays in force. The layouts of runs 08 to 19 no longer describe the delivered block, and the figures of this record that describe the block are run 20's unless they name another run.
 
 Frozen base
 -----------
 
-The base revision is frozen at commit ``5c06de1``. Its layout scripts, settings and inputs behave as they did there, and the flow rebuilds its routed DEF byte for byte, which runs 11, 12, 16 and 18 checked again. Since run 19, ``make final`` adds the hold margin ECO after that routed design, and ``build/cowes_ser/final/`` holds the ECO's database. The RTL of the base is frozen at commit ``783b708``, and the grade uses it unchanged.
+The base revision's layout scripts, settings and inputs are those of release 1.2, frozen at commit ``5c06de1``, with two flow commits since. One makes the hold margin ECO's log folder before the GDS merge (``452faa5``), and the other times ``span_valid`` at 640 ps in the synthesis of the revision's netlist change (``bd89d06``). The RTL of the base is now the mended RTL of commit ``1276d35``, and the grade and the derivative use it unchanged. ``make final`` adds the hold margin ECO after the routed design, and ``build/cowes_ser/final/`` holds the ECO's database. Run 20's routed DEFs are ``8a79d831`` for the base (``d8dc7251`` after the hold margin ECO), ``dfa9d7f6`` for the derivative, whose ECO added no cell, and ``1c06a3d6`` for the grade. Runs 11, 12, 16 and 18 rebuilt release 1.2's routed DEF of the base byte for byte from the RTL of commit ``783b708``. No layout of run 20 has been built a second time, so their byte-for-byte rebuild is not yet shown.
 
 Figures in full
 ---------------
 
-The README holds the table of targets, with one figure a cell and the run that made it. The table below gives every figure behind those cells. Each comes from run 18, the whole ``make signoff`` of commit ``4ec95bd`` from a clean checkout, unless it names another run. Run 18's sign-off figures of the base and the revision equal those of runs 11, 12 and 16, its figures of the grade those of runs 15 and 16, and its figures of the derivative those of run 17, on byte-identical layouts. Setup is given in the ``func`` mode.
+The README holds the table of targets, with one figure a cell and the run that made it. The table below gives every figure behind those cells. Each comes from run 20, the layouts of the mended RTL (commit ``1276d35``), unless it names another run. Run 20 ran the steps one by one in one build, not a whole ``make signoff`` from a clean checkout. Setup is given in the ``func`` mode, and hold after the hold margin ECO on every level but the grade.
 
 .. list-table::
    :header-rows: 1
@@ -80,32 +85,32 @@ The README holds the table of targets, with one figure a cell and the run that m
      - Compact derivative
    * - Core clock, setup
      - 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty
-     - +46.7 ps at SS, +160.1 ps at TT, +210.4 ps at FF
-     - +46.0 ps at SS, +159.0 ps at TT, +210.3 ps at FF
-     - +21.1 ps at SS on a port path into a clock gate, +96.9 ps at TT, +137.0 ps at FF
-     - +31.4 ps at SS on the length stack's pop-and-add, +148.1 ps at TT, +197.2 ps at FF
+     - +17.2 ps at SS, +112.6 ps at TT, +164.5 ps at FF
+     - +15.0 ps at SS (+15.0 ps in the ECO stage's timing), +112.2 ps at TT, +163.6 ps at FF
+     - +25.3 ps at SS (+10.2 ps in the flow's timing), +121.0 ps at TT, +159.0 ps at FF
+     - +44.1 ps at SS, +144.7 ps at TT, +188.1 ps at FF
    * - Hold
      - At SS and FF, 8 ps uncertainty
-     - +0.8 ps at FF, +9.0 ps at SS, 5,368 hold cells (run 08)
-     - +0.9 ps at FF, +8.4 ps at SS
-     - +6.4 ps at FF, +19.8 ps at SS after a repair on the routed wires, 6,388 hold cells (run 15)
-     - +5.6 ps at FF, +18.7 ps at SS after a repair on the routed wires, 5,388 hold cells
+     - +7.0 ps at FF, +30.4 ps at SS, after the hold margin ECO's 139 delay cells (+2.1 ps at FF before them), 7,259 hold cells
+     - +7.0 ps at FF, +30.4 ps at SS (+7.0 ps and +30.4 ps in the ECO stage's timing), with 4 delay cells from the hold margin ECO's rounds
+     - +7.8 ps at FF, +33.8 ps at SS after a repair on the routed wires (+9.8 ps and +34.4 ps in the flow's timing), 7,618 hold cells, no hold margin ECO
+     - +7.1 ps at FF, +34.7 ps at SS after a repair on the routed wires, 7,180 hold cells, no cell added by the hold margin ECO
    * - Inline beats
      - 1,000 per kcycle
      - 1,000
-     - 1,000, and 500 or 998 on objects that mix fixed64 fields with crossing references, where their busiest resource allows 500 or 1,000 (run 12)
+     - 1,000, and 500 or 998 on objects that mix fixed64 fields with crossing references, where their busiest resource allows 500 or 1,000
      - 1,000
      - 1,000
    * - References
      - 1,000 per kcycle
      - 1,000
-     - 1,000, and 500 when each reference crosses one boundary (run 10)
+     - 1,000, and 500 when each reference crosses one boundary
      - 1,000
      - 1,000
    * - Scalar fields
      - At least 8,000 per kcycle
      - 8,000
-     - 8,000, and 3,000 or 5,985 on the same mixed objects, where 3,000 or 6,000 are allowed (run 12)
+     - 8,000, and 3,000 or 5,985 on the same mixed objects, where 3,000 or 6,000 are allowed
      - 8,000
      - 8,000
    * - First descriptor
@@ -116,22 +121,22 @@ The README holds the table of targets, with one figure a cell and the run that m
      - 12
    * - Core clock insertion delay
      - At most 350 ps, every sink, every corner
-     - 339.1 ps at SS, 265.4 ps at TT, 227.4 ps at FF
-     - 339.1 ps at SS, 265.4 ps at TT, 227.4 ps at FF
-     - 318.0 ps at SS, 249.7 ps at TT, 213.4 ps at FF
-     - 340.4 ps at SS, 270.8 ps at TT, 233.2 ps at FF
+     - 343.2 ps at SS, 273.4 ps at TT, 236.2 ps at FF
+     - 344.3 ps at SS, 274.4 ps at TT, 237.1 ps at FF
+     - 341.9 ps at SS, 265.1 ps at TT, 222.9 ps at FF
+     - 349.4 ps at SS, 283.1 ps at TT, 247.7 ps at FF
    * - SLVT share
      - At most 35% of cells
-     - 5.5%
-     - 5.8%
-     - 9.8%
-     - 7.7%
+     - 19.7%
+     - 19.7%
+     - 11.7%
+     - 4.7%
    * - Utilization
      - 52%
-     - 51.3%
-     - 51.4%
+     - 52.0% (51.95% in sign-off)
+     - 52.1%
      - 51.6%
-     - 60.0%, against its own 60%
+     - 60.4%, against its own 60%
    * - Outline
      - 3:2, long edges north and south, die at most 78,900 um2
      - Die 343.0 x 230.0 um (78,893 um2), core 338.6 x 225.7 um
@@ -152,74 +157,74 @@ The README holds the table of targets, with one figure a cell and the run that m
      - Signals on M2 to M7
    * - Static IR drop
      - At most 3% per rail, fed at 50 um points on M9
-     - 2.47% VDD, 1.74% VSS (estimates, typical-only SRAM views)
-     - 2.48% VDD, 1.74% VSS (estimates)
-     - 2.65% VDD, 1.87% VSS at the grade's own power (estimates)
-     - 1.99% VDD, 2.71% VSS at its own power and feed points (estimates)
+     - 2.49% VDD, 1.76% VSS (estimates, typical-only SRAM views)
+     - 2.49% VDD, 1.76% VSS (estimates)
+     - 2.64% VDD, 1.86% VSS at the grade's own power (estimates)
+     - 2.00% VDD, 2.71% VSS at its own power and feed points (estimates)
    * - DRC, router violations, LVS
      - No class of error beyond a stock block's, none
      - None on the 168 windows that the deck ran, none, pass
-     - None on the 168 windows that the deck ran, none, pass
-     - None on the 168 windows that the deck ran, none, pass
-     - None on the 141 windows that the deck ran, none, pass
+     - not measured, sign-off unfinished
+     - not measured, sign-off unfinished
+     - None on the clean on 141 sampled windows windows that the deck ran, none, pass
    * - Clock skew, clock pin slew, port skew
      - Sign-off's limits
-     - 47.4 ps, 26.8 ps, 28.0 ps
-     - 47.4 ps, 27.2 ps, 27.9 ps
-     - 49.2 ps, 27.4 ps, 32.0 ps
-     - 69.5 ps, 28.0 ps, 38.1 ps
+     - 46.5 ps, 26.8 ps, 32.0 ps
+     - not measured, sign-off unfinished
+     - not measured, sign-off unfinished
+     - 54.1 ps, 27.1 ps, 35.0 ps
    * - Global route
      - No overflow before detailed routing
-     - 36 tracks over the adjusted capacity, missed (run 08)
-     - The base's routes, with 1,237 nets routed again without violation
-     - 86 tracks over the adjusted capacity, against the base's 36 (runs 14 and 15)
-     - 106 tracks over the adjusted capacity, missed (run 17). Grids that left 9 to 77 raised the drop over 3%.
+     - 95 tracks over the adjusted capacity, 84 of them on M6, missed (36 in run 08)
+     - The base's routes, with 1,354 (and 8 by the hold rounds) nets routed again
+     - 48 tracks over the adjusted capacity, 36 of them on M6, against the base's 95 (86 in runs 14 and 15)
+     - 317 tracks over the adjusted capacity, 208 of them on M6, missed (106 in run 17). On run 17's layout, grids that left 9 to 77 raised the drop over 3%.
    * - SRAM pin access
      - Every pin routed, no router violation
-     - 4,776 signal pins routed, no violation (run 08)
-     - Unchanged
      - 4,776 signal pins routed, no violation
+     - Unchanged
+     - 4,776 signal pins, no router violation
      - 4,776 signal pins routed, no violation
    * - Builder slack kept for the page-boundary change
      - 300 ps on the reference stage, 150 ps on the write select, at SS
-     - 454.9 ps and 207.5 ps, routed (flow's report)
-     - 123.8 ps and 88.6 ps left after the change (flow's report)
-     - Not asked of the grade, 444 ps and 215 ps (flow's report)
-     - Not asked of the derivative, 487.0 ps and 228.8 ps (flow's report)
+     - 518.8 ps and 251.0 ps, routed (flow's report)
+     - 140.1 ps and 52.6 ps left after the change (ECO stage's report)
+     - Not asked of the grade, 412.4 ps and 232.2 ps (flow's report)
+     - Not asked of the derivative, 500.0 ps and 230.4 ps (flow's report)
    * - Scan
      - 16 balanced chains, shifted through
-     - 15 core chains of 1,788 or 1,789 flops and a ring chain of 738, every chain shifts on the routed netlist
-     - Core chains of 1,791 or 1,792 flops, every chain shifts
+     - 15 core chains of 1,789 or 1,790 flops and a ring chain of 738, every chain shifts on the routed netlist
+     - Core chains of 1,792 or 1,793 flops, every chain shifts
      - As the base, every chain shifts on the routed netlist
      - As the base, every chain shifts on the routed netlist
    * - Cells
      - Planned size, corrected to the measured count
-     - 89,694 after synthesis, 27,566 registers, 109,678 placed
-     - 90,326 after synthesis, 27,614 registers, 110,425 placed
-     - 91,381 after synthesis, 27,566 registers, 112,749 placed
-     - 89,694 after synthesis, 27,566 registers, 109,842 placed
+     - 89,417 after synthesis, 27,584 registers, 113,625 placed
+     - not measured, sign-off unfinished, 27,635 registers, not measured, sign-off unfinished
+     - not measured, sign-off unfinished, 27,584 registers, not measured, sign-off unfinished
+     - 89,417 after synthesis, 27,584 registers, 112,987 placed
    * - Cells added or moved by the ECO
      - At most 400
      -
-     - 747 added (562 logic, 48 flops, 137 repair, hold and scan enable buffers, 22 spare gates used) and 0 moved, missed
+     - 779 added and 0 moved, missed. The change's stage added 775 (612 logic, 51 flops, 112 repair buffers, with 32 spare gates used), and the hold margin ECO's rounds 4 delay cells.
      - Does not apply
      - Does not apply
    * - Equivalence with the RTL
      - Proved
-     - Routed netlist proved by ``make equiv-final`` (after run 18). Sign-off's comparison passes with 41 of 86,014 points by simulation only.
-     - Proved against the changed RTL by ``make equiv-eco``. Sign-off's comparison passes with 42 of 86,158 points by simulation only.
-     - Proved against the frozen RTL by ``make grade-equiv-final`` (after run 18). Sign-off's comparison as the base's, with 42 points.
-     - Proved against the frozen RTL by ``make u60-equiv-final`` (after run 18). Sign-off's comparison as the base's, with 42 points.
+     - Routed netlist proved by ``make equiv-final``, and every register, output and macro input proved by sign-off's comparison with the synthesized netlist
+     - Proved against the changed RTL by ``make equiv-eco``, and by sign-off's comparison with the synthesized netlist, which passed in its unfinished run
+     - Proved against the mended RTL by ``make grade-equiv-final``, and by sign-off's comparison with the synthesized netlist, which passed in its unfinished run
+     - Proved against the mended RTL by ``make u60-equiv-final``, and every register, output and macro input proved by sign-off's comparison
    * - Power
      - Sustained workload
-     - 110.1 mW (estimate, typical-only SRAM views)
-     - 110.4 mW (estimate, typical-only SRAM views)
-     - 119.7 mW at 909 ps (estimate)
-     - 110.8 mW (estimate)
+     - 112.9 mW (estimate, typical-only SRAM views)
+     - not measured, sign-off unfinished
+     - not measured, sign-off unfinished
+     - 111.0 mW (estimate)
    * - Coverage, mutants
      - 90% of lines and branches
-     - 99.9% of lines and 99.2% of branches, mutants 100% and 100% of control
-     - 99.9% and 99.2%, mutants 30 of 30 and 20 of 20 of control
+     - 99.88% of lines and 99.04% of branches, mutants 100% and 100% of control
+     - not measured, sign-off unfinished
      - As the base
      - As the base
 
@@ -232,8 +237,8 @@ The base design and its flow are closed:
 - synthesis, scan insertion and stitching with chains ordered by clock arrival, clock trees, repair with the builder's reserves held, and hold repaired only where it misses
 - routing, fill, GDS, and the power grid with its IR drop at the chip's feed points
 - the whole sign-off run in both modes at SS, TT and FF
-- the project's own checks (scan shift through every chain, the four-state reset run, insertion delay, SLVT share, utilization, pins, pin order and macro orientation, channels, feed points and rates)
-- coverage and mutants in CI, the RTL freeze and the base revision's freeze
+- the project's own checks (scan shift through every chain, the four-state reset run, insertion delay, SLVT share, utilization, pins, pin order and macro orientation, feed points and rates, and channels but for the one listed under What is open)
+- coverage and mutants in CI, and the freeze of the base revision, whose RTL is frozen again at commit ``1276d35`` with the read master's mend
 
 For the page-boundary revision, the changed RTL and bench, the ECO stage on the routed base, and equivalence with the changed RTL are closed. So are the hand-off views of both revisions (``make views``, ``make views-eco``), the integration notes, and whole ``make signoff`` runs of both levels from a clean checkout (runs 11 and 12), in which every step passed.
 
@@ -263,45 +268,50 @@ After run 18, the routed netlist of every level was proved equal to its RTL by t
 What is open
 ------------
 
-**Cells of the page-boundary change.** The revision adds 816 cells against the 400 that the change may add or move (run 19), on the base after its hold margin ECO, where it added 747 on the routed base (run 11), after layouts with 1,925 (run 09) and 883 (run 10). The change synthesizes to 584 logic cells and 48 flops. Even synthesized for area at a relaxed clock it takes 537 cells, because each of the 115 changed bank write bits needs a gate of its own and the split keeps 48 bits of state. Repair adds 137 buffers, and only 22 cells fit spare gates. Cut into parts and synthesized alone (run 12), the 115 changed bits take 126 cells, and the boundary test, the page carry and the two counters take 357 besides the 48 flops, where the goal would leave them under 90. A fourth version takes the high page carry from the held head without its five flops. It saved 64 cells of logic but needed 386 repair buffers and gave 936 (run 13, not kept). Even with all 192 spare gates used, the committed change would add 440 cells before any repair. It is listed in ``signoff/pending`` (``cowes_ser_eco:goals:eco_cells``).
+**Sign-off of the grade and the revision.** Their sign-off runs of run 20 had not ended when this record was committed, with 22 and 20 checks passed and none failed, so those two levels have no verdict on the mended RTL. Two sign-off runs side by side fit in the machine's memory only on 3 cores each, and then take over two hours. Run each alone to its end.
 
-**Global route of the base.** The base's global route ends 36 tracks over the adjusted capacity, in the columns of the M5 straps, whose stacks take horizontal tracks. Wider strap pitches left 2 to 26 tracks but raised the static drop above 3% (run 08). Detailed routing ends clean. It is listed in ``signoff/pending`` (``grt_overflow``).
+**Cells of the page-boundary change.** The revision adds 779 cells against the 400 that the change may add or move (run 20). The change's stage adds 775 of them (612 logic cells, 51 flops and 112 repair buffers, with 32 spare gates used), and the hold margin ECO's rounds after it add 4 delay cells. On the earlier RTL the change added 816 on the base after its hold margin ECO (run 19) and 747 on the routed base (run 11), after layouts with 1,925 (run 09) and 883 (run 10). Synthesized for area at a relaxed clock, the change of release 1.2 still took 537 cells, because each of the 115 changed bank write bits needs a gate of its own and the split keeps 48 bits of state. The page-crossing counter of the mended RTL adds 3 flops to those. Cut into parts and synthesized alone (run 12), the 115 changed bits took 126 cells, and the boundary test, the page carry and the two counters took 357 besides the 48 flops, where the goal would leave them under 90. A fourth version takes the high page carry from the held head without its five flops. It saved 64 cells of logic but needed 386 repair buffers and gave 936 (run 13, not kept). Even with all 192 spare gates used, the change of release 1.2 would have added 440 cells before any repair. It is listed in ``signoff/pending`` (``cowes_ser_eco:goals:eco_cells``).
 
-**Whole sign-off of the hold margin ECO.** The hold margin ECO of run 19 has not run inside one whole ``make signoff`` from a clean checkout, so release 1.3 is not declared. Its stage and every step after it ran one by one in the existing build (run 19).
+**Global route of the base.** The base's global route ends 95 tracks over the adjusted capacity (run 20), 84 of them on M6, in the columns of the M5 straps, whose stacks take horizontal tracks. Run 08's layout of the earlier RTL left 36, and wider strap pitches left 2 to 26 tracks there but raised the static drop above 3%. Detailed routing ends clean. It is listed in ``signoff/pending`` (``grt_overflow``).
 
-**Channel of the grade.** The grade's placement carries 111 nets in the 2.82 um channel between two length stores, where the floorplan's channel rule asks for 2.88 um, because its repair at 909 ps splits three more of the pair's nets. By the grade's definition the macro places are the base's, and the route ends clean. It is listed in ``signoff/pending`` (``grade_channels``), and CI judges the grade's other floorplan checks.
+**Channel of the base.** At placement the base's channel between the length stores ``g_store[2]`` and ``g_store[3]`` carries 110 nets in 2.82 um, where the floorplan's channel rule asks for 2.85 um, because placement repair splits three of the write data nets that the pair shares (run 20). Detailed routing ends clean. It is listed in ``signoff/pending`` (``channels``), and CI now judges the base's other floorplan checks with ``make floorplan-held``, as it does the grade's.
 
-**Global route of the grade.** The grade's global route ends 86 tracks over the adjusted capacity, against the base's 36, in the same M5 strap columns (runs 14 and 15). Detailed routing ends clean.
+**Whole sign-off of the mended RTL.** No whole ``make signoff`` from a clean checkout has run on the mended RTL, so release 1.3 is not declared. Run 20 ran every step one by one in one build that started empty, the hold margin ECO among them.
 
-**Global route of the derivative.** The derivative's global route ends 106 tracks over the adjusted capacity (run 17). 84 of them are in the band north of the staging buffer, in gcells beside the M5 strap columns, whose via stacks take horizontal tracks. Grids without those stacks left 9 to 77 tracks, but every one of them raised the static drop on VSS at the length store over 3% (3.09% to 8.02%), where the base's grid keeps 2.71%. Detailed routing ends clean. It is listed in ``signoff/pending`` (``u60_grt_overflow``).
+**Channel of the grade.** The grade's placement carries 109 nets in the 2.82 um channel between the length stores ``g_store[0]`` and ``g_store[1]``, where the floorplan's channel rule asks for 2.83 um, because its repair at 909 ps splits two of the pair's nets (run 20). By the grade's definition the macro places are the base's, and the route ends clean. It is listed in ``signoff/pending`` (``grade_channels``), and CI judges the grade's other floorplan checks with ``make grade-floorplan-held``.
 
+**Global route of the grade.** The grade's global route ends 48 tracks over the adjusted capacity, 36 of them on M6, against the base's 95, in the same M5 strap columns (run 20). Runs 14 and 15 left 86 on the earlier RTL. Detailed routing ends clean.
 
-**Release runs.** ``signoff run --release`` ran on the base revision at commit ``70726c6`` (run 11, SIGNOFF PASS with 30 checks passed) and on the grade at commit ``5d9b326`` (SIGNOFF PASS with 31 checks passed, after run 16). On the derivative it ran at commits ``d7fe1ca`` and ``515346f``, with SIGNOFF PASS and 31 checks passed each time, on run 17's layout, which run 18 rebuilt unchanged. It was not run again on the base or the grade, whose layouts are byte-identical to those of their releases and whose checks pass in run 18. It was not run on the revision, whose cell goal is open.
+**Global route of the derivative.** The derivative's global route ends 317 tracks over the adjusted capacity (run 20), 208 of them on M6, 60 on M4 and 29 on M2, where run 17's layout of the earlier RTL left 106. Nearly all are in the band north of the staging buffer, in gcells on or beside the M5 strap columns, whose via stacks take horizontal tracks. On run 17's layout, grids without those stacks left 9 to 77 tracks, but every one of them raised the static drop on VSS at the length store over 3% (3.09% to 8.02%), where the base's grid keeps 2.71%. Detailed routing ends clean. It is listed in ``signoff/pending`` (``u60_grt_overflow``).
 
-**Rate of split references.** On objects whose references split into three or more pieces, the revision runs slightly under the staging buffer's rate (998 of 1,000 beats per kcycle in run 12). A span that closes behind a split can find the builder's three-entry queue full.
+**Review cases D1 and D2.** Two cases of the design review (Design review, Inline data reads) stopped the aligner, a DMA that drains one descriptor bank every cycle and one that reads one staging bank every cycle while inline data is due. Both are mended in the RTL, but no testbench run makes either case, so the fix rests on the review's reasoning.
 
-Each level is one flat block with no hardened partition, so flat timing across a hierarchy and a shared IR-drop budget between levels do not apply. Note that the DRC deck runs only on windows that the sign-off command draws. It ran on 168 of 840 in runs 08, 11, 12, 16 and 18, and on 141 of 704 on the derivative in runs 17 and 18.
+**Release runs.** ``signoff run --release`` ran on the base revision at commit ``70726c6`` (run 11, SIGNOFF PASS with 30 checks passed) and on the grade at commit ``5d9b326`` (SIGNOFF PASS with 31 checks passed, after run 16). On the derivative it ran at commits ``d7fe1ca`` and ``515346f``, with SIGNOFF PASS and 31 checks passed each time, on run 17's layout, which run 18 rebuilt unchanged. It did not run on run 20's layouts of any level, and it was never run on the revision, whose cell goal is open.
+
+**Rate of split references.** On objects whose references split into three or more pieces, the revision runs slightly under the staging buffer's rate (998 of 1,000 beats per kcycle in runs 12 and 20). A span that closes behind a split can find the builder's three-entry queue full.
+
+Each level is one flat block with no hardened partition, so flat timing across a hierarchy and a shared IR-drop budget between levels do not apply. Note that the DRC deck runs only on windows that the sign-off command draws. It ran on 168 of 840 in runs 08, 11, 12, 16, 18 and 20, and on 141 of 704 on the derivative in runs 17 and 18.
 
 Page-boundary revision
 ----------------------
 
 The revision ``cowes_ser_eco`` splits each gather reference at 4 KB page boundaries (doc/interface.rst, Page-boundary revision). Its RTL and testbench changes are patches in ``eco/``, which ``make eco-source`` applies to a copy. The change is a module of its own, ``cowes_page_split``, which the ECO stage places on the routed base by script (``make eco-layout``). The wrapper's ports are put on the base nets that simulate as the matching RTL signals. The new flops join free-running leaves of the core clock within 4 um of one of the leaf's flops, and the global placer puts the logic into spare gates and free sites, with every base cell locked. Macros, pins, the outline, the clock tree and every base cell stay in place.
 
-As synthesized, the change takes 584 logic cells and 48 flops, and 22 of the cells fit spare gates. Every one of the 115 changed bank write bits needs a gate after the head select, whose buffer tree leaves about 200 ps, and the split's state is 48 flops. The 400-cell goal is therefore missed and listed in ``signoff/pending``. The layout is recorded in runs/11_page_split_placement.rst, the change's parts in runs/12_revision_corners_and_rates.rst, and the fourth version in runs/13_page_carry_trial.rst.
+On the mended RTL the change also keeps the builder's page-crossing counter, and its stage adds 612 logic cells, 51 flops and 112 repair buffers, with 32 spare gates used (run 20). Every one of the 115 changed bank write bits needs a gate after the head select, whose buffer tree leaves about 200 ps, and the split's state and the counter take 51 flops. The 400-cell goal is therefore missed and listed in ``signoff/pending``. The first layout is recorded in runs/11_page_split_placement.rst, the change's parts in runs/12_revision_corners_and_rates.rst, the fourth version in runs/13_page_carry_trial.rst, and the layout on the mended RTL in run 20.
 
 1.1 GHz grade
 -------------
 
 The grade ``cowes_ser_1100`` is made by the base's scripts with its own functional SDC (``constraints/cowes_ser_1100_func.sdc``) and its own settings file (``flow/cowes_ser_1100.mk``), which fixes the die and core to the base's and changes the hold repair. Its plan, with what the faster clock takes from each unit and what closes it, is in doc/plan.rst (1.1 GHz speed grade), and its review is in doc/design_review.rst (G1 to G8).
 
-Synthesized at 909 ps and repaired with SLVT cells among the thresholds (9.8% of cells), the grade meets setup without an RTL change, so none was made (run 14). Its hold is repaired once more on the extracted routed wires, with the port budgets taken from the routed tree as sign-off takes them. This keeps +6.4 ps at FF at sign-off, where the base keeps +0.8 ps (run 15). The integration notes give what differs from the base for chip integration.
+Synthesized at 909 ps and repaired with SLVT cells among the thresholds (9.8% of cells), the grade met setup without an RTL change of its own, so none was made (run 14). On the mended RTL it is repaired to 11.7% SLVT cells, and sign-off reads +25.3 ps of setup at SS (run 20). Its hold is repaired once more on the extracted routed wires, with the port budgets taken from the routed tree as sign-off takes them. Sign-off reads +7.8 ps at FF after that repair, and the grade gets no hold margin ECO, where the base keeps +7.0 ps after it (run 20). The integration notes give what differs from the base for chip integration.
 
 Compact derivative
 ------------------
 
-The derivative ``cowes_ser_u60`` is the base revision at 60% utilization, for chips that carry a copy of the block for each transmit engine. It keeps the base's frozen RTL and netlist, macros, clocks, modes, port budgets, edges, pin order, layers and power grid, in a die of 67,618 um2 against the base's 78,893 um2. Its limit is 68,400 um2. The same scripts build it with its own settings file (``flow/cowes_ser_u60.mk``) and a pin file generated on its outline (``flow/pin_order_u60.tsv``). Its plan is in doc/plan.rst (Compact derivative), and its review in doc/design_review.rst (U1 to U8). No RTL change was needed, because setup closes at SS with +31.4 ps.
+The derivative ``cowes_ser_u60`` is the base revision at 60% utilization, for chips that carry a copy of the block for each transmit engine. It keeps the base's RTL and netlist, macros, clocks, modes, port budgets, edges, pin order, layers and power grid, in a die of 67,618 um2 against the base's 78,893 um2. Its limit is 68,400 um2. The same scripts build it with its own settings file (``flow/cowes_ser_u60.mk``) and a pin file generated on its outline (``flow/pin_order_u60.tsv``). Its plan is in doc/plan.rst (Compact derivative), and its review in doc/design_review.rst (U1 to U8). No RTL change of its own was needed, because setup closes at SS with +44.1 ps (run 20).
 
-Run 17 tried grids that remove the via stacks of the M5 straps, whose pads take horizontal tracks where the aligner's and the sizing unit's buses cross them. Row straps on M3 with single-cut stacks took the global route from 122 tracks of overflow to 9, but raised the static drop to 5.90% on VDD and 8.02% on VSS. Every grid with fewer cuts than the base's kept VSS over 3% at the length store. The derivative therefore keeps the base's grid, with 1.99% and 2.71%, and its global route ends 106 tracks over the adjusted capacity, which is listed. Detailed routing ends clean.
+Run 17 tried grids that remove the via stacks of the M5 straps, whose pads take horizontal tracks where the aligner's and the sizing unit's buses cross them. Row straps on M3 with single-cut stacks took the global route from 122 tracks of overflow to 9, but raised the static drop to 5.90% on VDD and 8.02% on VSS. Every grid with fewer cuts than the base's kept VSS over 3% at the length store. The derivative therefore keeps the base's grid, with 2.00% and 2.71% in run 20, and its global route ends 317 tracks over the adjusted capacity (106 in run 17), which is listed. Detailed routing ends clean.
 
 The routed derivative is shown below, drawn in run 17 at the same scale as the base's picture.
 
@@ -323,6 +333,7 @@ The build goes to ``build/``. The base revision has the targets below, with its 
 - ``make views``
 - ``make insertion-ring``, which measures the ring clock's insertion delay
 - ``make check-models``, which reads the timing models back against the routed design
+- ``make signoff-run``, the sign-off command with ``--record`` on the final layout. ``make signoff-run SIGNOFF_JOBS=N`` limits the sign-off command to N cores.
 
 The page-boundary revision has its own targets, with its results under ``build/cowes_ser_eco/``.
 
@@ -344,3 +355,5 @@ Whole sign-off run
 ``make signoff`` rebuilds the base to GDS, through the hold margin ECO, and runs the project's own checks, the proof of its routed netlist, its views and their read-back, and the whole sign-off command with ``--record``. It then makes the page-boundary revision on that database and does the same for it in the patched copy. After that it builds the 1.1 GHz grade and the compact derivative to GDS and does the same for each. It ends with a line ``N passed, M failed`` and one line for each level's verdict.
 
 In run 18, from a clean checkout on 8 threads, it took 225 minutes. Rebuilding each level's layout took 4 to 5 minutes. The sign-off command took 43 minutes on the base, 49 on the revision, 44 on the grade and 43 on the derivative, and the rest went to the views and the models' read-back. The proofs of the routed netlists were added after run 18 and take about 5 minutes more a level. The hold margin ECO took about 17 minutes on the base and on the derivative in run 19, mostly in its OpenROAD timing sessions, four side by side. The run needs about 30 GB of memory, so run no other large job beside it.
+
+In run 20 the sign-off command took about 75 minutes on each level, run beside other work. Two sign-off runs side by side ran out of memory unless each was limited with ``SIGNOFF_JOBS=3``.
