@@ -173,7 +173,7 @@ Each level's sign-off command ran with ``--record`` on this build. The base's fi
 
 Setup at SS fell by 29.5 ps on the base. Its worst path runs from the ``req_valid`` port, with its 550 ps budget, into the clock gate of request slot 3 (+17.2 ps), logic that the mend does not change. The derivative's worst path runs from a descriptor bank's ``ram_count_q`` through the output's bank grant into another bank's ``total_q`` (+44.1 ps), and passes the new test of the bank's read offer. The base's SLVT share rose from 5.5% to 19.7% and the grade's from 9.8% to 11.7%, under 35%. The insertion delay of ``core_clk`` stays under 350 ps at every sink and corner: 343.2 ps at SS on the base, 344.3 on the revision, 341.9 on the grade and 349.4 on the derivative. The timing models read back within 0.64, 0.63 and 0.76 ps at SS on the base, the grade and the derivative. Every routed netlist is proved equal to its RTL (``make equiv-final``, ``make equiv-eco``), and every scan chain shifts through it.
 
-Local CI ran on commit ``a7e7668`` in a clean clone with an empty HOME: 12 of 13 steps passed. The grade's early sign-off was stopped by the session's memory guard, whose pattern matched its command line too, so that step gave no verdict.
+Local CI ran on commit ``a7e7668`` in a clean clone with an empty HOME: 12 of 13 steps passed. The grade's early sign-off was stopped by the session's memory guard, whose pattern matched its command line too, so that step gave no verdict. Run again in the same clone, it gave SIGNOFF PARTIAL with its placement check passed, which CI accepts.
 
 The grade's and the revision's runs, on 3 cores each, had not ended after about two hours when this record was committed, because their timing audits ran one mode at a time. Their setup, hold and drop come from their finished slack and drop checks, and the other figures of the table were not reached.
 
