@@ -14,3 +14,44 @@ xcheck:
 	  > xcheck.log 2>&1 || { grep -m 3 "BENCH FAIL" xcheck.log; tail -2 xcheck.log; echo "xcheck: failed"; exit 1; }
 	@tail -1 $(XCHECK_DIR)/xcheck.log | grep -qx "BENCH PASS" || { tail -5 $(XCHECK_DIR)/xcheck.log; echo "xcheck: no BENCH PASS"; exit 1; }
 	@echo "xcheck: passed"
+
+# Directed runs of the inline data read cases, on the RTL and then on a copy
+# with each mend taken out, which must fail
+DRAIN_DIR := $(BUILD)/drain_bench
+DRAIN_CASES := tests/cases/drain_bench
+DRAIN_TESTS := bank_drain staging_parity
+DRAIN_THREADS ?= 4
+DRAIN_BENCH := $(sort $(wildcard tb/models/*.v)) model/cowes_model_pkg.sv tb/cowes_tb_fabric.sv tb/cowes_tb_ring.sv \
+  tb/cowes_tb_scoreboard.sv tb/cowes_tb_workloads.sv tb/cowes_drain_tb.sv
+DRAIN_SIM := $(POPPY) sim -f files.f --top cowes_drain_tb --seed 1 --threads $(DRAIN_THREADS) \
+  --build-threads $(DRAIN_THREADS)
+
+.PHONY: drain-bench
+
+drain-bench:
+	@rm -rf $(DRAIN_DIR) && mkdir -p $(DRAIN_DIR)/rtl
+	@{ echo "--timescale 1ns/1ps"; for file in $(RTL_FILES) $(DRAIN_BENCH); do echo "$(CURDIR)/$$file"; done; } \
+	  > $(DRAIN_DIR)/rtl/files.f
+	@for test in $(DRAIN_TESTS); do \
+	  echo "drain-bench: test=$$test on the RTL"; \
+	  (cd $(DRAIN_DIR)/rtl && $(DRAIN_SIM) +test=$$test > $$test.log 2>&1); status=$$?; \
+	  grep "^\[" $(DRAIN_DIR)/rtl/$$test.log; \
+	  if [ $$status -ne 0 ] || [ "$$(tail -1 $(DRAIN_DIR)/rtl/$$test.log)" != "BENCH PASS" ]; then \
+	    grep -m 5 "BENCH FAIL" $(DRAIN_DIR)/rtl/$$test.log; \
+	    echo "drain-bench: test=$$test failed on the RTL (exit $$status)"; exit 1; fi; \
+	  echo "drain-bench: test=$$test passed on the RTL"; \
+	done
+	@for test in $(DRAIN_TESTS); do \
+	  copy=$(abspath $(DRAIN_DIR))/$$test; \
+	  echo "drain-bench: taking the mend out with $(DRAIN_CASES)/$$test.patch"; \
+	  mkdir -p $$copy && cp -r rtl $$copy/; \
+	  patch -p1 -d $$copy --quiet --forward < $(DRAIN_CASES)/$$test.patch || \
+	    { echo "drain-bench: $(DRAIN_CASES)/$$test.patch does not apply"; exit 1; }; \
+	  { echo "--timescale 1ns/1ps"; for file in $(RTL_FILES); do echo "$$copy/$$file"; done; \
+	    for file in $(DRAIN_BENCH); do echo "$(CURDIR)/$$file"; done; } > $$copy/files.f; \
+	  (cd $$copy && $(DRAIN_SIM) +test=$$test > $$test.log 2>&1); status=$$?; \
+	  if [ $$status -eq 0 ] || ! tail -1 $$copy/$$test.log | grep -q "^BENCH FAIL: "; then \
+	    tail -3 $$copy/$$test.log; echo "drain-bench: test=$$test passed without its mend (exit $$status)"; exit 1; fi; \
+	  grep "BENCH FAIL" $$copy/$$test.log; \
+	  echo "drain-bench: test=$$test failed without its mend, as it must"; \
+	done
