@@ -481,7 +481,7 @@ What was not checked
    * - Power and drop
      - Static drop only. Dynamic drop, current density and glitch power are not analysed.
    * - Function
-     - Checked in simulation against the reference model, with the bench's limits listed in Verification (Known weaknesses). Cases D1 and D2 of Design review (Inline data reads), a DMA that drains one descriptor bank or reads one staging bank every cycle while inline data is due, are mended in the RTL, but no testbench run makes them. There is no silicon.
+     - Checked in simulation against the reference model, with the bench's limits listed in Verification (Known weaknesses). Cases D1 and D2 of Design review (Inline data reads), a DMA that drains one descriptor bank or reads one staging bank every cycle while inline data is due, are made by directed runs (Verification, Inline data read cases). There is no silicon.
    * - Compact derivative
      - The layout of the mended RTL gives SIGNOFF PASS in a sign-off run of its own (run 20), not in a whole ``make signoff`` from a clean checkout, and ``signoff run --release`` has not run on it. Release 1.2's layout of the earlier RTL passed both (run 18, and commits ``d7fe1ca`` and ``515346f``). Its global route ends 317 tracks over the adjusted capacity, and detailed routing ends clean.
    * - Page-boundary revision

@@ -239,6 +239,7 @@ The base design and its flow are closed:
 - the whole sign-off run in both modes at SS, TT and FF
 - the project's own checks (scan shift through every chain, the four-state reset run, insertion delay, SLVT share, utilization, pins, pin order and macro orientation, feed points and rates, and channels but for the one listed under What is open)
 - coverage and mutants in CI, and the freeze of the base revision, whose RTL is frozen again at commit ``1276d35`` with the read master's mend
+- the directed runs of the review's cases D1 and D2 (``make drain-bench``, Verification, Inline data read cases), which pass on the RTL and fail on a copy without each mend
 
 For the page-boundary revision, the changed RTL and bench, the ECO stage on the routed base, and equivalence with the changed RTL are closed. So are the hand-off views of both revisions (``make views``, ``make views-eco``), the integration notes, and whole ``make signoff`` runs of both levels from a clean checkout (runs 11 and 12), in which every step passed.
 
@@ -284,8 +285,6 @@ What is open
 
 **Global route of the derivative.** The derivative's global route ends 317 tracks over the adjusted capacity (run 20), 208 of them on M6, 60 on M4 and 29 on M2, where run 17's layout of the earlier RTL left 106. Nearly all are in the band north of the staging buffer, in gcells on or beside the M5 strap columns, whose via stacks take horizontal tracks. On run 17's layout, grids without those stacks left 9 to 77 tracks, but every one of them raised the static drop on VSS at the length store over 3% (3.09% to 8.02%), where the base's grid keeps 2.71%. Detailed routing ends clean. It is listed in ``signoff/pending`` (``u60_grt_overflow``).
 
-**Review cases D1 and D2.** Two cases of the design review (Design review, Inline data reads) stopped the aligner, a DMA that drains one descriptor bank every cycle and one that reads one staging bank every cycle while inline data is due. Both are mended in the RTL, but no testbench run makes either case, so the fix rests on the review's reasoning.
-
 **Release runs.** ``signoff run --release`` ran on the base revision at commit ``70726c6`` (run 11, SIGNOFF PASS with 30 checks passed) and on the grade at commit ``5d9b326`` (SIGNOFF PASS with 31 checks passed, after run 16). On the derivative it ran at commits ``d7fe1ca`` and ``515346f``, with SIGNOFF PASS and 31 checks passed each time, on run 17's layout, which run 18 rebuilt unchanged. It did not run on run 20's layouts of any level, and it was never run on the revision, whose cell goal is open.
 
 **Rate of split references.** On objects whose references split into three or more pieces, the revision runs slightly under the staging buffer's rate (998 of 1,000 beats per kcycle in runs 12 and 20). A span that closes behind a split can find the builder's three-entry queue full.
@@ -325,6 +324,7 @@ The build goes to ``build/``. The base revision has the targets below, with its 
 
 - ``make synth``, ``make floorplan``, ``make place``, ``make groute``, ``make picture`` and ``make check-floorplan``
 - ``make equiv``, ``make early``, ``make bench``, ``make xcheck`` (the four-state reset run) and ``make rates``
+- ``make drain-bench``, the directed runs of the review's cases D1 and D2, each also on a copy without its mend
 - ``make final``, the flow to GDS and a DEF under ``build/cowes_ser/final/``, through the hold margin ECO
 - ``make hold-eco``, the hold margin ECO on the routed design, and ``make hold-eco-picture``, its picture with the delay cells marked
 - ``make check-final`` and ``make check-feed``

@@ -147,6 +147,26 @@ Coverage and mutants
 
 CI runs the sign-off command's bench, mutant and coverage checks on every landing. At the frozen RTL the bench covers 99.9% of lines and 99.2% of branches (bar 90%), and catches 30 of 30 drawn mutants and 20 of 20 in control logic. The fetch unit's slot count that is never cleared when an object retires is caught by ``root_read_cycles`` in ``+test=latency``.
 
+Inline data read cases
+----------------------
+
+``tb/cowes_drain_tb.sv`` is a directed bench for two cases of the design review (Design review, Inline data reads, D1 and D2) that no run of the main bench makes. It uses the main bench's fabric model, ring master, scoreboard, workloads and reference model, and a DMA model of its own, because the second case needs staging reads issued before the beats' descriptors arrive. Both runs fail on any R beat left waiting, check every object against the model, and end with the longest stretch in which an offered beat waited.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Drives
+     - Checks beyond the R beats and the objects
+   * - ``+test=bank_drain``
+     - Queue 0 alone. With ``desc_ready`` low, 77 objects of one reference each give 154 descriptors with their end-of-object descriptors, and bank 0 holds 151 of them. ``desc_ready`` then rises and stays high, and an object of five references and a 1,024-byte inline field on a 1 KB boundary (one 16-beat read) is sent at the same time.
+     - Bank 0 held at least 150 descriptors when ``desc_ready`` rose, and was read in every cycle until the field's data fell due, with two writes waiting in its buffer and the builder's entries full. All 16 data beats arrived within one stretch of reads in every cycle, while the bank still held descriptors in its macro.
+   * - ``+test=staging_parity``
+     - Four objects of a scalar and a 1,024-byte inline field fill 68 staging beats while the DMA takes their descriptors and holds its reads. A fifth such object follows. From the first R beat of its field's read, the DMA offers one single-beat read a cycle of every even beat, in the order of writing, and then reads the odd beats.
+     - An even single-beat read was offered in every cycle while the field's beats arrived.
+
+``make drain-bench`` runs both on the RTL with the simulator and then each on a copy of ``rtl/`` from which its mend is taken out again (``tests/cases/drain_bench``). Each copy must fail, and does with ``m_axi_rready`` low for 124 and 29 cycles in a row with a beat offered. The bench reads a few of the descriptor bank's, the builder's and the staging buffer's internal signals to see that each case happened, so it must follow if they are renamed. It runs on the base RTL only.
+
 Scan shift
 ----------
 

@@ -25,7 +25,7 @@ The plan's section on inline data reads (Plan, Streams between walker and emitte
 - The aligner writes the first beat of a chunk in the same cycle as the span that a beat-end limit left open.
 - The revision's builder counts the references that cross a page from the aligner's intake to their last piece, and the master holds data reads while one is owed.
 
-A reader with only the statement of work and those sections reviewed the change (Design review, Inline data reads). Two of the cases found, a DMA that drains one descriptor bank every cycle and one that reads one staging bank every cycle, stopped the aligner and were mended before the layouts (D1 and D2). No run of the testbench makes either case, so they rest on the review's reasoning.
+A reader with only the statement of work and those sections reviewed the change (Design review, Inline data reads). Two of the cases found, a DMA that drains one descriptor bank every cycle and one that reads one staging bank every cycle, stopped the aligner and were mended before the layouts (D1 and D2). No run of the locked testbench makes either case. After this run, a directed bench (``make drain-bench``) made both: each passes on the mended RTL and fails without its mend, with ``m_axi_rready`` low for 124 and 29 cycles in a row.
 
 Every run of the testbench passes on both revisions with unchanged figures. The runs with random stimulus passed with seeds 1 to 11 (``strings``, ``stalls``, ``nested``, ``errors``, ``workload``) and the revision's ``page_split`` with seeds 1 to 6:
 

@@ -49,7 +49,6 @@ Open, with the causes in [doc/release.rst](doc/release.rst):
 - The page-boundary revision adds 779 cells against 400 (`signoff/pending`, `cowes_ser_eco:goals:eco_cells`).
 - The global route ends over the adjusted capacity: 95 tracks on the base (`grt_overflow`), 48 on the grade and 317 on the derivative (`u60_grt_overflow`). Every detailed route ends with no violation.
 - One channel between two length stores is 0.03 um short of the floorplan's channel rule on the base (`channels`) and 0.01 um short on the grade (`grade_channels`), because placement repair splits nets that the pair shares.
-- Two cases of the design review, a DMA that drains one descriptor bank every cycle or reads one staging bank every cycle while inline data is due, are mended in the RTL, but no run of the testbench makes them.
 - The revision runs at 998 of 1,000 beats per kcycle on objects whose references split into three or more pieces.
 - No layout of run 20 has been built a second time, so its byte-reproducibility is not shown.
 
