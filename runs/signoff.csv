@@ -22,19 +22,19 @@ cowes_ser_1100,bench_inline_beats_per_kcycle,1000
 cowes_ser_1100,bench_references_per_kcycle,1000
 cowes_ser_1100,bench_root_read_cycles,6
 cowes_ser_1100,bench_scalar_fields_per_kcycle,8000
-cowes_ser_1100,cell_area_um2,18901.8
+cowes_ser_1100,cell_area_um2,18925.6
 cowes_ser_1100,core_area_um2,76436.5
 cowes_ser_1100,die_area_um2,78893.1
 cowes_ser_1100,excepted_endpoints,788
 cowes_ser_1100,exceptions,18
-cowes_ser_1100,hold_slack_ns,0.006363
+cowes_ser_1100,hold_slack_ns,0.007809
 cowes_ser_1100,max_delays_ns,1.909
 cowes_ser_1100,period_ns,0.909
-cowes_ser_1100,power_mw,119.704
-cowes_ser_1100,setup_slack_ns,0.02115
-cowes_ser_1100,synth_cells,91381
-cowes_ser_1100,timed_endpoints,116780
-cowes_ser_1100,wire_length_um,1.41501e+06
+cowes_ser_1100,power_mw,119.387
+cowes_ser_1100,setup_slack_ns,0.025269
+cowes_ser_1100,synth_cells,90317
+cowes_ser_1100,timed_endpoints,116852
+cowes_ser_1100,wire_length_um,1.42468e+06
 cowes_ser_eco,bench_first_descriptor_cycles,12
 cowes_ser_eco,bench_inline_beats_per_kcycle,1000
 cowes_ser_eco,bench_references_per_kcycle,1000
