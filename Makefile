@@ -250,7 +250,7 @@ signoff-eco-run:
 	ln -sfn $(abspath $(BUILD)) $(ECO_LINKS)/$(DESIGN)
 	ln -sfn $(abspath $(BUILD_ECO)) $(ECO_LINKS)/$(DESIGN)_eco
 	rm -rf $(ECO_SOURCE)/build && ln -sfn $(ECO_LINKS) $(ECO_SOURCE)/build
-	cp signoff/*.toml $(ECO_SOURCE)/signoff/
+	cp signoff/*.toml signoff/pending $(ECO_SOURCE)/signoff/
 	cd $(ECO_SOURCE) && bash $(CURDIR)/scripts/signoff_step.sh $(abspath $(SIGNOFF_OUT))/cowes_ser_eco.log "PASS OPEN" \
 	  run $(ECO_CONFIG) --record --out $(abspath $(SIGNOFF_OUT))/cowes_ser_eco $(SIGNOFF_CORES); status=$$?; \
 	  { grep -v "^cowes_ser_eco," $(CURDIR)/runs/signoff.csv; grep "^cowes_ser_eco," $(ECO_SOURCE)/runs/signoff.csv; } > $(ECO_SOURCE)/record.csv && \
