@@ -62,12 +62,12 @@ Release 1.2 left +0.8 ps of hold at FF on the base, +0.9 ps on the page-boundary
 Mended read master, after release 1.2
 -------------------------------------
 
-The mended RTL (commit ``1276d35``) takes every R beat of the reads that the AXI4 read master has issued, so ``m_axi_rready`` is high whenever the fabric offers a beat. The locked testbench gained a check for this, which the ``strings``, ``stalls`` and ``page_split`` runs failed on the RTL of release 1.2. On the mended RTL every run passes on both revisions, with the rates of release 1.2. Run 20 laid out all four levels again from the mended RTL, with the layout scripts of release 1.2 and two flow commits (``452faa5`` and ``bd89d06``), and ran the sign-off command on each of them. The base and the compact derivative give SIGNOFF PASS. The grade's and the revision's sign-off runs had not ended when this record was committed, so they give no verdict yet (22 and 20 checks passed, none failed, with the clock, DRC, mutant and constraint checks still to run). The steps ran one by one in one build that started empty, and ``signoff run --release`` did not run on these layouts. Release 1.3 is therefore not declared, and release 1.2 stays in force. The layouts of runs 08 to 19 no longer describe the delivered block, and the figures of this record that describe the block are run 20's unless they name another run.
+The mended RTL (commit ``1276d35``) takes every R beat of the reads that the AXI4 read master has issued, so ``m_axi_rready`` is high whenever the fabric offers a beat. The locked testbench gained a check for this, which the ``strings``, ``stalls`` and ``page_split`` runs failed on the RTL of release 1.2. On the mended RTL every run passes on both revisions, with the rates of release 1.2. Run 20 laid out all four levels again from the mended RTL, with the layout scripts of release 1.2 and two flow commits (``452faa5`` and ``bd89d06``), and ran the sign-off command on each of them. The base, the 1.1 GHz grade and the compact derivative give SIGNOFF PASS, each with 30 checks passed. The page-boundary revision gives SIGNOFF OPEN with 28 checks passed, its cell goal being the only open item. The steps ran one by one in one build that started empty, and a second build from a clean checkout at commit ``9292bc9`` rebuilt the four routed designs byte for byte. No whole ``make signoff`` ran on the mended RTL, and ``signoff run --release`` did not run on these layouts. Release 1.3 is therefore not declared, and release 1.2 stays in force. The layouts of runs 08 to 19 no longer describe the delivered block, and the figures of this record that describe the block are run 20's unless they name another run.
 
 Frozen base
 -----------
 
-The base revision's layout scripts, settings and inputs are those of release 1.2, frozen at commit ``5c06de1``, with two flow commits since. One makes the hold margin ECO's log folder before the GDS merge (``452faa5``), and the other times ``span_valid`` at 640 ps in the synthesis of the revision's netlist change (``bd89d06``). The RTL of the base is now the mended RTL of commit ``1276d35``, and the grade and the derivative use it unchanged. ``make final`` adds the hold margin ECO after the routed design, and ``build/cowes_ser/final/`` holds the ECO's database. Run 20's routed DEFs are ``8a79d831`` for the base (``d8dc7251`` after the hold margin ECO), ``dfa9d7f6`` for the derivative, whose ECO added no cell, and ``1c06a3d6`` for the grade. Runs 11, 12, 16 and 18 rebuilt release 1.2's routed DEF of the base byte for byte from the RTL of commit ``783b708``. No layout of run 20 has been built a second time, so their byte-for-byte rebuild is not yet shown.
+The base revision's layout scripts, settings and inputs are those of release 1.2, frozen at commit ``5c06de1``, with two flow commits since. One makes the hold margin ECO's log folder before the GDS merge (``452faa5``), and the other times ``span_valid`` at 640 ps in the synthesis of the revision's netlist change (``bd89d06``). The RTL of the base is now the mended RTL of commit ``1276d35``, and the grade and the derivative use it unchanged. ``make final`` adds the hold margin ECO after the routed design, and ``build/cowes_ser/final/`` holds the ECO's database. Run 20's routed DEFs are ``8a79d831`` for the base (``d8dc7251`` after the hold margin ECO), ``d61bcc10`` for the revision, ``dfa9d7f6`` for the derivative, whose ECO added no cell, and ``1c06a3d6`` for the grade. A second build from a clean checkout at commit ``9292bc9`` rebuilt all five byte for byte.
 
 Figures in full
 ---------------
@@ -164,14 +164,14 @@ The README holds the table of targets, with one figure a cell and the run that m
    * - DRC, router violations, LVS
      - No class of error beyond a stock block's, none
      - None on the 168 windows that the deck ran, none, pass
-     - not measured, sign-off unfinished
-     - not measured, sign-off unfinished
-     - None on the clean on 141 sampled windows windows that the deck ran, none, pass
+     - None on the 168 windows that the deck ran, none, pass
+     - None on the 168 windows that the deck ran, none, pass
+     - None on the 141 windows that the deck ran, none, pass
    * - Clock skew, clock pin slew, port skew
      - Sign-off's limits
      - 46.5 ps, 26.8 ps, 32.0 ps
-     - not measured, sign-off unfinished
-     - not measured, sign-off unfinished
+     - 47.4 ps, 26.8 ps, 32.6 ps
+     - 51.7 ps, 33.3 ps, 35.1 ps
      - 54.1 ps, 27.1 ps, 35.0 ps
    * - Global route
      - No overflow before detailed routing
@@ -200,8 +200,8 @@ The README holds the table of targets, with one figure a cell and the run that m
    * - Cells
      - Planned size, corrected to the measured count
      - 89,417 after synthesis, 27,584 registers, 113,625 placed
-     - not measured, sign-off unfinished, 27,635 registers, not measured, sign-off unfinished
-     - not measured, sign-off unfinished, 27,584 registers, not measured, sign-off unfinished
+     - 90,112 after synthesis, 27,635 registers, 114,404 placed
+     - 90,317 after synthesis, 27,584 registers, 113,371 placed
      - 89,417 after synthesis, 27,584 registers, 112,987 placed
    * - Cells added or moved by the ECO
      - At most 400
@@ -212,19 +212,19 @@ The README holds the table of targets, with one figure a cell and the run that m
    * - Equivalence with the RTL
      - Proved
      - Routed netlist proved by ``make equiv-final``, and every register, output and macro input proved by sign-off's comparison with the synthesized netlist
-     - Proved against the changed RTL by ``make equiv-eco``, and by sign-off's comparison with the synthesized netlist, which passed in its unfinished run
-     - Proved against the mended RTL by ``make grade-equiv-final``, and by sign-off's comparison with the synthesized netlist, which passed in its unfinished run
+     - Proved against the changed RTL by ``make equiv-eco``, and every register, output and macro input proved by sign-off's comparison with the synthesized netlist
+     - Proved against the mended RTL by ``make grade-equiv-final``, and every register, output and macro input proved by sign-off's comparison with the synthesized netlist
      - Proved against the mended RTL by ``make u60-equiv-final``, and every register, output and macro input proved by sign-off's comparison
    * - Power
      - Sustained workload
      - 112.9 mW (estimate, typical-only SRAM views)
-     - not measured, sign-off unfinished
-     - not measured, sign-off unfinished
+     - 113.1 mW (estimate)
+     - 119.4 mW (estimate)
      - 111.0 mW (estimate)
    * - Coverage, mutants
      - 90% of lines and branches
      - 99.88% of lines and 99.04% of branches, mutants 100% and 100% of control
-     - not measured, sign-off unfinished
+     - 99.88% of lines and 99.08% of branches, mutants 100% and 100% of control
      - As the base
      - As the base
 
@@ -266,10 +266,15 @@ Release 1.2 closed the following:
 
 After run 18, the routed netlist of every level was proved equal to its RTL by the equivalence checker (``make equiv-final``). The proof was added because sign-off's own comparison leaves 41 or 42 compare points of the fetch unit to random simulation.
 
+The mended read master (run 20) closed the following:
+
+- the mend of the read master, the staging buffer and the descriptor banks, and the revision's page-crossing counter, with every run of the locked bench and the directed D1 and D2 runs passing
+- the layouts of all four levels from the mended RTL, and their rebuild byte for byte from a clean checkout
+- the sign-off command on each level alone: SIGNOFF PASS on the base, the grade and the derivative, and SIGNOFF OPEN on the revision with only its cell goal open
+- the proof of each routed netlist, the views, their checksums and read-back, and the integration notes
+
 What is open
 ------------
-
-**Sign-off of the grade and the revision.** Their sign-off runs of run 20 had not ended when this record was committed, with 22 and 20 checks passed and none failed, so those two levels have no verdict on the mended RTL. Two sign-off runs side by side fit in the machine's memory only on 3 cores each, and then take over two hours. Run each alone to its end.
 
 **Cells of the page-boundary change.** The revision adds 779 cells against the 400 that the change may add or move (run 20). The change's stage adds 775 of them (612 logic cells, 51 flops and 112 repair buffers, with 32 spare gates used), and the hold margin ECO's rounds after it add 4 delay cells. On the earlier RTL the change added 816 on the base after its hold margin ECO (run 19) and 747 on the routed base (run 11), after layouts with 1,925 (run 09) and 883 (run 10). Synthesized for area at a relaxed clock, the change of release 1.2 still took 537 cells, because each of the 115 changed bank write bits needs a gate of its own and the split keeps 48 bits of state. The page-crossing counter of the mended RTL adds 3 flops to those. Cut into parts and synthesized alone (run 12), the 115 changed bits took 126 cells, and the boundary test, the page carry and the two counters took 357 besides the 48 flops, where the goal would leave them under 90. A fourth version takes the high page carry from the held head without its five flops. It saved 64 cells of logic but needed 386 repair buffers and gave 936 (run 13, not kept). Even with all 192 spare gates used, the change of release 1.2 would have added 440 cells before any repair. It is listed in ``signoff/pending`` (``cowes_ser_eco:goals:eco_cells``).
 
@@ -277,7 +282,7 @@ What is open
 
 **Channel of the base.** At placement the base's channel between the length stores ``g_store[2]`` and ``g_store[3]`` carries 110 nets in 2.82 um, where the floorplan's channel rule asks for 2.85 um, because placement repair splits three of the write data nets that the pair shares (run 20). Detailed routing ends clean. It is listed in ``signoff/pending`` (``channels``), and CI now judges the base's other floorplan checks with ``make floorplan-held``, as it does the grade's.
 
-**Whole sign-off of the mended RTL.** No whole ``make signoff`` from a clean checkout has run on the mended RTL, so release 1.3 is not declared. Run 20 ran every step one by one in one build that started empty, the hold margin ECO among them.
+**Whole sign-off of the mended RTL.** No whole ``make signoff`` from a clean checkout has run on the mended RTL, so release 1.3 is not declared. Run 20 ran every step one by one in one build that started empty, the hold margin ECO among them, and a second build from a clean checkout rebuilt all four routed designs byte for byte. Its four sign-off runs alone take about four hours.
 
 **Channel of the grade.** The grade's placement carries 109 nets in the 2.82 um channel between the length stores ``g_store[0]`` and ``g_store[1]``, where the floorplan's channel rule asks for 2.83 um, because its repair at 909 ps splits two of the pair's nets (run 20). By the grade's definition the macro places are the base's, and the route ends clean. It is listed in ``signoff/pending`` (``grade_channels``), and CI judges the grade's other floorplan checks with ``make grade-floorplan-held``.
 
@@ -347,7 +352,7 @@ For the 1.1 GHz grade, ``make LEVEL=cowes_ser_1100 TARGET`` or ``make grade-TARG
 
 For any level, ``make views-commit`` copies the level's views into ``views/``, and ``make checksums`` writes the MD5 of its hand-off files.
 
-``make ci`` is the test command that CI runs. It runs the sign-off command's lock, design, bench, mutant and coverage checks, the rates check on the bench's figures and the four-state reset run. It then runs synthesis and the flow through global placement, the equivalence check of the placed netlist against the RTL, the early sign-off of the placed design and the floorplan check. The grade's placement, early sign-off and floorplan check follow, then the same three steps for the derivative, and it ends with a line ``N passed, M failed``.
+``make ci`` is the test command that CI runs. It runs the sign-off command's lock, design, bench, mutant and coverage checks, the rates check on the bench's figures, the four-state reset run and the directed runs of review cases D1 and D2. It then runs synthesis and the flow through global placement, the equivalence check of the placed netlist against the RTL, the early sign-off of the placed design and the floorplan check. The grade's placement, early sign-off and floorplan check follow, then the same three steps for the derivative, and it ends with a line ``N passed, M failed``.
 
 Whole sign-off run
 ------------------
@@ -356,4 +361,4 @@ Whole sign-off run
 
 In run 18, from a clean checkout on 8 threads, it took 225 minutes. Rebuilding each level's layout took 4 to 5 minutes. The sign-off command took 43 minutes on the base, 49 on the revision, 44 on the grade and 43 on the derivative, and the rest went to the views and the models' read-back. The proofs of the routed netlists were added after run 18 and take about 5 minutes more a level. The hold margin ECO took about 17 minutes on the base and on the derivative in run 19, mostly in its OpenROAD timing sessions, four side by side. The run needs about 30 GB of memory, so run no other large job beside it.
 
-In run 20 the sign-off command took about 75 minutes on each level, run beside other work. Two sign-off runs side by side ran out of memory unless each was limited with ``SIGNOFF_JOBS=3``.
+In run 20 the sign-off command took 55 to 76 minutes on each level, most of it in the constraint and exception checks, which use one core a mode. Two sign-off runs side by side ran out of memory unless each was limited with ``SIGNOFF_JOBS=3``, and then took over two hours.

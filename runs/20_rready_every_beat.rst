@@ -124,8 +124,8 @@ Each level's sign-off command ran with ``--record`` on this build. The base's fi
 
    SIGNOFF PASS cowes_ser: 30 passed; not applicable: frozen, antenna, levels, record
    SIGNOFF PASS cowes_ser_u60: 30 passed; not applicable: frozen, antenna, levels, record
-   cowes_ser_1100: 22 checks passed, none failed, the run not ended (clock, DRC, mutant and constraint checks left)
-   cowes_ser_eco:  20 checks passed, none failed, the run not ended (the same left)
+   SIGNOFF PASS cowes_ser_1100: 30 passed; not applicable: frozen, antenna, levels, record
+   SIGNOFF OPEN cowes_ser_eco (not signed off): 28 passed; open: goals; not applicable: lock, antenna, rebuilt, levels, record
 
 .. list-table:: Sign-off figures of run 20, with release 1.2's in brackets (runs 18 and 19)
    :header-rows: 1
@@ -157,27 +157,40 @@ Each level's sign-off command ran with ``--record`` on this build. The base's fi
      - 2.00% and 2.71% (1.99%, 2.71%)
    * - Clock skew, clock pin slew, port skew
      - 46.5, 26.8, 32.0 ps (47.4, 26.8, 28.0)
-     - not measured, sign-off unfinished (47.4, 26.8, 27.9)
-     - not measured, sign-off unfinished (49.2, 27.4, 32.0)
+     - 47.4, 26.8, 32.6 ps (47.4, 26.8, 27.9)
+     - 51.7, 33.3, 35.1 ps (49.2, 27.4, 32.0)
      - 54.1, 27.1, 35.0 ps (69.5, 28.0, 38.1)
    * - Power on the sustained workload (estimate)
      - 112.9 mW (110.2)
-     - not measured, sign-off unfinished (110.4)
-     - not measured, sign-off unfinished (119.7)
+     - 113.1 mW (110.4)
+     - 119.4 mW (119.7)
      - 111.0 mW (110.8)
    * - Placed cells
      - 113,625 (109,678)
-     - not measured, sign-off unfinished (110,425)
-     - not measured, sign-off unfinished (112,749)
+     - 114,404 (110,425)
+     - 113,371 (112,749)
      - 112,987 (109,842)
 
 Setup at SS fell by 29.5 ps on the base. Its worst path runs from the ``req_valid`` port, with its 550 ps budget, into the clock gate of request slot 3 (+17.2 ps), logic that the mend does not change. The derivative's worst path runs from a descriptor bank's ``ram_count_q`` through the output's bank grant into another bank's ``total_q`` (+44.1 ps), and passes the new test of the bank's read offer. The base's SLVT share rose from 5.5% to 19.7% and the grade's from 9.8% to 11.7%, under 35%. The insertion delay of ``core_clk`` stays under 350 ps at every sink and corner: 343.2 ps at SS on the base, 344.3 on the revision, 341.9 on the grade and 349.4 on the derivative. The timing models read back within 0.64, 0.63 and 0.76 ps at SS on the base, the grade and the derivative. Every routed netlist is proved equal to its RTL (``make equiv-final``, ``make equiv-eco``), and every scan chain shifts through it.
 
 Local CI ran on commit ``a7e7668`` in a clean clone with an empty HOME: 12 of 13 steps passed. The grade's early sign-off was stopped by the session's memory guard, whose pattern matched its command line too, so that step gave no verdict. Run again in the same clone, it gave SIGNOFF PARTIAL with its placement check passed, which CI accepts.
 
-The grade's and the revision's runs, on 3 cores each, had not ended after about two hours when this record was committed, because their timing audits ran one mode at a time. Their setup, hold and drop come from their finished slack and drop checks, and the other figures of the table were not reached.
+The grade's and the revision's runs, on 3 cores each, had not ended after about two hours, because their constraint and exception checks ran one mode at a time, and they were stopped with the session. Each was then run again alone on all cores to its end, the grade's at commit ``9292bc9`` in 55 minutes beside the second build below, the revision's at commit ``4b59e54`` in 61 minutes beside the local CI run. The revision's only open item is its cell goal (779 against 400, listed). Its run printed the listed reason from the patched copy's pending list, which ``make eco-source`` had copied before the list was updated for run 20, so it named release 1.2's 816 cells. ``make signoff-eco-run`` now copies the list with the configurations (commit ``3acc017``).
+
+Second build
+------------
+
+A clone of commit ``9292bc9`` with an empty build folder made ``make final``, ``grade-final``, ``u60-final``, ``eco-synth`` and ``eco-layout`` on 8 threads, beside the two sign-off runs. Every routed design came out byte for byte as in the first build:
+
+::
+
+   8a79d831  base, routed               d8dc7251  base, after the hold margin ECO (137 + 2 delay cells)
+   1c06a3d6  1.1 GHz grade              dfa9d7f6  derivative
+   d61bcc10  page-boundary revision (775 cells added by the change's stage, 4 by the hold rounds)
+
+The base took 27 minutes to its final design, the grade 6, the derivative 13 and the revision 20.
 
 Not run
 -------
 
-The grade's and the revision's sign-off runs did not end, so those levels have no verdict from run 20. The whole ``make signoff`` from a clean checkout did not run. The steps ran one by one in this build, and the sign-off runs are listed above with what ran beside them. No layout of this run has been built a second time, so its byte-reproducibility is not shown.
+The whole ``make signoff`` from a clean checkout did not run, and ``signoff run --release`` did not run on any level. The steps ran one by one in this build, and the sign-off runs are listed above with what ran beside them. The second build made the layouts only, and no check ran on it.

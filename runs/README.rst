@@ -196,11 +196,11 @@ Each row is one run of the flow. Slacks are at the slow corner with 5% OCV and 3
      - 0
      - 18,685, 18,773, 18,665
    * - 20
-     - ``1276d35`` to ``cb68bae``
-     - the read master's mend, every level laid out again from it and signed off level by level in one build (base PASS, derivative PASS; the revision's and the grade's runs had not ended, with no check failed)
+     - ``1276d35`` to ``3acc017``
+     - the read master's mend, every level laid out again from it and signed off level by level in one build (base, grade and derivative PASS, revision OPEN on its cell goal), and every routed design rebuilt byte for byte from a clean checkout
      - +17.2 (base), +15.0 (revision), +25.3 (grade), +44.1 (derivative)
      - 0
      - +7.0, +7.0, +7.8, +7.1 (FF)
      - 95, base's routes, 48, 317
      - 0
-     - 19,161, not measured, sign-off unfinished, 18,912
+     - 19,161, 19,248, 18,926, 18,912

@@ -6,7 +6,7 @@ Cowes-SER is the zero-copy gather serializer of one transmit engine of an RPC of
 
 ## Targets and results
 
-Every figure names its run. Run 20 laid out every level again from the RTL of commit `1276d35`, in which the read master takes every R beat of the reads that it has issued, and signed each level off alone, step by step in one build that started empty. Run records are in [runs/](runs/README.rst), and the recorded figures in `runs/signoff.csv`. Setup is the worst slack at SS in the `func` mode. The figures at the other corners, and what lies behind each cell, are in [doc/release.rst](doc/release.rst).
+Every figure names its run. Run 20 laid out every level again from the RTL of commit `1276d35`, in which the read master takes every R beat of the reads that it has issued, and signed each level off, step by step in one build that started empty. A second build from a clean checkout rebuilt every routed design byte for byte. Run records are in [runs/](runs/README.rst), and the recorded figures in `runs/signoff.csv`. Setup is the worst slack at SS in the `func` mode. The figures at the other corners, and what lies behind each cell, are in [doc/release.rst](doc/release.rst).
 
 | Target | Limit | Base revision | Page-boundary revision | 1.1 GHz grade | Compact derivative |
 |---|---|---|---|---|---|
@@ -24,37 +24,35 @@ Every figure names its run. Run 20 laid out every level again from the RTL of co
 | Edges and pin order | AXI4 master north, slave and descriptors south, requests and ring west | 1,635 pins in order, run 20 | the base's, run 20 | the base's, run 20 | 1,635 pins in the base's order, run 20 |
 | Signal layers | M1 to M7, M8 and M9 for power | M2 to M7, run 20 | M2 to M7, run 20 | M2 to M7, run 20 | M2 to M7, run 20 |
 | Static IR drop | at most 3% per rail, fed at 50 um points on M9 | 2.49% VDD, 1.76% VSS (estimate), run 20 | 2.49% VDD, 1.76% VSS (estimate), run 20 | 2.64% VDD, 1.86% VSS (estimate), run 20 | 2.00% VDD, 2.71% VSS (estimate), run 20 |
-| DRC, router violations, LVS | no class of error beyond a stock block's, none | clean on 168 sampled windows, none, pass, run 20 | DRC not run yet, none, pass, sign-off unfinished, run 20 | DRC not run yet, none, pass, sign-off unfinished, run 20 | clean on 141 sampled windows, none, pass, run 20 |
-| Clock skew, clock pin slew, port skew | sign-off's limits | 46.5, 26.8, 32.0 ps, run 20 | not measured, sign-off unfinished, run 20 | not measured, sign-off unfinished, run 20 | 54.1, 27.1, 35.0 ps, run 20 |
+| DRC, router violations, LVS | no class of error beyond a stock block's, none | clean on 168 sampled windows, none, pass, run 20 | clean on 168 sampled windows, none, pass, run 20 | clean on 168 sampled windows, none, pass, run 20 | clean on 141 sampled windows, none, pass, run 20 |
+| Clock skew, clock pin slew, port skew | sign-off's limits | 46.5, 26.8, 32.0 ps, run 20 | 47.4, 26.8, 32.6 ps, run 20 | 51.7, 33.3, 35.1 ps, run 20 | 54.1, 27.1, 35.0 ps, run 20 |
 | Global route | no overflow before detailed routing | 95 tracks over (missed), run 20 | the base's routes, run 20 | 48 tracks over (missed), run 20 | 317 tracks over (missed), run 20 |
 | Channels | the floorplan's rule of 38.5 nets per um | one pair of length stores 0.03 um short (missed), run 20 | the base's, run 20 | one pair of length stores 0.01 um short (missed), run 20 | met, run 20 |
 | SRAM pin access | every pin routed, no router violation | 4,776 pins, no violation, run 20 | the base's, run 20 | 4,776 pins, no violation, run 20 | 4,776 pins, no violation, run 20 |
 | Builder slack kept for the page-boundary change | 300 ps reference stage, 150 ps write select, at SS | 518.8 ps, 251.0 ps, run 20 | 140.1 ps and 52.6 ps left after the change, run 20 | 412.4 ps, 232.2 ps (not asked), run 20 | 500.0 ps, 230.4 ps (not asked), run 20 |
 | Scan | 16 balanced chains, shifted through | every chain shifts, run 20 | every chain shifts, run 20 | every chain shifts, run 20 | every chain shifts, run 20 |
-| Cells | planned size, corrected to the measured count | 113,625 placed, run 20 | not measured, sign-off unfinished, run 20 | not measured, sign-off unfinished, run 20 | 112,987 placed, run 20 |
+| Cells | planned size, corrected to the measured count | 113,625 placed, run 20 | 114,404 placed, run 20 | 113,371 placed, run 20 | 112,987 placed, run 20 |
 | Cells added or moved by the page-boundary ECO | at most 400 | | 779 (missed), run 20 | does not apply | does not apply |
 | Hold margin ECO | at least 6 ps of hold at sign-off, every cell and net of the routed design kept | 139 delay cells, run 20 | 4 delay cells after the change, run 20 | not run | no cell needed, run 20 |
 | Equivalence with the RTL | proved | proved, run 20 | proved, run 20 | proved, run 20 | proved, run 20 |
-| Power | sustained workload | 112.9 mW (estimate), run 20 | not measured, sign-off unfinished, run 20 | not measured, sign-off unfinished, run 20 | 111.0 mW (estimate), run 20 |
-| Coverage, mutants | 90% of lines and branches | 99.9%, 99.0%, mutants 100%, run 20 | coverage passed, mutants not run yet, sign-off unfinished, run 20 | coverage passed, mutants not run yet, sign-off unfinished, run 20 | 99.9%, 99.0%, mutants 100%, run 20 |
+| Power | sustained workload | 112.9 mW (estimate), run 20 | 113.1 mW (estimate), run 20 | 119.4 mW (estimate), run 20 | 111.0 mW (estimate), run 20 |
+| Coverage, mutants | 90% of lines and branches | 99.9%, 99.0%, mutants 100%, run 20 | 99.9%, 99.1%, mutants 100%, run 20 | 99.9%, 99.0%, mutants 100%, run 20 | 99.9%, 99.0%, mutants 100%, run 20 |
 
 ## Status
 
-Run 20 laid out the base, the grade and the derivative again from the mended RTL, made the page-boundary change on the base's repaired database, and ran every step of `make signoff` on them in one build that started empty, the sign-off command on each level with `--record`. The base revision and the compact derivative give SIGNOFF PASS. The sign-off runs of the 1.1 GHz grade and of the page-boundary revision had not ended when this record was committed, so they give no verdict yet: 22 and 20 of their checks had passed and none had failed, among them equivalence, slack, power, drop, LVS, coverage and the bench, and their clock, DRC and constraint checks were still to run. Their setup, hold and drop above are those of those finished checks. The revision is not signed off in any case, because its cell goal is missed. The routed netlist of every level is proved equal to its RTL, every scan chain shifts, and each level keeps at least 6 ps of hold at FF at sign-off. The full list of what is closed is in [doc/release.rst](doc/release.rst).
+Run 20 laid out the base, the grade and the derivative again from the mended RTL, made the page-boundary change on the base's repaired database, and ran every step of `make signoff` on them in one build that started empty, the sign-off command on each level alone with `--record`. The base revision, the 1.1 GHz grade and the compact derivative give SIGNOFF PASS. The page-boundary revision gives SIGNOFF OPEN, with its cell goal as the only open item, so it is not signed off. The routed netlist of every level is proved equal to its RTL, every scan chain shifts, and each level keeps at least 6 ps of hold at FF at sign-off. The full list of what is closed is in [doc/release.rst](doc/release.rst).
 
 Open, with the causes in [doc/release.rst](doc/release.rst):
 
-- The grade's and the revision's sign-off runs of run 20 did not end in the session, because two runs side by side fit in memory only on 3 cores each and then took over two hours. They must be run again to the end.
-- No whole `make signoff` from a clean checkout has run on the mended RTL, so release 1.3 is not declared, and `signoff run --release` has not run on run 20's layouts.
+- No whole `make signoff` from a clean checkout has run on the mended RTL, so release 1.3 is not declared, and `signoff run --release` has not run on run 20's layouts. The steps ran one by one, and the four sign-off runs alone take about four hours.
 - The page-boundary revision adds 779 cells against 400 (`signoff/pending`, `cowes_ser_eco:goals:eco_cells`).
 - The global route ends over the adjusted capacity: 95 tracks on the base (`grt_overflow`), 48 on the grade and 317 on the derivative (`u60_grt_overflow`). Every detailed route ends with no violation.
 - One channel between two length stores is 0.03 um short of the floorplan's channel rule on the base (`channels`) and 0.01 um short on the grade (`grade_channels`), because placement repair splits nets that the pair shares.
 - The revision runs at 998 of 1,000 beats per kcycle on objects whose references split into three or more pieces.
-- No layout of run 20 has been built a second time, so its byte-reproducibility is not shown.
 
 ## Release
 
-The figures above come from run 20, whose layouts were built from commit `1276d35` with the flow of commits `452faa5` (hold margin ECO) and `bd89d06` (the revision's synthesis constraint), and signed off at commits `c81a21f` to `cb68bae`. The release in force is release 1.2, declared at commit `4ec95bd` with run 18, whose RTL leaves R beats waiting when the DMA stalls. [doc/release.rst](doc/release.rst) records releases 1.0 to 1.2, the hold margin ECO and run 20. Release 1.3 is not declared, because no whole `make signoff` from a clean checkout has run on the mended RTL.
+The figures above come from run 20, whose layouts were built from commit `1276d35` with the flow of commits `452faa5` (hold margin ECO) and `bd89d06` (the revision's synthesis constraint), and signed off at commits `c81a21f` to `4b59e54`. The release in force is release 1.2, declared at commit `4ec95bd` with run 18, whose RTL leaves R beats waiting when the DMA stalls. [doc/release.rst](doc/release.rst) records releases 1.0 to 1.2, the hold margin ECO and run 20. Release 1.3 is not declared, because no whole `make signoff` from a clean checkout has run on the mended RTL.
 
 ## Using the repository
 
@@ -66,7 +64,7 @@ The test command, which CI runs, is:
 
 It runs the bench and the sign-off command's early checks, then places the base, the grade and the derivative and gives each an early sign-off and a floorplan check. It ends with a line `N passed, M failed`, and the build goes to `build/`.
 
-`make signoff` rebuilds every level to GDS, runs the project's own checks, the proof of the routed netlist and the whole sign-off command on each, and prints one verdict line a level. In run 18 it took 225 minutes on 8 threads, and in run 20 one sign-off run of a level took 70 to 80 minutes beside other work. It needs about 30 GB of memory, so run no other large job beside it, and never two sign-off runs at once. Every make target is listed in [doc/release.rst](doc/release.rst).
+`make signoff` rebuilds every level to GDS, runs the project's own checks, the proof of the routed netlist and the whole sign-off command on each, and prints one verdict line a level. In run 18 it took 225 minutes on 8 threads, and in run 20 one sign-off run of a level took 55 to 76 minutes. It needs about 30 GB of memory, so run no other large job beside it, and never two sign-off runs at once. Every make target is listed in [doc/release.rst](doc/release.rst).
 
 ## Documents
 
