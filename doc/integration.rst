@@ -483,6 +483,6 @@ What was not checked
    * - Function
      - Checked in simulation against the reference model, with the bench's limits listed in Verification (Known weaknesses). Cases D1 and D2 of Design review (Inline data reads), a DMA that drains one descriptor bank or reads one staging bank every cycle while inline data is due, are made by directed runs (Verification, Inline data read cases). There is no silicon.
    * - Compact derivative
-     - The layout of the mended RTL gives SIGNOFF PASS in a sign-off run of its own (run 20), as do the base and the grade, not in a whole ``make signoff`` from a clean checkout, and ``signoff run --release`` has not run on it. Release 1.2's layout of the earlier RTL passed both (run 18, and commits ``d7fe1ca`` and ``515346f``). Its global route ends 317 tracks over the adjusted capacity, and detailed routing ends clean.
+     - The layout of the mended RTL gives SIGNOFF PASS in a sign-off run of its own (run 20), as do the base and the grade, and in ``signoff run --release``, not in a whole ``make signoff`` from a clean checkout. Release 1.2's layout of the earlier RTL passed both (run 18, and commits ``d7fe1ca`` and ``515346f``). Its global route ends 317 tracks over the adjusted capacity, and detailed routing ends clean.
    * - Page-boundary revision
      - Made on the repaired base with 779 cells added against a goal of 400 (run 20). It added 816 on the repaired base of the earlier RTL (run 19), and 747 on that base before the hold margin ECO (runs 11 and 12). On objects whose references split into three or more pieces, it runs slightly under the staging buffer's rate (998 of 1,000 inline beats per kcycle, runs 12 and 20).

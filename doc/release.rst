@@ -62,7 +62,7 @@ Release 1.2 left +0.8 ps of hold at FF on the base, +0.9 ps on the page-boundary
 Mended read master, after release 1.2
 -------------------------------------
 
-The mended RTL (commit ``1276d35``) takes every R beat of the reads that the AXI4 read master has issued, so ``m_axi_rready`` is high whenever the fabric offers a beat. The locked testbench gained a check for this, which the ``strings``, ``stalls`` and ``page_split`` runs failed on the RTL of release 1.2. On the mended RTL every run passes on both revisions, with the rates of release 1.2. Run 20 laid out all four levels again from the mended RTL, with the layout scripts of release 1.2 and two flow commits (``452faa5`` and ``bd89d06``), and ran the sign-off command on each of them. The base, the 1.1 GHz grade and the compact derivative give SIGNOFF PASS, each with 30 checks passed. The page-boundary revision gives SIGNOFF OPEN with 28 checks passed, its cell goal being the only open item. The steps ran one by one in one build that started empty, and a second build from a clean checkout at commit ``9292bc9`` rebuilt the four routed designs byte for byte. No whole ``make signoff`` ran on the mended RTL, and ``signoff run --release`` did not run on these layouts. Release 1.3 is therefore not declared, and release 1.2 stays in force. The layouts of runs 08 to 19 no longer describe the delivered block, and the figures of this record that describe the block are run 20's unless they name another run.
+The mended RTL (commit ``1276d35``) takes every R beat of the reads that the AXI4 read master has issued, so ``m_axi_rready`` is high whenever the fabric offers a beat. The locked testbench gained a check for this, which the ``strings``, ``stalls`` and ``page_split`` runs failed on the RTL of release 1.2. On the mended RTL every run passes on both revisions, with the rates of release 1.2. Run 20 laid out all four levels again from the mended RTL, with the layout scripts of release 1.2 and two flow commits (``452faa5`` and ``bd89d06``), and ran the sign-off command on each of them. The base, the 1.1 GHz grade and the compact derivative give SIGNOFF PASS, each with 30 checks passed. The page-boundary revision gives SIGNOFF OPEN with 28 checks passed, its cell goal being the only open item. The steps ran one by one in one build that started empty, and a second build from a clean checkout at commit ``9292bc9`` rebuilt the four routed designs byte for byte. ``signoff run --release`` on these layouts gave SIGNOFF PASS with 31 checks passed on each of the base, the grade and the derivative, among them the lock, rebuilt and record checks. No whole ``make signoff`` ran on the mended RTL, so release 1.3 is not declared, and release 1.2 stays in force. The layouts of runs 08 to 19 no longer describe the delivered block, and the figures of this record that describe the block are run 20's unless they name another run.
 
 Frozen base
 -----------
@@ -290,7 +290,7 @@ What is open
 
 **Global route of the derivative.** The derivative's global route ends 317 tracks over the adjusted capacity (run 20), 208 of them on M6, 60 on M4 and 29 on M2, where run 17's layout of the earlier RTL left 106. Nearly all are in the band north of the staging buffer, in gcells on or beside the M5 strap columns, whose via stacks take horizontal tracks. On run 17's layout, grids without those stacks left 9 to 77 tracks, but every one of them raised the static drop on VSS at the length store over 3% (3.09% to 8.02%), where the base's grid keeps 2.71%. Detailed routing ends clean. It is listed in ``signoff/pending`` (``u60_grt_overflow``).
 
-**Release runs.** ``signoff run --release`` ran on the base revision at commit ``70726c6`` (run 11, SIGNOFF PASS with 30 checks passed) and on the grade at commit ``5d9b326`` (SIGNOFF PASS with 31 checks passed, after run 16). On the derivative it ran at commits ``d7fe1ca`` and ``515346f``, with SIGNOFF PASS and 31 checks passed each time, on run 17's layout, which run 18 rebuilt unchanged. It did not run on run 20's layouts of any level, and it was never run on the revision, whose cell goal is open.
+**Release runs.** ``signoff run --release`` ran on the base revision at commit ``70726c6`` (run 11, SIGNOFF PASS with 30 checks passed) and on the grade at commit ``5d9b326`` (SIGNOFF PASS with 31 checks passed, after run 16). On the derivative it ran at commits ``d7fe1ca`` and ``515346f``, with SIGNOFF PASS and 31 checks passed each time, on run 17's layout, which run 18 rebuilt unchanged. On run 20's layouts it gave SIGNOFF PASS with 31 checks passed on each of the base, the grade and the derivative, at commits ``978e108`` (base), ``ace6340`` (grade and derivative). It was never run on the revision, whose cell goal is open.
 
 **Rate of split references.** On objects whose references split into three or more pieces, the revision runs slightly under the staging buffer's rate (998 of 1,000 beats per kcycle in runs 12 and 20). A span that closes behind a split can find the builder's three-entry queue full.
 

@@ -190,7 +190,20 @@ A clone of commit ``9292bc9`` with an empty build folder made ``make final``, ``
 
 The base took 27 minutes to its final design, the grade 6, the derivative 13 and the revision 20.
 
+Release runs
+------------
+
+After the recorded runs, ``signoff run --release`` ran on the same layouts, one level at a time. The lock, rebuilt and record checks passed on each, the last holding every main figure within 2% of ``runs/signoff.csv``:
+
+::
+
+   SIGNOFF PASS cowes_ser: 31 passed; not applicable: frozen, antenna, levels          (commit 978e108, 51 minutes)
+   SIGNOFF PASS cowes_ser_1100: 31 passed; not applicable: frozen, antenna, levels     (commit ace6340, 48 minutes)
+   SIGNOFF PASS cowes_ser_u60: 31 passed; not applicable: frozen, antenna, levels      (commit ace6340, 40 minutes)
+
+A first release run of the grade, started while the base's was in its constraint checks, was stopped by the kernel's out-of-memory killer when the two used the machine's 48 GB, and was run again alone.
+
 Not run
 -------
 
-The whole ``make signoff`` from a clean checkout did not run, and ``signoff run --release`` did not run on any level. The steps ran one by one in this build, and the sign-off runs are listed above with what ran beside them. The second build made the layouts only, and no check ran on it.
+The whole ``make signoff`` from a clean checkout did not run. The steps ran one by one in this build, and the sign-off runs are listed above with what ran beside them. The second build made the layouts only, and no check ran on it.

@@ -44,7 +44,7 @@ Run 20 laid out the base, the grade and the derivative again from the mended RTL
 
 Open, with the causes in [doc/release.rst](doc/release.rst):
 
-- No whole `make signoff` from a clean checkout has run on the mended RTL, so release 1.3 is not declared, and `signoff run --release` has not run on run 20's layouts. The steps ran one by one, and the four sign-off runs alone take about four hours.
+- No whole `make signoff` from a clean checkout has run on the mended RTL, so release 1.3 is not declared. The steps ran one by one, and the four sign-off runs alone take about four hours. `signoff run --release` on run 20's layouts gave SIGNOFF PASS on the base, the grade and the derivative.
 - The page-boundary revision adds 779 cells against 400 (`signoff/pending`, `cowes_ser_eco:goals:eco_cells`).
 - The global route ends over the adjusted capacity: 95 tracks on the base (`grt_overflow`), 48 on the grade and 317 on the derivative (`u60_grt_overflow`). Every detailed route ends with no violation.
 - One channel between two length stores is 0.03 um short of the floorplan's channel rule on the base (`channels`) and 0.01 um short on the grade (`grade_channels`), because placement repair splits nets that the pair shares.
@@ -52,7 +52,7 @@ Open, with the causes in [doc/release.rst](doc/release.rst):
 
 ## Release
 
-The figures above come from run 20, whose layouts were built from commit `1276d35` with the flow of commits `452faa5` (hold margin ECO) and `bd89d06` (the revision's synthesis constraint), and signed off at commits `c81a21f` to `4b59e54`. The release in force is release 1.2, declared at commit `4ec95bd` with run 18, whose RTL leaves R beats waiting when the DMA stalls. [doc/release.rst](doc/release.rst) records releases 1.0 to 1.2, the hold margin ECO and run 20. Release 1.3 is not declared, because no whole `make signoff` from a clean checkout has run on the mended RTL.
+The figures above come from run 20, whose layouts were built from commit `1276d35` with the flow of commits `452faa5` (hold margin ECO) and `bd89d06` (the revision's synthesis constraint), and signed off at commits `c81a21f` to `4b59e54`, with `signoff run --release` at commits `978e108` and `ace6340`. The release in force is release 1.2, declared at commit `4ec95bd` with run 18, whose RTL leaves R beats waiting when the DMA stalls. [doc/release.rst](doc/release.rst) records releases 1.0 to 1.2, the hold margin ECO and run 20. Release 1.3 is not declared, because no whole `make signoff` from a clean checkout has run on the mended RTL.
 
 ## Using the repository
 
