@@ -53,7 +53,8 @@ module cowes_emitter #(
 
   // Room for inline data reads
   output logic [7:0]               stage_free,
-  output logic                     desc_spare
+  output logic                     desc_spare,
+  input  logic                     data_outstanding
 );
 
   // Encoder lanes
@@ -125,6 +126,7 @@ module cowes_emitter #(
     .beat_index      (beat_index),
     .beat_data       (beat_data),
     .stage_free      (stage_free),
+    .data_outstanding (data_outstanding),
     .data_due        (data_due),
     .span_valid      (span_valid),
     .span_beat       (span_beat),
@@ -150,6 +152,7 @@ module cowes_emitter #(
     .held          (held),
     .slot_free     (slot_free),
     .slots_after   (slots_after),
+    .data_due      (data_due),
     .s_axi_arvalid (s_axi_arvalid),
     .s_axi_arready (s_axi_arready),
     .s_axi_araddr  (s_axi_araddr),

@@ -35,6 +35,7 @@ module cowes_fetch (
   output logic         dat_error,
   input  logic [7:0]   stage_free,
   input  logic         desc_spare,
+  output logic         data_outstanding,
 
   output logic         row_valid,
   input  logic         row_ready,
@@ -592,7 +593,8 @@ module cowes_fetch (
     .dat_count      (dat_count),
     .dat_error      (dat_error),
     .stage_free     (stage_free),
-    .desc_spare     (desc_spare)
+    .desc_spare     (desc_spare),
+    .data_outstanding (data_outstanding)
   );
 
   // Schema row reader

@@ -48,7 +48,8 @@ module cowes_fetch_read #(
   output logic         dat_error,
 
   input  logic [7:0]   stage_free,
-  input  logic         desc_spare
+  input  logic         desc_spare,
+  output logic         data_outstanding
 );
 
   localparam int TRACK_BITS = $clog2(TRACKS);
@@ -445,6 +446,19 @@ module cowes_fetch_read #(
       data_room_q <= (pending_next <= 28'd32) && ({1'b0, stage_free} >= stage_need) && desc_spare;
     end
   end
+
+  // Flag data beats issued and not yet passed to the aligner
+  logic outstanding_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      outstanding_q <= 1'b0;
+    end else begin
+      outstanding_q <= pending_next != 28'd0;
+    end
+  end
+
+  assign data_outstanding = outstanding_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -168,6 +168,7 @@ module cowes_ser #(
   logic                     dat_error;
   logic [7:0]               stage_free;
   logic                     desc_spare;
+  logic                     data_outstanding;
 
   cowes_walker #(
     .NUM_LANES (NUM_LANES)
@@ -216,7 +217,8 @@ module cowes_ser #(
     .dat_count      (dat_count),
     .dat_error      (dat_error),
     .stage_free     (stage_free),
-    .desc_spare     (desc_spare)
+    .desc_spare     (desc_spare),
+    .data_outstanding (data_outstanding)
   );
 
   // Encoder lanes, aligner, staging buffer, builder and banks
@@ -264,7 +266,8 @@ module cowes_ser #(
     .desc_ready     (desc_ready),
     .desc_data      (desc_data),
     .stage_free     (stage_free),
-    .desc_spare     (desc_spare)
+    .desc_spare     (desc_spare),
+    .data_outstanding (data_outstanding)
   );
 
   // Scan chains are stitched after placement

@@ -14,6 +14,7 @@ module cowes_staging (
   output logic [127:0] held,
   output logic         slot_free,
   output logic [1:0]   slots_after,
+  input  logic         data_due,
 
   // AXI4 read slave
   input  logic         s_axi_arvalid,
@@ -126,11 +127,13 @@ module cowes_staging (
     end
   end
 
-  // Let the writes go first once two slots wait, so that a DMA reading one
-  // bank every cycle cannot fill the third slot and stop the aligner
+  // While inline data is due, let the writes go first once two slots wait,
+  // so that a DMA reading one bank every cycle cannot fill the third slot and
+  // stop the aligner with R beats arriving. Without inline data the read goes
+  // first and the slots drain in the other bank's cycles.
   assign slot_valid_d = (slot_valid_q & ~slot_written) | (beat_valid ? slot_alloc : 3'b000);
-  assign slots_calm   = slot_valid_d == 3'b000 || slot_valid_d == 3'b001 || slot_valid_d == 3'b010 ||
-                        slot_valid_d == 3'b100;
+  assign slots_calm   = !data_due || slot_valid_d == 3'b000 || slot_valid_d == 3'b001 ||
+                        slot_valid_d == 3'b010 || slot_valid_d == 3'b100;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -51,7 +51,8 @@ module cowes_walker #(
   output logic [6:0]              dat_count,
   output logic                    dat_error,
   input  logic [7:0]              stage_free,
-  input  logic                    desc_spare
+  input  logic                    desc_spare,
+  output logic                    data_outstanding
 );
 
   // Rows from fetch to sizing
@@ -144,6 +145,7 @@ module cowes_walker #(
     .dat_error          (dat_error),
     .stage_free         (stage_free),
     .desc_spare         (desc_spare),
+    .data_outstanding   (data_outstanding),
     .row_valid          (row_valid),
     .row_ready          (row_ready),
     .row_synthetic      (row_synthetic),
