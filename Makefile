@@ -152,7 +152,7 @@ early: $(RESULTS)/3_place.def
 # Every step runs even after a failure, so that the summary counts all of
 # them. After a failed placement the later steps take the DEF as it stands,
 # to avoid placing again in each of them.
-CI_STEPS := bench rates xcheck drain-bench place equiv early floorplan-held grade-place grade-early grade-floorplan-held \
+CI_STEPS := bench rates xcheck drain-bench stall-bench place equiv early floorplan-held grade-place grade-early grade-floorplan-held \
   u60-place u60-early u60-check-floorplan
 
 # The speed grade's steps: grade-TARGET makes TARGET for cowes_ser_1100
@@ -202,7 +202,7 @@ clean:
 # Whole sign-off of every level from a clean checkout, with the
 # project's own checks of the targets that the command does not measure.
 # Every step runs even after a failure, and the run is recorded.
-SIGNOFF_STEPS := hold-eco final check-final check-feed scan-shift insertion-ring xcheck drain-bench equiv-final views check-models signoff-run signoff-rates \
+SIGNOFF_STEPS := hold-eco final check-final check-feed scan-shift insertion-ring xcheck drain-bench stall-bench equiv-final views check-models signoff-run signoff-rates \
   eco-synth eco-layout eco-netlist eco-frozen check-final-eco scan-shift-eco insertion-ring-eco equiv-eco views-eco \
   check-models-eco signoff-eco-run \
   grade-final grade-check-final grade-check-same-floorplan grade-check-feed grade-scan-shift grade-insertion-ring grade-equiv-final \

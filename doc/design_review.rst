@@ -406,12 +406,12 @@ The plan's section on inline data reads (Plan, Streams between walker and emitte
    * - D1
      - Queue 0 alone. ``desc_ready`` is held low until bank 0 holds 150 descriptors, then high. References fill the write buffer and the builder's entries while bank 0 is read every cycle, and an inline field's 16-beat read issued meanwhile arrives with the aligner stopped, so ``m_axi_rready`` falls for about 140 cycles.
      - serious
-     - While inline bytes are due, a bank offers no read from its macro while a write waits in its buffer.
+     - While inline data is due (Plan, Streams between walker and emitter), a bank offers no read from its macro while a write waits in its buffer.
      - ``bank_drain`` (Verification, Inline data read cases)
    * - D2
      - The DMA reads single-beat bursts of even beats, one a cycle, while the aligner writes an issued field's beats. The writes to the even bank wait, the three write slots fill within 4 cycles and the aligner stops.
      - serious
-     - A bank is closed to writes only while at most one write slot is in use after the cycle.
+     - While inline data is due, a bank is closed to writes only while at most one write slot is in use after the cycle. Without inline data the read goes first, so a descriptor stall of k cycles costs k cycles (``stall-bench``, Verification, Descriptor stall run).
      - ``staging_parity`` (Verification, Inline data read cases)
    * - D3
      - In the revision, a crossing reference's group that enters the aligner after an inline field's group would hold the field's read, while the reference's span waits for the field's bytes.

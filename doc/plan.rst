@@ -104,9 +104,11 @@ The walker starts a field's data reads only after the field's group has entered 
 
 The aligner counts the free beats ahead of its write beat with a scan pointer that steps over up to two free beats a cycle. Only the aligner sets a held bit, so a beat that the scan has passed stays free until the aligner writes it, and the count never overstates the room. After a core reset the count rises from 0 to 128 in 64 cycles, which is less than the time to the first inline field.
 
-A DMA read and an aligner write can meet in one staging bank. The bank is closed to writes a cycle ahead only while the head read can expect room in the staging buffer's return registers and at most one of the three write slots is in use, and the read issues only under that flag. A DMA that holds ``s_axi_rready`` low fills the return registers within two cycles, and the writes to both banks then go on. A DMA that reads one bank every cycle, for example single-beat bursts of even beats, makes its read wait a cycle whenever two slots are in use, so the aligner, which stops only when a third slot would be needed, never waits for it.
+Inline data counts as due while the read master holds data beats that it has issued and not yet passed to the aligner, or the aligner still expects bytes of the field it holds. The aligner registers the flag, so it rises two cycles after the read master loads a data read, well before the first R beat at the fabric latency of 8 cycles.
 
-A descriptor bank's read goes first, so a DMA that drains one bank every cycle holds its writes back, and the builder behind them. While the aligner has inline bytes due, a bank therefore offers no read from its macro while a write waits in its buffer, and the writes go on at one a cycle. Without inline data due the read goes first, so the descriptor stream of Interface, Descriptor stream, is unchanged.
+A DMA read and an aligner write can meet in one staging bank. The bank is closed to writes a cycle ahead only while the head read can expect room in the staging buffer's return registers, and the read issues only under that flag. A DMA that holds ``s_axi_rready`` low fills the return registers within two cycles, and the writes to both banks then go on. While inline data is due, the flag is also kept down whenever two of the three write slots are in use after the cycle. A DMA that reads one bank every cycle, for example single-beat bursts of even beats, then makes its read wait a cycle, so the aligner, which stops only when a third slot would be needed, never waits for it. Without inline data due the read goes first, the waiting writes drain in the other bank's cycles, and a descriptor stall of k cycles costs k cycles.
+
+A descriptor bank's read goes first, so a DMA that drains one bank every cycle holds its writes back, and the builder behind them. While inline data is due, a bank therefore offers no read from its macro while a write waits in its buffer, and the writes go on at one a cycle. Without inline data due the read goes first, so the descriptor stream of Interface, Descriptor stream, is unchanged.
 
 The aligner writes the first beat of a chunk in the same cycle as the span that a limit at the previous beat end left open, unless that beat closes a span of its own. It still writes one beat and sends one span a cycle. Otherwise the data stream would stop for a cycle at every 16-beat limit and at beat 127, and the two-entry R buffer would fill behind it.
 

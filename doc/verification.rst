@@ -167,6 +167,15 @@ Inline data read cases
 
 ``make drain-bench`` runs both on the RTL with the simulator and then each on a copy of ``rtl/`` from which its mend is taken out again (``tests/cases/drain_bench``). Each copy must fail, and does with ``m_axi_rready`` low for 124 and 29 cycles in a row with a beat offered. The bench reads a few of the descriptor bank's, the builder's and the staging buffer's internal signals to see that each case happened, so it must follow if they are renamed. It runs on the base RTL only.
 
+Descriptor stall run
+--------------------
+
+``tb/cowes_stall_tb.sv`` measures what a descriptor stall costs (Interface, Descriptor stream). Ring writes load schema row 40 with five byte fields at offsets 0, 16, 32, 48 and 0 in a one-beat struct, and the threshold stays at 64. 600 requests follow to random queues, and every field holds 65 to 124 bytes inside one 4 KB page, so each object gives five spans and five reference descriptors. The fabric answers 8 cycles after each AR transfer, and the DMA issues one staging read for each span as it takes the span's descriptor, with ``s_axi_rready`` high. For each stall length k, run A keeps ``desc_ready`` high, and run B repeats the same requests with ``desc_ready`` low for k cycles from 1,000 cycles after the first request. The cost of the stall is the difference between the cycles at which A and B take their 3,000th descriptor, and the run fails when it exceeds k.
+
+The k values are 52, 65, 67, 74 and 134, and 11 more drawn from 50 to 200. Every object is checked against the model. The run also fails when the case did not happen: a count other than 600 requests, 3,000 descriptors and 3,000 staging beats, a field that went inline, ``desc_ready`` low at other edges than the k intended ones, or A and B apart before the stall.
+
+``make stall-bench`` runs it on the base and the page-boundary revision, each with ``NUM_LANES`` 8 and 4, and then on a copy of the base in which the staging buffer's write-first rule holds whether or not inline data is due (``tests/cases/stall_bench``), which must fail. On the current RTL every stall of all four designs costs exactly k, with 3,019 cycles for run A. The copy fails with 8 of 16 stalls costing more than k, by up to 25 cycles (k 134 cost 159). The four designs and the copy take about 15 seconds together.
+
 Scan shift
 ----------
 
