@@ -40,7 +40,7 @@ module cowes_aligner #(
   output logic [6:0]              beat_index,
   output logic [511:0]            beat_data,
   output logic [7:0]              stage_free,
-  input  logic                    data_outstanding,
+  input  logic                    field_active,
   output logic                    data_due,
 
   // Closed span to the builder
@@ -586,14 +586,14 @@ module cowes_aligner #(
     closing_queue_q     <= chunk_queue_q;
   end
 
-  // Flag inline bytes still due or data beats still on their way
+  // Flag an inline field from its start at the read master to its last byte
   logic data_due_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       data_due_q <= 1'b0;
     end else begin
-      data_due_q <= remain_d != 32'd0 || data_outstanding;
+      data_due_q <= remain_d != 32'd0 || field_active;
     end
   end
 

@@ -54,7 +54,8 @@ module cowes_emitter #(
   // Room for inline data reads
   output logic [7:0]               stage_free,
   output logic                     desc_spare,
-  input  logic                     data_outstanding
+  input  logic                     field_active,
+  output logic                     data_due
 );
 
   // Encoder lanes
@@ -82,7 +83,6 @@ module cowes_emitter #(
   logic [6:0]   beat_index;
   logic [511:0] beat_data;
   logic         span_valid;
-  logic         data_due;
   logic [6:0]   span_beat;
   logic [10:0]  span_bytes;
   logic         span_event;
@@ -126,7 +126,7 @@ module cowes_emitter #(
     .beat_index      (beat_index),
     .beat_data       (beat_data),
     .stage_free      (stage_free),
-    .data_outstanding (data_outstanding),
+    .field_active    (field_active),
     .data_due        (data_due),
     .span_valid      (span_valid),
     .span_beat       (span_beat),

@@ -35,7 +35,8 @@ module cowes_fetch (
   output logic         dat_error,
   input  logic [7:0]   stage_free,
   input  logic         desc_spare,
-  output logic         data_outstanding,
+  output logic         field_active,
+  input  logic         data_due,
 
   output logic         row_valid,
   input  logic         row_ready,
@@ -594,7 +595,8 @@ module cowes_fetch (
     .dat_error      (dat_error),
     .stage_free     (stage_free),
     .desc_spare     (desc_spare),
-    .data_outstanding (data_outstanding)
+    .field_active   (field_active),
+    .data_due       (data_due)
   );
 
   // Schema row reader

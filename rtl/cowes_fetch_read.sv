@@ -49,7 +49,8 @@ module cowes_fetch_read #(
 
   input  logic [7:0]   stage_free,
   input  logic         desc_spare,
-  output logic         data_outstanding
+  output logic         field_active,
+  input  logic         data_due
 );
 
   localparam int TRACK_BITS = $clog2(TRACKS);
@@ -435,6 +436,8 @@ module cowes_fetch_read #(
   // descriptor bank keep a place for each of its beats, whatever the DMA
   // does meanwhile. The aligner's own contents take up to 9 staging beats
   // and the count arrives a cycle late, hence the 12 beyond a whole burst.
+  // The aligner's data_due must also be back, so that the staging buffer
+  // and the banks let their writes go first before the first AR transfer.
   logic [8:0] stage_need;
 
   assign stage_need = pending_next[8:0] + 9'd28;
@@ -443,22 +446,9 @@ module cowes_fetch_read #(
     if (rst) begin
       data_room_q <= 1'b0;
     end else begin
-      data_room_q <= (pending_next <= 28'd32) && ({1'b0, stage_free} >= stage_need) && desc_spare;
+      data_room_q <= (pending_next <= 28'd32) && ({1'b0, stage_free} >= stage_need) && desc_spare && data_due;
     end
   end
-
-  // Flag data beats issued and not yet passed to the aligner
-  logic outstanding_q;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      outstanding_q <= 1'b0;
-    end else begin
-      outstanding_q <= pending_next != 28'd0;
-    end
-  end
-
-  assign data_outstanding = outstanding_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -490,6 +480,7 @@ module cowes_fetch_read #(
   end
 
   assign field_busy = data_active_q;
+  assign field_active = data_active_q;
   assign field_fail = dat_fire & dat_error;
   assign field_fail_seq = data_seq_q;
 

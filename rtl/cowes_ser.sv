@@ -168,7 +168,8 @@ module cowes_ser #(
   logic                     dat_error;
   logic [7:0]               stage_free;
   logic                     desc_spare;
-  logic                     data_outstanding;
+  logic                     field_active;
+  logic                     data_due;
 
   cowes_walker #(
     .NUM_LANES (NUM_LANES)
@@ -218,7 +219,8 @@ module cowes_ser #(
     .dat_error      (dat_error),
     .stage_free     (stage_free),
     .desc_spare     (desc_spare),
-    .data_outstanding (data_outstanding)
+    .field_active   (field_active),
+    .data_due       (data_due)
   );
 
   // Encoder lanes, aligner, staging buffer, builder and banks
@@ -267,7 +269,8 @@ module cowes_ser #(
     .desc_data      (desc_data),
     .stage_free     (stage_free),
     .desc_spare     (desc_spare),
-    .data_outstanding (data_outstanding)
+    .field_active   (field_active),
+    .data_due       (data_due)
   );
 
   // Scan chains are stitched after placement

@@ -52,7 +52,8 @@ module cowes_walker #(
   output logic                    dat_error,
   input  logic [7:0]              stage_free,
   input  logic                    desc_spare,
-  output logic                    data_outstanding
+  output logic                    field_active,
+  input  logic                    data_due
 );
 
   // Rows from fetch to sizing
@@ -145,7 +146,8 @@ module cowes_walker #(
     .dat_error          (dat_error),
     .stage_free         (stage_free),
     .desc_spare         (desc_spare),
-    .data_outstanding   (data_outstanding),
+    .field_active       (field_active),
+    .data_due           (data_due),
     .row_valid          (row_valid),
     .row_ready          (row_ready),
     .row_synthetic      (row_synthetic),
