@@ -392,7 +392,7 @@ The plan of the hold margin ECO (Plan, Hold margin ECO) was reviewed in the same
 Inline data reads
 -----------------
 
-The plan's section on inline data reads (Plan, Streams between walker and emitter) and the revision's page-crossing counter were reviewed in the same way, by a reader who had only the statement of work, those sections and the interface's sections on descriptors, staging and the read master.
+The plan's section on inline data reads (Plan, Streams between walker and emitter) and the revision's page-crossing counter were reviewed in the same way, by a reader who had only the statement of work, those sections and the interface's sections on descriptors, staging and the read master. The later change that holds both write-first rules to inline data in flight was reviewed again in the same way (D8 and D9).
 
 .. list-table::
    :header-rows: 1
@@ -438,3 +438,13 @@ The plan's section on inline data reads (Plan, Streams between walker and emitte
      - minor
      - The fabric router port resets with ``core_rst_n`` and drops its outstanding transfers (Interface, Clocks and resets). The plan gives the counter's path of two cycles.
      - ``reset_core``, ``page_split``
+   * - D8
+     - With the staging buffer's and the banks' write-first rules held to inline data in flight, the flag reached the staging buffer two cycles after a field's read was loaded. A DMA reading even beats one a cycle keeps two even writes waiting and the aligner stopped, and a fabric that answers after 1 to 3 cycles offers the third beat while the aligner still writes the beat ahead of the field's data.
+     - serious
+     - The flag rises in the cycle after the walker hands over the field's group, and the read master loads the field's first read only once the aligner's registered flag is back, so both rules are in force from the cycle before the first AR transfer.
+     - ``staging_parity``, ``stall-bench``. No run makes a fabric latency below 8 with the aligner stopped (Verification, Known weaknesses).
+   * - D9
+     - The interface gave a stall of k cycles a cost of k cycles without condition, but while an inline field is in flight each write that goes first keeps a descriptor back for a cycle.
+     - minor
+     - The interface gives the extra cycle for each such write, and k cycles where no inline field is in flight.
+     - ``stall-bench``

@@ -283,7 +283,7 @@ Descriptor stream
 
 Each queue has a bank of 256 descriptors. Descriptors of one queue leave in the order in which they were written, so objects of one queue complete in request order. Between queues the output takes the non-empty banks in turn (round robin), and the order is free. When an object's bank is full, the whole builder waits until the bank has room.
 
-A write to a bank and a read from it can meet in one cycle. The read goes first, and the write waits in a two-entry buffer per bank; when the bank is empty, the oldest waiting descriptor goes straight to the output. A queue whose DMA stalls for k cycles therefore loses k cycles and no more. While an inline byte field's data is due from the fabric or its R beats are on their way, a waiting write goes first instead, and the bank offers no descriptor in that cycle, so that the builder never holds back the field's R beats.
+A write to a bank and a read from it can meet in one cycle. The read goes first, and the write waits in a two-entry buffer per bank; when the bank is empty, the oldest waiting descriptor goes straight to the output. A queue whose DMA stalls for k cycles therefore loses k cycles and no more. While an inline byte field is in flight, from the walk's hand-over of its group to its last data byte, a waiting write goes first instead, and the bank offers no descriptor in that cycle, so that the builder never holds back the field's R beats. A stall then costs the queue one more cycle for each such write.
 
 Staging buffer and AXI4 read slave
 ----------------------------------
@@ -334,7 +334,7 @@ Bursts are answered in order, beat ``b`` to ``b + arlen``, with the beat index t
 
 The DMA must read every beat of every span that it receives, including the spans of an object that ends in error, exactly once. The aligner waits while the next beat that it would write is still held, so a DMA that leaves beats unread eventually stops the block. A second read of a beat returns SLVERR while the beat has not been written again; once the aligner has written it again, the second read takes the new data and the DMA's own fault is not seen.
 
-A DMA read of a beat and the aligner's write of another beat may meet in one staging bank. The read goes first and the write waits in a buffer, so the order of such a pair is free to the DMA. While an inline byte field's data is due from the fabric or its R beats are on their way, the read waits a cycle once two writes wait, and the writes go first. A read that waits on ``s_axi_rready`` closes the bank to no write.
+A DMA read of a beat and the aligner's write of another beat may meet in one staging bank. The read goes first and the write waits in a buffer, so the order of such a pair is free to the DMA. While an inline byte field is in flight, the read waits a cycle once two writes wait, and the writes go first. A read that waits on ``s_axi_rready`` closes the bank to no write.
 
 AXI4 read master
 ----------------

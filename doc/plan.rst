@@ -104,7 +104,7 @@ The walker starts a field's data reads only after the field's group has entered 
 
 The aligner counts the free beats ahead of its write beat with a scan pointer that steps over up to two free beats a cycle. Only the aligner sets a held bit, so a beat that the scan has passed stays free until the aligner writes it, and the count never overstates the room. After a core reset the count rises from 0 to 128 in 64 cycles, which is less than the time to the first inline field.
 
-Inline data counts as due while the read master holds data beats that it has issued and not yet passed to the aligner, or the aligner still expects bytes of the field it holds. The aligner registers the flag, so it rises two cycles after the read master loads a data read, well before the first R beat at the fabric latency of 8 cycles.
+Inline data counts as due from the cycle after the walker hands the emitter a group that announces inline bytes until the read master has passed the field's last data beat to the aligner (or dropped it after an error), and while the aligner still expects bytes of the field it holds. The aligner registers the flag, and the read master loads the field's first read only once the registered flag is back. The staging buffer and the descriptor banks therefore apply their rules from the cycle before the first AR transfer, and a field's first read leaves two cycles later than it would without the flag.
 
 A DMA read and an aligner write can meet in one staging bank. The bank is closed to writes a cycle ahead only while the head read can expect room in the staging buffer's return registers, and the read issues only under that flag. A DMA that holds ``s_axi_rready`` low fills the return registers within two cycles, and the writes to both banks then go on. While inline data is due, the flag is also kept down whenever two of the three write slots are in use after the cycle. A DMA that reads one bank every cycle, for example single-beat bursts of even beats, then makes its read wait a cycle, so the aligner, which stops only when a third slot would be needed, never waits for it. Without inline data due the read goes first, the waiting writes drain in the other bank's cycles, and a descriptor stall of k cycles costs k cycles.
 

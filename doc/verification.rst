@@ -231,5 +231,6 @@ Known weaknesses
 * An object may match any register version from the last one known to be applied up to the newest taken before its request was accepted. A version counts as applied once the block has drained and 300 ns have passed.
 * The round-robin check skips the first four descriptors after the banks are released, because the output stage has already taken up to three from one bank.
 * References longer than 1 MB are compared by address and length only.
+* No run answers inline data reads sooner than 8 cycles while a DMA reading one staging bank every cycle holds the aligner (Design review, Inline data reads, D8). The flag that lets the staging writes go first is in force from the cycle before the field's first AR transfer, and a fabric that answers within a few cycles, with several beats still to write ahead of the field, may find the aligner stopped.
 * The mixed-object rates of ``+test=page_rate`` are derived for the revision. Built with ``-DCOWES_PAGE_SPLIT=0`` on the base RTL, the first mixed workload ties the staging buffer, the descriptor writes, the fabric and the schema table at four cycles an object and runs at 988 beats and 5,922 fields per kcycle, 1.2% below the 1,000 and 6,000 that the busiest resource gives, so the run fails there.
 * A descriptor bank's SRAM enable held at 1 survived as a mutant on the page-boundary revision's RTL, and is now set aside by the mutant check's rule. The extra reads are not visible at the ports, so no port check can catch it.
