@@ -152,7 +152,7 @@ early: $(RESULTS)/3_place.def
 # Every step runs even after a failure, so that the summary counts all of
 # them. After a failed placement the later steps take the DEF as it stands,
 # to avoid placing again in each of them.
-CI_STEPS := bench rates xcheck drain-bench stall-bench place equiv early floorplan-held grade-place grade-early grade-floorplan-held \
+CI_STEPS := bench rates xcheck drain-bench stall-bench place equiv early check-floorplan grade-place grade-early grade-check-floorplan \
   u60-place u60-early u60-check-floorplan
 
 # The speed grade's steps: grade-TARGET makes TARGET for cowes_ser_1100
@@ -166,19 +166,6 @@ DERIVATIVE := cowes_ser_u60
 
 u60-%:
 	@$(MAKE) --no-print-directory LEVEL=$(DERIVATIVE) $*
-
-# The base and the grade share one set of macro places, which make
-# check-same-floorplan holds. On both, placement repair splits two or three
-# of the nets that a pair of length stores shares, so the pair's channel
-# misses the channel rule by about 0.03 um. CI judges every other floorplan
-# check of the two levels. The misses are listed in signoff/pending
-# (channels, grade_channels), and make check-floorplan and make
-# grade-check-floorplan still show them.
-floorplan-held:
-	@$(MAKE) --no-print-directory check-floorplan FLOORPLAN_ONLY="outline utilization macros pins layers scan"
-
-grade-floorplan-held:
-	@$(MAKE) --no-print-directory LEVEL=$(GRADE) floorplan-held
 
 ci:
 	@passed=0; failed=0; keep=""; \

@@ -166,7 +166,7 @@ The clocks are asynchronous. The crossings are the FIFO's Gray pointers through 
 
 Each reset is synchronized on both edges by two flops, so the ports close on a clock edge of their own domain. The handshake outputs close at the third edge after the reset falls, and the logic resets one edge later. Logic resets synchronously because no ASAP7 scan flop has an asynchronous reset. The minimum reset length of 100 ns covers the two synchronizers of the other domain (20 ns at 100 MHz), the port closing and the reset pipeline, with margin for the asynchronous phase.
 
-The modes are ``func`` and ``shift``. In ``shift`` both clock ports carry the 100 MHz tester clock and ``scan_en`` is 1. There are 16 scan chains: chain 15 on ``ring_clk`` and chains 0 to 14 on ``core_clk``, balanced and stitched by location after the first global placement. Once the clock tree is built, each chain keeps its flops but takes them in order of falling clock arrival at FF, in steps of 5 ps, keeping the stitched order within a step, so that no flop feeds one whose clock comes more than a step later. Without the four flops of the two reset synchronizers, the 27,584 registers of the RTL of commit ``1276d35`` give 27,580 scan flops (run 20). Chain 15 holds the 738 on ``ring_clk``: the ring node's 170, the FIFO's 552 entry bits and 6 write-pointer bits, the 8 synchronizer flops of the read pointer and the core reset, and 2 in the ring's reset control. The other 26,842 fill chains 0 to 14, so the longest chain holds 1,790 flops (26,842 / 15 = 1,789.5, rounded up), and every core chain holds 1,789 or 1,790. A pattern shifts for 1,790 cycles of 10 ns and captures in one more cycle with ``scan_en`` low, so it takes 17.9 us, because the unload of one pattern overlaps the load of the next. Scan flops are ``SDFHx1``, which has only QN, so chains invert. The reset synchronizers stay out of the chains. Clock gates are ``ICGx1`` with SE tied to ``scan_en``.
+The modes are ``func`` and ``shift``. In ``shift`` both clock ports carry the 100 MHz tester clock and ``scan_en`` is 1. There are 16 scan chains: chain 15 on ``ring_clk`` and chains 0 to 14 on ``core_clk``, balanced and stitched by location after the first global placement. Once the clock tree is built, each chain keeps its flops but takes them in order of falling clock arrival at FF, in steps of 5 ps, keeping the stitched order within a step, so that no flop feeds one whose clock comes more than a step later. Without the four flops of the two reset synchronizers, the 27,584 registers of the RTL of commit ``192f3a8`` give 27,580 scan flops (run 21). Chain 15 holds the 738 on ``ring_clk``: the ring node's 170, the FIFO's 552 entry bits and 6 write-pointer bits, the 8 synchronizer flops of the read pointer and the core reset, and 2 in the ring's reset control. The other 26,842 fill chains 0 to 14, so the longest chain holds 1,790 flops (26,842 / 15 = 1,789.5, rounded up), and every core chain holds 1,789 or 1,790. A pattern shifts for 1,790 cycles of 10 ns and captures in one more cycle with ``scan_en`` low, so it takes 17.9 us, because the unload of one pattern overlaps the load of the next. Scan flops are ``SDFHx1``, which has only QN, so chains invert. The reset synchronizers stay out of the chains. Clock gates are ``ICGx1`` with SE tied to ``scan_en``.
 
 Timing budgets
 --------------
@@ -741,7 +741,7 @@ Hold margin ECO
 ---------------
 
 The integration notes ask you to leave 6 ps of hold slack at the top (Integration, Ports and timing), because two timings of one routed block have differed by up to 6.1 ps on input port ends (run 14) and by 3.7 ps on the worst end (run 15). The block itself keeps that margin where the chip uses it. The stage was planned on the layouts of run 18, whose figures this section gives. On the layouts of the mended RTL (run 20) the flow leaves 137 ends under 7 ps at FF on the base, 134 shift paths and 3 register paths at +2.1 ps and above, and none on the derivative, which keeps +7.1 ps, and the stage runs unchanged on both.
-Sign-off read +0.8 ps of hold at FF on the base, +0.9 ps on the page-boundary revision and +5.6 ps on the compact derivative in run 18, so the margin is restored on their routed databases by a timing ECO, as a stage after the route. Every macro, pin, clock tree node and routed cell stays where it is. Delay cells go into free sites beside the ends that need them, and only the nets that they split are routed again. The routed designs that the flow writes stay as they are and are the stage's input (in run 20 the base's ``8a79d831`` and the derivative's ``dfa9d7f6``). The 1.1 GHz grade keeps +6.4 ps and is not changed.
+Sign-off read +0.8 ps of hold at FF on the base, +0.9 ps on the page-boundary revision and +5.6 ps on the compact derivative in run 18, so the margin is restored on their routed databases by a timing ECO, as a stage after the route. Every macro, pin, clock tree node and routed cell stays where it is. Delay cells go into free sites beside the ends that need them, and only the nets that they split are routed again. The routed designs that the flow writes stay as they are and are the stage's input (in run 21 the base's ``00dfc306`` and the derivative's ``80826360``). The 1.1 GHz grade keeps +6.4 ps and is not changed.
 
 Ends under the margin
 ~~~~~~~~~~~~~~~~~~~~~
