@@ -4,19 +4,19 @@ cowes_ser,bench_inline_beats_per_kcycle,1000
 cowes_ser,bench_references_per_kcycle,1000
 cowes_ser,bench_root_read_cycles,6
 cowes_ser,bench_scalar_fields_per_kcycle,8000
-cowes_ser,cell_area_um2,19160.7
+cowes_ser,cell_area_um2,18809.4
 cowes_ser,core_area_um2,76436.5
 cowes_ser,die_area_um2,78893.1
 cowes_ser,excepted_endpoints,788
 cowes_ser,exceptions,18
-cowes_ser,hold_slack_ns,0.007017
+cowes_ser,hold_slack_ns,0.006998
 cowes_ser,max_delays_ns,1
 cowes_ser,period_ns,1
-cowes_ser,power_mw,112.943
-cowes_ser,setup_slack_ns,0.017233
-cowes_ser,synth_cells,89417
+cowes_ser,power_mw,110.4
+cowes_ser,setup_slack_ns,0.054861
+cowes_ser,synth_cells,90099
 cowes_ser,timed_endpoints,116852
-cowes_ser,wire_length_um,1.48878e+06
+cowes_ser,wire_length_um,1.41991e+06
 cowes_ser_1100,bench_first_descriptor_cycles,12
 cowes_ser_1100,bench_inline_beats_per_kcycle,1000
 cowes_ser_1100,bench_references_per_kcycle,1000
@@ -35,24 +35,6 @@ cowes_ser_1100,setup_slack_ns,0.025269
 cowes_ser_1100,synth_cells,90317
 cowes_ser_1100,timed_endpoints,116852
 cowes_ser_1100,wire_length_um,1.42468e+06
-cowes_ser_u60,bench_first_descriptor_cycles,12
-cowes_ser_u60,bench_inline_beats_per_kcycle,1000
-cowes_ser_u60,bench_references_per_kcycle,1000
-cowes_ser_u60,bench_root_read_cycles,6
-cowes_ser_u60,bench_scalar_fields_per_kcycle,8000
-cowes_ser_u60,cell_area_um2,18912
-cowes_ser_u60,core_area_um2,65345.4
-cowes_ser_u60,die_area_um2,67618.3
-cowes_ser_u60,excepted_endpoints,788
-cowes_ser_u60,exceptions,18
-cowes_ser_u60,hold_slack_ns,0.007074
-cowes_ser_u60,max_delays_ns,1
-cowes_ser_u60,period_ns,1
-cowes_ser_u60,power_mw,110.996
-cowes_ser_u60,setup_slack_ns,0.044067
-cowes_ser_u60,synth_cells,89417
-cowes_ser_u60,timed_endpoints,116852
-cowes_ser_u60,wire_length_um,1.38809e+06
 cowes_ser_eco,bench_first_descriptor_cycles,12
 cowes_ser_eco,bench_inline_beats_per_kcycle,1000
 cowes_ser_eco,bench_references_per_kcycle,1000
@@ -72,3 +54,21 @@ cowes_ser_eco,setup_slack_ns,0.015024
 cowes_ser_eco,synth_cells,90112
 cowes_ser_eco,timed_endpoints,117056
 cowes_ser_eco,wire_length_um,1.50162e+06
+cowes_ser_u60,bench_first_descriptor_cycles,12
+cowes_ser_u60,bench_inline_beats_per_kcycle,1000
+cowes_ser_u60,bench_references_per_kcycle,1000
+cowes_ser_u60,bench_root_read_cycles,6
+cowes_ser_u60,bench_scalar_fields_per_kcycle,8000
+cowes_ser_u60,cell_area_um2,18912
+cowes_ser_u60,core_area_um2,65345.4
+cowes_ser_u60,die_area_um2,67618.3
+cowes_ser_u60,excepted_endpoints,788
+cowes_ser_u60,exceptions,18
+cowes_ser_u60,hold_slack_ns,0.007074
+cowes_ser_u60,max_delays_ns,1
+cowes_ser_u60,period_ns,1
+cowes_ser_u60,power_mw,110.996
+cowes_ser_u60,setup_slack_ns,0.044067
+cowes_ser_u60,synth_cells,89417
+cowes_ser_u60,timed_endpoints,116852
+cowes_ser_u60,wire_length_um,1.38809e+06
