@@ -1,9 +1,9 @@
 Integration notes
 =================
 
-Cowes-SER is delivered as a hard block for the transmit offload chip, one instance per transmit engine. It is one flat level in ASAP7 of about 90,000 cells after synthesis (113,625 once laid out in run 20) and 18 SRAM macros, with a core clock of 1.0 GHz and a register ring clock of 100 MHz. Two revisions share one outline, one pin order and one clock tree. The base revision writes every reference as one descriptor, and the page-boundary revision ``cowes_ser_eco`` splits references at 4 KB boundaries. You choose the revision by the IOMMU of your platform.
+Cowes-SER is delivered as a hard block for the transmit offload chip, one instance per transmit engine. It is one flat level in ASAP7 of about 90,000 cells after synthesis (111,093 once laid out in run 21) and 18 SRAM macros, with a core clock of 1.0 GHz and a register ring clock of 100 MHz. Two revisions share one outline, one pin order and one clock tree. The base revision writes every reference as one descriptor, and the page-boundary revision ``cowes_ser_eco`` splits references at 4 KB boundaries. You choose the revision by the IOMMU of your platform.
 
-Figures come from run 20, the layouts of the mended RTL (commit ``1276d35``), unless a row names another run. In the mended RTL the read master takes every R beat of the reads that it has issued, so ``m_axi_rready`` is high whenever the fabric offers a beat. Run 20 laid out and signed off every level again from it, the page-boundary revision on the base after its hold margin ECO. No whole sign-off run from a clean checkout has been made on the mended RTL yet, so release 1.2 stays the release in force (Release record, Mended read master, after release 1.2).
+Figures come from run 21, the layouts of the RTL of commit ``192f3a8``, unless a row names another run. In that RTL the read master takes every R beat of the reads that it has issued, so ``m_axi_rready`` is high whenever the fabric offers a beat, and a descriptor stall of k cycles costs k cycles where no inline field is in flight. Run 21 laid out and signed off every level again from it, the page-boundary revision on the base after its hold margin ECO. No whole sign-off run from a clean checkout has been made on this RTL yet, so release 1.2 stays the release in force (Release record, Inline data flag, after release 1.2).
 
 Hand-off views
 --------------
@@ -86,21 +86,21 @@ Clocks and resets
 
 The ``core_clk`` tree is fed from the west edge at mid-height and reaches 26,844 registers and 18 SRAM clock pins. Its insertion delay must stay at or below 350 ps at every corner, and the SRAM clock pins are taken from the tree about 40 ps ahead of the registers that write them.
 
-.. list-table:: Largest insertion delay of ``core_clk`` to any sink, run 20
+.. list-table:: Largest insertion delay of ``core_clk`` to any sink, run 21
    :header-rows: 1
 
    * - SS
      - TT
      - FF
      - Limit
-   * - 343.2 ps
-     - 273.4 ps
-     - 236.2 ps
+   * - 331.6 ps
+     - 259.4 ps
+     - 220.1 ps
      - 350 ps
 
-Sign-off reports a skew of 46.5 ps and a clock pin slew of 26.8 ps (run 20). The mean arrival at the registers is 311.7 ps at SS, 241.8 ps at TT and 203.8 ps at FF for ``core_clk``, and 143.5, 109.2 and 90.2 ps for ``ring_clk`` (run 20). The view SDCs name a register clocked at that mean as the reference of every port budget, and the Liberty models include the tree in their arcs, so you can check the balance at each corner with either.
+Sign-off reports a skew of 40.2 ps and a clock pin slew of 26.6 ps (run 21). The mean arrival at the registers is 307.8 ps at SS, 238.9 ps at TT and 201.6 ps at FF for ``core_clk``, and 144.5, 110.2 and 91.2 ps for ``ring_clk`` (run 21). The view SDCs name a register clocked at that mean as the reference of every port budget, and the Liberty models include the tree in their arcs, so you can check the balance at each corner with either.
 
-The ``ring_clk`` tree reaches 740 registers. Its largest insertion delay is 145.4 ps at SS, 111.8 ps at TT and 93.5 ps at FF on the base and on the page-boundary revision (run 20, ``make insertion-ring`` and ``make insertion-ring-eco``). The specification sets no cap on it. Its ports have budgets of 5 ns against the tree's mean arrival, so balance the ring's neighbours to these figures as you do for the core clock.
+The ``ring_clk`` tree reaches 740 registers. Its largest insertion delay is 147.2 ps at SS, 112.8 ps at TT and 93.6 ps at FF on the base and on the page-boundary revision (run 21, ``make insertion-ring`` and ``make insertion-ring-eco``). The specification sets no cap on it. Its ports have budgets of 5 ns against the tree's mean arrival, so balance the ring's neighbours to these figures as you do for the core clock.
 
 Either reset may assert at any time, and each must stay low for at least 100 ns, alone or together with the other. Both clocks must run while a reset is low, because each reset is synchronized into both domains and the logic resets synchronously. The 100 ns covers the two synchronizers of the other domain (20 ns at 100 MHz), the port closing and the reset pipeline.
 
@@ -186,19 +186,19 @@ The 1,635 signal pins stand on three edges, M5 on the north and south edges and 
 
 The outside delays are maximum delays against the mean clock arrival at the block's registers, and the inside share is what is left of the 1,000 ps period after 30 ps of setup uncertainty. The minimum delay of every port is 0 ps against the same arrival. The block meets its hold with inputs that change at the mean arrival, and its outputs change no earlier than that arrival. Your wires and your registers' own hold are on your side of that point. Every input is timed as driven by ``BUFx2_ASAP7_75t_R``, and every output as loaded with 5 fF, except ``req_ready``, which crosses the die and is loaded with 10 fF.
 
-.. list-table:: Timing of the block after the hold margin ECO, run 20
+.. list-table:: Timing of the block after the hold margin ECO, run 21
    :header-rows: 1
 
    * - Figure
      - Value
    * - Setup slack, worst of both modes at SS, TT and FF
-     - +17.2 ps (``func`` at SS)
+     - +54.9 ps (``func`` at SS)
    * - Hold slack, at SS and FF with 8 ps of uncertainty
-     - +7.0 ps at FF (``func`` and ``shift``) and +30.4 ps at SS (``func``), after the hold margin ECO. The routed design read +2.1 ps at FF before it.
+     - +7.0 ps at FF (``func`` and ``shift``) and +29.8 ps at SS (``func``), after the hold margin ECO. The routed design read -6.5 ps at FF before it, on request slot registers behind ``req_data``.
    * - Port skew (clock arrival at the port registers against the mean)
-     - 32.0 ps
+     - 19.0 ps
 
-Leave at least 6 ps of hold slack at the top on every path into and out of the block. The margin is set from how far two timings of the same routed block have differed, because a flat run of the chip extracts the block's wires and picks its clock arrivals on its own. At FF, sign-off read the base's worst hold end 1.9 ps under the flow's final report (+0.8 against +2.7 ps), and input port ends among its 50 worst 1.5 to 6.1 ps under the flow (run 14, "The 1.1 GHz grade's first layout, and the base's hold at sign-off", section Hold at sign-off). On the grade it read the worst end 3.7 ps under the flow's figure after the repair on the routed wires (+6.4 against +10.1 ps, run 15, "The grade's hold repaired against what sign-off sees"). The block keeps that margin itself. After the hold margin ECO its hold slack at sign-off is +7.0 ps at FF in both modes on the base, which took 139 delay cells, and +7.1 ps on the compact derivative, which took none. It is +7.0 ps on the page-boundary revision and +7.8 ps on the 1.1 GHz grade, which gets no hold margin ECO (run 20). A flat run of the chip that reads up to 6 ps less than the block's sign-off therefore shows no hold miss inside the block. Cowes-SER has not been timed flat inside a chip, and no run measures how much worse a flat run reads.
+Leave at least 6 ps of hold slack at the top on every path into and out of the block. The margin is set from how far two timings of the same routed block have differed, because a flat run of the chip extracts the block's wires and picks its clock arrivals on its own. At FF, sign-off read the base's worst hold end 1.9 ps under the flow's final report (+0.8 against +2.7 ps), and input port ends among its 50 worst 1.5 to 6.1 ps under the flow (run 14, "The 1.1 GHz grade's first layout, and the base's hold at sign-off", section Hold at sign-off). On the grade it read the worst end 3.7 ps under the flow's figure after the repair on the routed wires (+6.4 against +10.1 ps, run 15, "The grade's hold repaired against what sign-off sees"). The block keeps that margin itself. After the hold margin ECO its hold slack at sign-off is +7.0 ps at FF in both modes on the base, which took 217 delay cells, and @U_HOLD_FF@ ps on the compact derivative, which took one. It is @E_HOLD_FF@ ps on the page-boundary revision and @G_HOLD_FF@ ps on the 1.1 GHz grade, which gets no hold margin ECO (run 21). A flat run of the chip that reads up to 6 ps less than the block's sign-off therefore shows no hold miss inside the block. Cowes-SER has not been timed flat inside a chip, and no run measures how much worse a flat run reads.
 
 Register ring
 -------------
@@ -294,7 +294,7 @@ The block has 16 scan chains of ``SDFHx1`` flops, stitched by location after pla
      - ``ring_clk``
      - 738
 
-The chains are balanced as the plan sets out, over the 27,580 scan flops of the mended RTL. The layout's chain report gives the length of each chain, and in run 20 every chain of the routed netlist shifted through with the lengths of its report.
+The chains are balanced as the plan sets out, over the 27,580 scan flops of the RTL. The layout's chain report gives the length of each chain, and in run 21 every chain of the routed netlist shifted through with the lengths of its report.
 
 In the ``shift`` mode, drive both clock ports from one 100 MHz tester clock and hold ``scan_en`` high. The clock gates take ``scan_en`` on their SE input, so every gated clock runs while it is high. Drop ``scan_en`` for the capture cycle. In functional mode ``scan_en`` must be low. The shift run held both resets low.
 
@@ -329,13 +329,13 @@ Page-boundary revision
      - One cycle
      - ``n + 1`` cycles, or up to ``2(n + 1)`` while its bank is read, with every queue waiting behind it
    * - Layout
-     - The routed design of run 20, after the hold margin ECO
-     - 779 cells added around the builder (612 logic, 51 flops, 112 repair buffers and 4 hold delay cells, with 32 spare gates used), none moved, against a goal of 400. The new flops sit on 14 free-running leaves of ``core_clk``, each within 4 um of a flop of its leaf, and in the core scan chains, which hold 1,792 or 1,793 flops
+     - The routed design of run 21, after the hold margin ECO
+     - 786 cells added around the builder (625 logic, 51 flops, 95 repair buffers and 15 hold delay cells, with 8 spare gates used), none moved, against a goal of 400. The new flops sit on 14 free-running leaves of ``core_clk``, each within 4 um of a flop of its leaf, and in the core scan chains, which hold 1,792 or 1,793 flops
    * - Views
      - ``build/cowes_ser/views/``
      - ``build/cowes_ser/views_eco/``, with the same file and cell names
 
-The bench measures the revision's rates on the base's workloads, where no reference crosses a boundary, as 1,000 inline beats, 1,000 references and 8,000 scalar fields per kcycle, and the first descriptor after 12 cycles (run 10). On objects of four references the bench's page rate run measures 500 references and 1,000 descriptors per kcycle when each reference crosses one boundary, and 572 references when three in four do, as Interface gives (run 10). On objects that mix fixed64 fields with crossing references, the rates follow the busiest of the staging buffer and the descriptor writes, as Interface, Page-boundary revision derives: 500 inline beats and 3,000 scalar fields per kcycle when the four references of a four-beat object cross 0, 1, 0 and 3 boundaries, and 998 beats and 5,985 fields against 1,000 and 6,000 when one reference crosses 0, 1 or 3 (run 12). Run 20 measured the same rates on the mended RTL. The revision's new state resets with ``core_rst_n``, and the reset sequence above holds for both revisions. A pattern shifts for 1,793 cycles, three more than on the base.
+The bench measures the revision's rates on the base's workloads, where no reference crosses a boundary, as 1,000 inline beats, 1,000 references and 8,000 scalar fields per kcycle, and the first descriptor after 12 cycles (run 10). On objects of four references the bench's page rate run measures 500 references and 1,000 descriptors per kcycle when each reference crosses one boundary, and 572 references when three in four do, as Interface gives (run 10). On objects that mix fixed64 fields with crossing references, the rates follow the busiest of the staging buffer and the descriptor writes, as Interface, Page-boundary revision derives: 500 inline beats and 3,000 scalar fields per kcycle when the four references of a four-beat object cross 0, 1, 0 and 3 boundaries, and 998 beats and 5,985 fields against 1,000 and 6,000 when one reference crosses 0, 1 or 3 (run 12). Runs 20 and 21 measured the same rates on the later RTL. The revision's new state resets with ``core_rst_n``, and the reset sequence above holds for both revisions. A pattern shifts for 1,793 cycles, three more than on the base.
 
 The clock tree, the ports and their budgets are the base's, so you time the revision as the base. It is made on the base after the hold margin ECO. The ECO stage's timing reads +15.0 ps of setup at SS, +7.0 ps of hold at FF and +30.4 ps at SS, and sign-off reads +15.0 ps of setup at SS, +7.0 ps of hold at FF and +30.4 ps at SS (run 20). Its builder keeps 140.1 ps and 52.6 ps of setup slack on the reference stage and the write select at SS in the ECO stage's routed report, against 529.3 ps and 255.7 ps on the base in the same report (run 20), and the block's worst setup and hold are given in the README. The new flops' clock pins see at most 29.6 ps of slew at the slow corner, within the base's 36.2 ps. The largest insertion delay of ``core_clk`` is 344.3 ps at SS, 274.4 ps at TT and 237.1 ps at FF, against the base's 343.2, 273.4 and 236.2 ps (run 20).
 
@@ -465,7 +465,7 @@ What was not checked
    * - Item
      - State
    * - DRC
-     - ASAP7 has no sign-off deck. The flow's KLayout deck ran on 168 of 840 windows of 10 um (run 20) and counts as errors only the rules that stock ASAP7 blocks do not break. ASAP7 has no antenna rules.
+     - ASAP7 has no sign-off deck. The flow's KLayout deck ran on 168 of 840 windows of 10 um (run 21) and counts as errors only the rules that stock ASAP7 blocks do not break. ASAP7 has no antenna rules.
    * - LVS
      - The check holds each cell's layout to its library and traces the metal to every pin. It extracts no device, and the SRAM macros are black boxes.
    * - SRAM macros
@@ -473,7 +473,7 @@ What was not checked
    * - Flat timing
      - Not run. The block has been timed alone.
    * - Equivalence
-     - Sign-off's comparison of each routed netlist with the synthesized netlist proves every register, all 822 outputs and all 2,494 macro inputs on every level (run 20), and ``make equiv-final`` proves every level's routed netlist equal to its RTL with the equivalence checker. Both hold ``scan_en`` at 0, so neither compares the design in scan mode.
+     - Sign-off's comparison of each routed netlist with the synthesized netlist proves every register, all 822 outputs and all 2,494 macro inputs on every level (run 21), and ``make equiv-final`` proves every level's routed netlist equal to its RTL with the equivalence checker. Both hold ``scan_en`` at 0, so neither compares the design in scan mode.
    * - Views
      - Sign-off compares the committed views of the base, the grade and the compact derivative with the views just built, and ``make check-models`` reads each model back against the routed design. The page-boundary revision's views are written and read back in ``make signoff`` but not committed, because the revision is not released.
    * - Scan
@@ -481,8 +481,8 @@ What was not checked
    * - Power and drop
      - Static drop only. Dynamic drop, current density and glitch power are not analysed.
    * - Function
-     - Checked in simulation against the reference model, with the bench's limits listed in Verification (Known weaknesses). Cases D1 and D2 of Design review (Inline data reads), a DMA that drains one descriptor bank or reads one staging bank every cycle while inline data is due, are made by directed runs (Verification, Inline data read cases). There is no silicon.
+     - Checked in simulation against the reference model, with the bench's limits listed in Verification (Known weaknesses). Cases D1 and D2 of Design review (Inline data reads), a DMA that drains one descriptor bank or reads one staging bank every cycle while inline data is due, are made by directed runs (Verification, Inline data read cases), and so is the cost of a descriptor stall (Verification, Descriptor stall run). There is no silicon.
    * - Compact derivative
      - The layout of the mended RTL gives SIGNOFF PASS in a sign-off run of its own (run 20), as do the base and the grade, and in ``signoff run --release``, not in a whole ``make signoff`` from a clean checkout. Release 1.2's layout of the earlier RTL passed both (run 18, and commits ``d7fe1ca`` and ``515346f``). Its global route ends 317 tracks over the adjusted capacity, and detailed routing ends clean.
    * - Page-boundary revision
-     - Made on the repaired base with 779 cells added against a goal of 400 (run 20). It added 816 on the repaired base of the earlier RTL (run 19), and 747 on that base before the hold margin ECO (runs 11 and 12). On objects whose references split into three or more pieces, it runs slightly under the staging buffer's rate (998 of 1,000 inline beats per kcycle, runs 12 and 20).
+     - Made on the repaired base with 786 cells added against a goal of 400 (run 21). It added 779 on run 20's repaired base, 816 on the repaired base of release 1.2's RTL (run 19), and 747 on that base before the hold margin ECO (runs 11 and 12). On objects whose references split into three or more pieces, it runs slightly under the staging buffer's rate (998 of 1,000 inline beats per kcycle, runs 12, 20 and 21).

@@ -145,7 +145,7 @@ Runs
 Coverage and mutants
 --------------------
 
-CI runs the sign-off command's bench, mutant and coverage checks on every landing. On the base's RTL the bench covers 99.9% of lines and 99.0% of branches (bar 90%), and catches 30 of 30 drawn mutants and 20 of 20 in control logic (run 20). The fetch unit's slot count that is never cleared when an object retires is caught by ``root_read_cycles`` in ``+test=latency``.
+CI runs the sign-off command's bench, mutant and coverage checks on every landing. On the base's RTL the bench covers 99.9% of lines and 99.0% of branches (bar 90%), and catches 30 of 30 drawn mutants and 20 of 20 in control logic (run 21). The fetch unit's slot count that is never cleared when an object retires is caught by ``root_read_cycles`` in ``+test=latency``.
 
 Inline data read cases
 ----------------------
