@@ -99,11 +99,12 @@ $(VIEWS_DIR)/$(DESIGN)_pins.tsv: $(PIN_ORDER)
 	cp $< $@
 	test -s $@
 
-# Committed copies of the abstract, the models and the pin order
+# Committed copies of the abstract, the models and the pin order. Every
+# view is made first, because the checksums take the files as they stand.
 VIEWS_COMMITTED ?= views/$(LEVEL)
 VIEWS_COMMIT := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_MODELS) $(VIEWS_DIR)/$(DESIGN)_pins.tsv
 
-views-commit: $(VIEWS_COMMIT)
+views-commit: $(VIEWS)
 	$(MAKE) --no-print-directory checksums
 	@mkdir -p $(VIEWS_COMMITTED)
 	for view in $(VIEWS_COMMIT) $(CHECKSUMS); do cp $$view $(VIEWS_COMMITTED)/ || exit 1; done
