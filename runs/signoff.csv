@@ -35,25 +35,6 @@ cowes_ser_1100,setup_slack_ns,0.025269
 cowes_ser_1100,synth_cells,90317
 cowes_ser_1100,timed_endpoints,116852
 cowes_ser_1100,wire_length_um,1.42468e+06
-cowes_ser_eco,bench_first_descriptor_cycles,12
-cowes_ser_eco,bench_inline_beats_per_kcycle,1000
-cowes_ser_eco,bench_references_per_kcycle,1000
-cowes_ser_eco,bench_root_read_cycles,6
-cowes_ser_eco,bench_scalar_fields_per_kcycle,8000
-cowes_ser_eco,cell_area_um2,19247.9
-cowes_ser_eco,core_area_um2,76436.5
-cowes_ser_eco,die_area_um2,78893.1
-cowes_ser_eco,eco_cells,779
-cowes_ser_eco,excepted_endpoints,788
-cowes_ser_eco,exceptions,18
-cowes_ser_eco,hold_slack_ns,0.007017
-cowes_ser_eco,max_delays_ns,1
-cowes_ser_eco,period_ns,1
-cowes_ser_eco,power_mw,113.142
-cowes_ser_eco,setup_slack_ns,0.015024
-cowes_ser_eco,synth_cells,90112
-cowes_ser_eco,timed_endpoints,117056
-cowes_ser_eco,wire_length_um,1.50162e+06
 cowes_ser_u60,bench_first_descriptor_cycles,12
 cowes_ser_u60,bench_inline_beats_per_kcycle,1000
 cowes_ser_u60,bench_references_per_kcycle,1000
@@ -72,3 +53,22 @@ cowes_ser_u60,setup_slack_ns,0.044067
 cowes_ser_u60,synth_cells,89417
 cowes_ser_u60,timed_endpoints,116852
 cowes_ser_u60,wire_length_um,1.38809e+06
+cowes_ser_eco,bench_first_descriptor_cycles,12
+cowes_ser_eco,bench_inline_beats_per_kcycle,1000
+cowes_ser_eco,bench_references_per_kcycle,1000
+cowes_ser_eco,bench_root_read_cycles,5
+cowes_ser_eco,bench_scalar_fields_per_kcycle,8000
+cowes_ser_eco,cell_area_um2,18899.1
+cowes_ser_eco,core_area_um2,76436.5
+cowes_ser_eco,die_area_um2,78893.1
+cowes_ser_eco,eco_cells,786
+cowes_ser_eco,excepted_endpoints,788
+cowes_ser_eco,exceptions,18
+cowes_ser_eco,hold_slack_ns,0.007029
+cowes_ser_eco,max_delays_ns,1
+cowes_ser_eco,period_ns,1
+cowes_ser_eco,power_mw,110.628
+cowes_ser_eco,setup_slack_ns,0.031036
+cowes_ser_eco,synth_cells,90783
+cowes_ser_eco,timed_endpoints,117056
+cowes_ser_eco,wire_length_um,1.43852e+06
