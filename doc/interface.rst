@@ -283,7 +283,7 @@ Descriptor stream
 
 Each queue has a bank of 256 descriptors. Descriptors of one queue leave in the order in which they were written, so objects of one queue complete in request order. Between queues the output takes the non-empty banks in turn (round robin), and the order is free. When an object's bank is full, the whole builder waits until the bank has room.
 
-A write to a bank and a read from it can meet in one cycle. The read goes first, and the write waits in a two-entry buffer per bank; when the bank is empty, the oldest waiting descriptor goes straight to the output. A queue whose DMA stalls for k cycles therefore loses k cycles and no more. While an inline byte field is in flight, from the walk's hand-over of its group to its last data byte, a waiting write goes first instead, and the bank offers no descriptor in that cycle, so that the builder never holds back the field's R beats. A stall then costs the queue one more cycle for each such write.
+A write to a bank and a read from it can meet in one cycle. The read goes first, and the write waits in a two-entry buffer per bank; when the bank is empty, the oldest waiting descriptor goes straight to the output. A queue whose DMA stalls for k cycles therefore loses k cycles and no more. While an inline byte field is in flight, from the cycle after the sizing unit hands over its group to the field's last data byte, a waiting write goes first instead, and the bank offers no descriptor in that cycle, so that the builder never holds back the field's R beats. A stall then costs the queue one more cycle for each such write.
 
 Staging buffer and AXI4 read slave
 ----------------------------------
