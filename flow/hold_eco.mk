@@ -118,13 +118,39 @@ endef
 
 hold-eco: $(HOLD_RESULTS)/6_final.gds $(HOLD_REPORTS)/insertion_final.tsv
 
+# Clock gate lift ahead of the hold margin ECO, on a level that sets
+# COWES_CLOCK_ECO_LATE: a clock gate above a port register that arrives
+# more than that many ps after the mean at SS takes its clock one tree
+# level higher, so that the port registers stay inside sign-off's window.
+CLOCK_ECO_LEVELS := cowes_ser_u60
+COWES_CLOCK_ECO_LATE := $(if $(filter $(LEVEL),$(CLOCK_ECO_LEVELS)),45)
+CLOCK_RESULTS = $(abspath $(BUILD))/results/asap7/$(DESIGN)/clock
+CLOCK_REPORTS = $(abspath $(BUILD))/reports/asap7/$(DESIGN)/clock
+HOLD_FROM = $(if $(COWES_CLOCK_ECO_LATE),$(CLOCK_RESULTS),$(RESULTS))
+
+$(CLOCK_RESULTS)/6_final.def: $(RESULTS)/6_final.def flow/clock_eco.tcl flow/timing_report.tcl $(FUNC_SDC)
+	@test -s $(RESULTS)/6_final.odb || { echo "clock-eco: no routed design $(RESULTS)/6_final.odb"; exit 1; }
+	@mkdir -p $(CLOCK_RESULTS) $(CLOCK_REPORTS)
+	rm -f $(CLOCK_RESULTS)/6_* $(CLOCK_REPORTS)/clock_eco*
+	cp $(RESULTS)/6_final.odb $(CLOCK_RESULTS)/6_routed.odb
+	$(BACKEND) NUM_CORES=$(HOLD_ECO_THREADS) run RUN_SCRIPT=$(abspath flow/clock_eco.tcl) FLOW_VARIANT=clock CORNERS=slow \
+	  RUN_LOG_NAME_STEM=6_clock COWES_CLOCK_ECO_FROM=6_routed.odb COWES_CLOCK_ECO_LATE=$(COWES_CLOCK_ECO_LATE) \
+	  COWES_CLOCK_ECO_SDC=$(abspath $(FUNC_SDC)) COWES_CLOCK_ECO_PORTS="req_* m_axi_* s_axi_* desc_*" COWES_TIMING_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  COWES_VIA_RESISTANCE="$(HOLD_VIA_RESISTANCE)" > /dev/null
+	grep -h "^clock_eco:" $(abspath $(BUILD))/logs/asap7/$(DESIGN)/clock/6_clock.log
+	cp $(RESULTS)/6_final.sdc $(CLOCK_RESULTS)/6_final.sdc
+	test -s $@
+
+.PHONY: clock-eco
+clock-eco: $(CLOCK_RESULTS)/6_final.def
+
 # The base and the derivative: the routed design of the flow, which stays
-# as it is, into the variant hold
-$(HOLD_RESULTS)/6_final.def: $(RESULTS)/6_final.def flow/hold_eco.tcl flow/hold_timing.tcl flow/hold_eco.mk \
+# as it is, or of the clock gate lift, into the variant hold
+$(HOLD_RESULTS)/6_final.def: $(HOLD_FROM)/6_final.def flow/hold_eco.tcl flow/hold_timing.tcl flow/hold_eco.mk \
     scripts/hold_margin.py $(FUNC_SDC) $(SHIFT_SDC) $(HOLD_GATED_LIBS)
-	@test -s $(RESULTS)/6_final.odb || { echo "hold-eco: no routed design $(RESULTS)/6_final.odb"; exit 1; }
+	@test -s $(HOLD_FROM)/6_final.odb || { echo "hold-eco: no routed design $(HOLD_FROM)/6_final.odb"; exit 1; }
 	rm -f $(HOLD_RESULTS)/6_final.*
-	$(call hold_rounds,$(HOLD_RESULTS),$(HOLD_REPORTS),hold,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.def)
+	$(call hold_rounds,$(HOLD_RESULTS),$(HOLD_REPORTS),hold,$(HOLD_FROM)/6_final.odb,$(HOLD_FROM)/6_final.def)
 
 # A design that needs no delay cell has no stage log, so its log folder is
 # made here for the GDS merge
