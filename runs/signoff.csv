@@ -22,37 +22,19 @@ cowes_ser_1100,bench_inline_beats_per_kcycle,1000
 cowes_ser_1100,bench_references_per_kcycle,1000
 cowes_ser_1100,bench_root_read_cycles,6
 cowes_ser_1100,bench_scalar_fields_per_kcycle,8000
-cowes_ser_1100,cell_area_um2,18925.6
+cowes_ser_1100,cell_area_um2,18971.2
 cowes_ser_1100,core_area_um2,76436.5
 cowes_ser_1100,die_area_um2,78893.1
 cowes_ser_1100,excepted_endpoints,788
 cowes_ser_1100,exceptions,18
-cowes_ser_1100,hold_slack_ns,0.007809
+cowes_ser_1100,hold_slack_ns,0.007796
 cowes_ser_1100,max_delays_ns,1.909
 cowes_ser_1100,period_ns,0.909
-cowes_ser_1100,power_mw,119.387
-cowes_ser_1100,setup_slack_ns,0.025269
-cowes_ser_1100,synth_cells,90317
+cowes_ser_1100,power_mw,119.112
+cowes_ser_1100,setup_slack_ns,0.030375
+cowes_ser_1100,synth_cells,91872
 cowes_ser_1100,timed_endpoints,116852
-cowes_ser_1100,wire_length_um,1.42468e+06
-cowes_ser_u60,bench_first_descriptor_cycles,12
-cowes_ser_u60,bench_inline_beats_per_kcycle,1000
-cowes_ser_u60,bench_references_per_kcycle,1000
-cowes_ser_u60,bench_root_read_cycles,6
-cowes_ser_u60,bench_scalar_fields_per_kcycle,8000
-cowes_ser_u60,cell_area_um2,18912
-cowes_ser_u60,core_area_um2,65345.4
-cowes_ser_u60,die_area_um2,67618.3
-cowes_ser_u60,excepted_endpoints,788
-cowes_ser_u60,exceptions,18
-cowes_ser_u60,hold_slack_ns,0.007074
-cowes_ser_u60,max_delays_ns,1
-cowes_ser_u60,period_ns,1
-cowes_ser_u60,power_mw,110.996
-cowes_ser_u60,setup_slack_ns,0.044067
-cowes_ser_u60,synth_cells,89417
-cowes_ser_u60,timed_endpoints,116852
-cowes_ser_u60,wire_length_um,1.38809e+06
+cowes_ser_1100,wire_length_um,1.4338e+06
 cowes_ser_eco,bench_first_descriptor_cycles,12
 cowes_ser_eco,bench_inline_beats_per_kcycle,1000
 cowes_ser_eco,bench_references_per_kcycle,1000
@@ -72,3 +54,21 @@ cowes_ser_eco,setup_slack_ns,0.031036
 cowes_ser_eco,synth_cells,90783
 cowes_ser_eco,timed_endpoints,117056
 cowes_ser_eco,wire_length_um,1.43852e+06
+cowes_ser_u60,bench_first_descriptor_cycles,12
+cowes_ser_u60,bench_inline_beats_per_kcycle,1000
+cowes_ser_u60,bench_references_per_kcycle,1000
+cowes_ser_u60,bench_root_read_cycles,6
+cowes_ser_u60,bench_scalar_fields_per_kcycle,8000
+cowes_ser_u60,cell_area_um2,18912
+cowes_ser_u60,core_area_um2,65345.4
+cowes_ser_u60,die_area_um2,67618.3
+cowes_ser_u60,excepted_endpoints,788
+cowes_ser_u60,exceptions,18
+cowes_ser_u60,hold_slack_ns,0.007074
+cowes_ser_u60,max_delays_ns,1
+cowes_ser_u60,period_ns,1
+cowes_ser_u60,power_mw,110.996
+cowes_ser_u60,setup_slack_ns,0.044067
+cowes_ser_u60,synth_cells,89417
+cowes_ser_u60,timed_endpoints,116852
+cowes_ser_u60,wire_length_um,1.38809e+06
