@@ -737,11 +737,13 @@ The ``core_clk`` tree keeps the base's structure: fed from the west edge at mid-
 
 Hold is repaired as in the speed grade (Hold margin): the reference register of the port budgets is picked afresh before the repair after global routing and in the final report, and after detailed routing hold is repaired once more on the extracted wires to 10 ps at both corners, with the routed cells locked.
 
+Sign-off holds every register on a port path, the SRAMs' writers and readers among them, within 5% of the period of the mean arrival at every corner. A dense leaf can hang a clock gate at its far end, and in run 21 that put bank 6's head entry 52.1 ps after the mean at SS. The derivative therefore gets a clock gate lift on its routed database, ahead of the hold margin ECO (``make LEVEL=cowes_ser_u60 clock-eco``). Timed at SS on extracted wires, each clock gate above a port register more than 45 ps after the mean takes its clock from the net that feeds its tree buffer, one level up, and only those clock nets are routed again. The lifted registers launch earlier, so the shift paths that leave them lose hold, and the hold margin ECO's rounds that follow restore it. The stage's 45 ps leave 5 ps below sign-off's window. The base and the grade keep their port registers within 24 ps and do not run it.
+
 Hold margin ECO
 ---------------
 
 The integration notes ask you to leave 6 ps of hold slack at the top (Integration, Ports and timing), because two timings of one routed block have differed by up to 6.1 ps on input port ends (run 14) and by 3.7 ps on the worst end (run 15). The block itself keeps that margin where the chip uses it. The stage was planned on the layouts of run 18, whose figures this section gives. On the layouts of the mended RTL (run 20) the flow leaves 137 ends under 7 ps at FF on the base, 134 shift paths and 3 register paths at +2.1 ps and above, and none on the derivative, which keeps +7.1 ps, and the stage runs unchanged on both.
-Sign-off read +0.8 ps of hold at FF on the base, +0.9 ps on the page-boundary revision and +5.6 ps on the compact derivative in run 18, so the margin is restored on their routed databases by a timing ECO, as a stage after the route. Every macro, pin, clock tree node and routed cell stays where it is. Delay cells go into free sites beside the ends that need them, and only the nets that they split are routed again. The routed designs that the flow writes stay as they are and are the stage's input (in run 21 the base's ``00dfc306`` and the derivative's ``80826360``). The 1.1 GHz grade keeps +6.4 ps and is not changed.
+Sign-off read +0.8 ps of hold at FF on the base, +0.9 ps on the page-boundary revision and +5.6 ps on the compact derivative in run 18, so the margin is restored on their routed databases by a timing ECO, as a stage after the route. Every macro, pin, clock tree node and routed cell stays where it is. Delay cells go into free sites beside the ends that need them, and only the nets that they split are routed again. The routed designs that the flow writes stay as they are and are the stage's input (in run 21 the base's ``00dfc306``), and on the derivative the clock gate lift's design (Compact derivative, Clock tree and hold). The 1.1 GHz grade keeps +6.4 ps and is not changed.
 
 Ends under the margin
 ~~~~~~~~~~~~~~~~~~~~~
