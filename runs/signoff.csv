@@ -59,16 +59,16 @@ cowes_ser_u60,bench_inline_beats_per_kcycle,1000
 cowes_ser_u60,bench_references_per_kcycle,1000
 cowes_ser_u60,bench_root_read_cycles,6
 cowes_ser_u60,bench_scalar_fields_per_kcycle,8000
-cowes_ser_u60,cell_area_um2,18912
+cowes_ser_u60,cell_area_um2,18613.6
 cowes_ser_u60,core_area_um2,65345.4
 cowes_ser_u60,die_area_um2,67618.3
 cowes_ser_u60,excepted_endpoints,788
 cowes_ser_u60,exceptions,18
-cowes_ser_u60,hold_slack_ns,0.007074
+cowes_ser_u60,hold_slack_ns,0.007291
 cowes_ser_u60,max_delays_ns,1
 cowes_ser_u60,period_ns,1
-cowes_ser_u60,power_mw,110.996
-cowes_ser_u60,setup_slack_ns,0.044067
-cowes_ser_u60,synth_cells,89417
+cowes_ser_u60,power_mw,110.12
+cowes_ser_u60,setup_slack_ns,0.059867
+cowes_ser_u60,synth_cells,90099
 cowes_ser_u60,timed_endpoints,116852
-cowes_ser_u60,wire_length_um,1.38809e+06
+cowes_ser_u60,wire_length_um,1.32457e+06
