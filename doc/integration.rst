@@ -198,7 +198,7 @@ The outside delays are maximum delays against the mean clock arrival at the bloc
    * - Port skew (clock arrival at the port registers against the mean)
      - 19.0 ps
 
-Leave at least 6 ps of hold slack at the top on every path into and out of the block. The margin is set from how far two timings of the same routed block have differed, because a flat run of the chip extracts the block's wires and picks its clock arrivals on its own. At FF, sign-off read the base's worst hold end 1.9 ps under the flow's final report (+0.8 against +2.7 ps), and input port ends among its 50 worst 1.5 to 6.1 ps under the flow (run 14, "The 1.1 GHz grade's first layout, and the base's hold at sign-off", section Hold at sign-off). On the grade it read the worst end 3.7 ps under the flow's figure after the repair on the routed wires (+6.4 against +10.1 ps, run 15, "The grade's hold repaired against what sign-off sees"). The block keeps that margin itself. After the hold margin ECO its hold slack at sign-off is +7.0 ps at FF in both modes on the base, which took 217 delay cells, and @U_HOLD_FF@ ps on the compact derivative, which took one. It is @E_HOLD_FF@ ps on the page-boundary revision and @G_HOLD_FF@ ps on the 1.1 GHz grade, which gets no hold margin ECO (run 21). A flat run of the chip that reads up to 6 ps less than the block's sign-off therefore shows no hold miss inside the block. Cowes-SER has not been timed flat inside a chip, and no run measures how much worse a flat run reads.
+Leave at least 6 ps of hold slack at the top on every path into and out of the block. The margin is set from how far two timings of the same routed block have differed, because a flat run of the chip extracts the block's wires and picks its clock arrivals on its own. At FF, sign-off read the base's worst hold end 1.9 ps under the flow's final report (+0.8 against +2.7 ps), and input port ends among its 50 worst 1.5 to 6.1 ps under the flow (run 14, "The 1.1 GHz grade's first layout, and the base's hold at sign-off", section Hold at sign-off). On the grade it read the worst end 3.7 ps under the flow's figure after the repair on the routed wires (+6.4 against +10.1 ps, run 15, "The grade's hold repaired against what sign-off sees"). The block keeps that margin itself. After the hold margin ECO its hold slack at sign-off is +7.0 ps at FF in both modes on the base, which took 217 delay cells, and +7.3 ps on the compact derivative, which took 15 after its clock gate lift. It is +7.0 ps on the page-boundary revision and +7.8 ps on the 1.1 GHz grade, which gets no hold margin ECO (run 21). A flat run of the chip that reads up to 6 ps less than the block's sign-off therefore shows no hold miss inside the block. Cowes-SER has not been timed flat inside a chip, and no run measures how much worse a flat run reads.
 
 Register ring
 -------------
@@ -337,7 +337,7 @@ Page-boundary revision
 
 The bench measures the revision's rates on the base's workloads, where no reference crosses a boundary, as 1,000 inline beats, 1,000 references and 8,000 scalar fields per kcycle, and the first descriptor after 12 cycles (run 10). On objects of four references the bench's page rate run measures 500 references and 1,000 descriptors per kcycle when each reference crosses one boundary, and 572 references when three in four do, as Interface gives (run 10). On objects that mix fixed64 fields with crossing references, the rates follow the busiest of the staging buffer and the descriptor writes, as Interface, Page-boundary revision derives: 500 inline beats and 3,000 scalar fields per kcycle when the four references of a four-beat object cross 0, 1, 0 and 3 boundaries, and 998 beats and 5,985 fields against 1,000 and 6,000 when one reference crosses 0, 1 or 3 (run 12). Runs 20 and 21 measured the same rates on the later RTL. The revision's new state resets with ``core_rst_n``, and the reset sequence above holds for both revisions. A pattern shifts for 1,793 cycles, three more than on the base.
 
-The clock tree, the ports and their budgets are the base's, so you time the revision as the base. It is made on the base after the hold margin ECO. The ECO stage's timing reads +15.0 ps of setup at SS, +7.0 ps of hold at FF and +30.4 ps at SS, and sign-off reads +15.0 ps of setup at SS, +7.0 ps of hold at FF and +30.4 ps at SS (run 20). Its builder keeps 140.1 ps and 52.6 ps of setup slack on the reference stage and the write select at SS in the ECO stage's routed report, against 529.3 ps and 255.7 ps on the base in the same report (run 20), and the block's worst setup and hold are given in the README. The new flops' clock pins see at most 29.6 ps of slew at the slow corner, within the base's 36.2 ps. The largest insertion delay of ``core_clk`` is 344.3 ps at SS, 274.4 ps at TT and 237.1 ps at FF, against the base's 343.2, 273.4 and 236.2 ps (run 20).
+The clock tree, the ports and their budgets are the base's, so you time the revision as the base. It is made on the base after the hold margin ECO. The ECO stage's timing reads +21.5 ps of setup at SS, and after its hold rounds +7.0 ps of hold at FF and +29.8 ps at SS. Sign-off reads +31.0 ps of setup at SS, +7.0 ps of hold at FF and +29.8 ps at SS (run 21). Its builder keeps 144.5 ps and 76.2 ps of setup slack on the reference stage and the write select at SS in the ECO stage's routed report, against 478.6 ps and 292.9 ps on the base in the same report (run 21), and the block's worst setup and hold are given in the README. The new flops' clock pins see at most 30.8 ps of slew at the slow corner, within the base's 35.8 ps. The largest insertion delay of ``core_clk`` is 332.5 ps at SS, 260.1 ps at TT and 220.8 ps at FF, against the base's 331.6, 259.4 and 220.1 ps (run 21).
 
 1.1 GHz speed grade
 -------------------
@@ -357,41 +357,41 @@ The clock tree, the ports and their budgets are the base's, so you time the revi
      - 400, 450 and 550 ps, ring 5 ns
      - The same, so each port path inside the block has 91 ps less
    * - Setup slack at SS, worst
-     - +17.2 ps
-     - +25.3 ps
+     - +54.9 ps
+     - +30.4 ps
    * - Hold slack at FF, both modes
      - +7.0 ps after the hold margin ECO
      - +7.8 ps, without the hold margin ECO
    * - Hold slack at SS
-     - +30.4 ps after the hold margin ECO
-     - +33.8 ps
+     - +29.8 ps after the hold margin ECO
+     - +28.6 ps
    * - Mean arrival of ``core_clk`` at the registers, SS
-     - 311.7 ps
-     - 310.7 ps
+     - 307.8 ps
+     - 312.0 ps
    * - Largest insertion delay of ``core_clk``, SS, TT and FF
-     - 343.2, 273.4 and 236.2 ps
-     - 341.9, 265.1 and 222.9 ps
+     - 331.6, 259.4 and 220.1 ps
+     - 333.9, 260.2 and 220.0 ps
    * - Largest insertion delay of ``ring_clk``, SS, TT and FF
-     - 145.4, 111.8 and 93.5 ps
-     - 146.3, 112.0 and 93.0 ps
+     - 147.2, 112.8 and 93.6 ps
+     - 145.0, 111.6 and 93.2 ps
    * - Clock skew, port skew
-     - 46.5 ps, 32.0 ps
-     - 51.7 ps, 35.1 ps
+     - 40.2 ps, 19.0 ps
+     - 42.0 ps, 23.9 ps
    * - SLVT share
-     - 19.7%
-     - 11.7%
+     - 5.9%
+     - 4.6%
    * - Power on the sustained workload at its own clock
-     - 112.9 mW
-     - 119.4 mW
+     - 110.4 mW
+     - 119.1 mW
    * - Static drop on VDD and VSS at the same feed points
-     - 2.49% and 1.76%
-     - 2.64% and 1.86%
+     - 2.47% and 1.74%
+     - 2.65% and 1.86%
 
-Both power and drop are estimates, as for the base. The grade's tree is built on its own placement, so its mean arrival at the registers (310.7 ps at SS) differs from the base's 311.7 ps. Balance the fabric router port and the DMA engine to the grade's own arrival when you use it, because the port budgets count from it.
+Both power and drop are estimates, as for the base. The grade's tree is built on its own placement, so its mean arrival at the registers (312.0 ps at SS) differs from the base's 307.8 ps. Balance the fabric router port and the DMA engine to the grade's own arrival when you use it, because the port budgets count from it.
 
-The grade's hold is repaired once more on its extracted routed wires, with the port budgets taken from a register at the routed tree's mean, as sign-off takes them. After that repair the flow's own timing reads +9.8 ps at FF and +34.4 ps at SS, and sign-off reads +7.8 ps at FF and +33.8 ps at SS, against the 6 ps that Ports and timing asks you to leave for flat timing at the top. The grade gets no hold margin ECO. On their routed databases that ECO takes the base to +7.0 ps with 139 delay cells, and the derivative keeps +7.1 ps without one (run 20).
+The grade's hold is repaired once more on its extracted routed wires, with the port budgets taken from a register at the routed tree's mean, as sign-off takes them. After that repair the flow's own timing reads +10.1 ps at FF and +25.2 ps at SS, and sign-off reads +7.8 ps at FF and +28.6 ps at SS, against the 6 ps that Ports and timing asks you to leave for flat timing at the top. The grade gets no hold margin ECO. On their routed databases that ECO takes the base to +7.0 ps with 217 delay cells, and the derivative to +7.3 ps with one (run 21).
 
-The grade's timing models are read back against its routed design by ``make grade-check-models``. No figure of the models is more than 0.63 ps optimistic at SS (0.32 ps at TT, 0.35 ps at FF).
+The grade's timing models are read back against its routed design by ``make grade-check-models``. No figure of the models is more than 0.63 ps optimistic at SS (0.35 ps at TT, 0.25 ps at FF, run 21).
 
 Compact derivative
 ------------------
@@ -411,8 +411,8 @@ Compact derivative
      - 2.160 to 340.794, 2.160 to 227.880
      - 2.160 to 315.252, 2.160 to 210.870
    * - Utilization
-     - 52.0%
-     - 60.4%
+     - 51.5%
+     - 59.9%
    * - ``m_axi_*`` pins, north edge (um)
      - 7.2 to 241.2
      - 7.2 to 214.8
@@ -426,35 +426,35 @@ Compact derivative
      - 4.2 to 225.9
      - 4.2 to 208.9
    * - Setup slack at SS, worst
-     - +17.2 ps
-     - +44.1 ps
+     - +54.9 ps
+     - +59.9 ps
    * - Hold slack at FF (both modes) and at SS (``func``), after the hold margin ECO
-     - +7.0 ps and +30.4 ps
-     - +7.1 ps and +34.7 ps
+     - +7.0 ps and +29.8 ps
+     - +7.3 ps and +30.3 ps
    * - Largest insertion delay of ``core_clk``, SS, TT and FF
-     - 343.2, 273.4 and 236.2 ps
-     - 349.4, 283.1 and 247.7 ps
+     - 331.6, 259.4 and 220.1 ps
+     - 333.1, 260.8 and 221.9 ps
    * - Largest insertion delay of ``ring_clk``, SS, TT and FF
-     - 145.4, 111.8 and 93.5 ps
-     - 141.2, 110.0 and 92.7 ps
+     - 147.2, 112.8 and 93.6 ps
+     - 146.3, 111.6 and 92.5 ps
    * - Clock skew, port skew
-     - 46.5 ps, 32.0 ps
-     - 54.1 ps, 35.0 ps
+     - 40.2 ps, 19.0 ps
+     - 71.1 ps, 32.9 ps
    * - SLVT share
-     - 19.7%
-     - 4.7%
+     - 5.9%
+     - 5.6%
    * - Power on the sustained workload
-     - 112.9 mW
-     - 111.0 mW, 2.5 mW of it leakage at TT
+     - 110.4 mW
+     - 110.1 mW, 2.5 mW of it leakage at TT
    * - Static drop on VDD and VSS at feed points 50 um apart, centred on the die
-     - 2.49% and 1.76%
-     - 2.00% (14.0 mV) and 2.71% (19.0 mV)
+     - 2.47% and 1.74%
+     - 1.98% (13.9 mV) and 2.71% (19.0 mV)
 
 The pin positions of every port are in ``views/cowes_ser_u60/cowes_ser_pins.tsv``, in the base's order. The feed points that the drop was computed with are in ``signoff/cowes_ser_u60_feed.toml``: the chip's grid must reach the block's M9 straps at least that densely. Power and drop are estimates, as for the base, and the drop is closer to the limit on VSS, at the length store by the north edge, where the chip's supply should not be thinned.
 
-The derivative's hold is repaired once more on its extracted routed wires, with the port budgets taken from the routed tree, as the grade's is. The flow's repair leaves no end under 7 ps at FF, so the hold margin ECO adds no cell. The derivative keeps +7.1 ps at FF in both modes and +34.7 ps at SS in ``func``, more than the 6 ps that Ports and timing asks you to leave at the top. Its tree is built on its own placement, and its mean arrival of ``core_clk`` at the registers is 315.7 ps at SS, against the base's 311.7 ps. Balance the fabric router port and the DMA engine to it when you use the derivative, because the port budgets count from it.
+The derivative's hold is repaired once more on its extracted routed wires, with the port budgets taken from the routed tree, as the grade's is. After that repair, the clock gates of bank 6's first two entries take their clock one tree level higher on the routed database (doc/plan.rst, Compact derivative, Clock tree and hold), so that the bank's head entry, which writes its SRAM, stays inside sign-off's window for port registers. The scan shift paths that leave the lifted registers lose hold by it, and the hold margin ECO puts 14 delay cells in front of 11 of their ends and one in front of an input port end. The derivative keeps +7.3 ps at FF in both modes and +30.3 ps at SS in ``func``, more than the 6 ps that Ports and timing asks you to leave at the top. Its tree is built on its own placement, and its mean arrival of ``core_clk`` at the registers is 283.0 ps at SS, against the base's 307.8 ps. Balance the fabric router port and the DMA engine to it when you use the derivative, because the port budgets count from it.
 
-The derivative's timing models are read back against its routed design by ``make u60-check-models``. No figure of the models is more than 0.76 ps optimistic at SS (0.69 ps at TT, 0.57 ps at FF).
+The derivative's timing models are read back against its routed design by ``make u60-check-models``. No figure of the models is more than 0.58 ps optimistic at SS (0.35 ps at TT, 0.31 ps at FF, run 21, after the clock gate lift).
 
 What was not checked
 --------------------
@@ -483,6 +483,6 @@ What was not checked
    * - Function
      - Checked in simulation against the reference model, with the bench's limits listed in Verification (Known weaknesses). Cases D1 and D2 of Design review (Inline data reads), a DMA that drains one descriptor bank or reads one staging bank every cycle while inline data is due, are made by directed runs (Verification, Inline data read cases), and so is the cost of a descriptor stall (Verification, Descriptor stall run). There is no silicon.
    * - Compact derivative
-     - The layout of the mended RTL gives SIGNOFF PASS in a sign-off run of its own (run 20), as do the base and the grade, and in ``signoff run --release``, not in a whole ``make signoff`` from a clean checkout. Release 1.2's layout of the earlier RTL passed both (run 18, and commits ``d7fe1ca`` and ``515346f``). Its global route ends 317 tracks over the adjusted capacity, and detailed routing ends clean.
+     - The layout of the RTL of commit ``192f3a8`` gives SIGNOFF PASS, after a clock gate lift on its routed database, in a sign-off run of its own (run 21), not in a whole ``make signoff`` from a clean checkout or in ``signoff run --release``. Run 20's layout of the earlier RTL gave SIGNOFF PASS in its own run and in ``signoff run --release``, and release 1.2's layout passed a whole ``make signoff`` (run 18) and ``signoff run --release`` (commits ``d7fe1ca`` and ``515346f``). Its global route ends 177 tracks over the adjusted capacity, and detailed routing ends clean.
    * - Page-boundary revision
      - Made on the repaired base with 786 cells added against a goal of 400 (run 21). It added 779 on run 20's repaired base, 816 on the repaired base of release 1.2's RTL (run 19), and 747 on that base before the hold margin ECO (runs 11 and 12). On objects whose references split into three or more pieces, it runs slightly under the staging buffer's rate (998 of 1,000 inline beats per kcycle, runs 12, 20 and 21).

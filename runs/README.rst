@@ -204,3 +204,12 @@ Each row is one run of the flow. Slacks are at the slow corner with 5% OCV and 3
      - 95, base's routes, 48, 317
      - 0
      - 19,161, 19,248, 18,926, 18,912
+   * - 21
+     - ``1d8c5f4`` to ``f7fa691``
+     - the staging buffer's write-first rule held to inline data in flight, and its flag raised before a field's first read, with every level laid out again and signed off level by level (base, grade and derivative PASS, revision OPEN on its cell goal), the grade and the derivative on a second build that rebuilt every routed design byte for byte, and a clock gate lift on the derivative for its port registers
+     - +54.9 (base), +31.0 (revision), +30.4 (grade), +59.9 (derivative)
+     - 0
+     - +7.0, +7.0, +7.8, +7.3 (FF)
+     - 40, base's routes, 60, 177
+     - 0
+     - 18,809, 18,899, 18,971, 18,614
